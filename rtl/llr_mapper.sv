@@ -9,19 +9,13 @@ module llr_mapper (
   output logic [255:0] llr
 );
 
-  logic [255:0] lanes;
+  logic [191:0] lanes;
+  logic [191:0] lanes_q;
 
-  // Region lookup, two bits per cell
+  // Region lookup, lower and upper bit of each cell
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      logic [2:0] region;
-      logic [5:0] lower;
-      logic [5:0] upper;
-      region = cells[3*i +: 3];
-      lower = table_llr[12*region +: 6];
-      upper = table_llr[12*region + 6 +: 6];
-      lanes[16*i +: 8] = {{2{lower[5]}}, lower};
-      lanes[16*i + 8 +: 8] = {{2{upper[5]}}, upper};
+      lanes[12*i +: 12] = table_llr[12*cells[3*i +: 3] +: 12];
     end
   end
 
@@ -35,7 +29,14 @@ module llr_mapper (
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      llr <= lanes;
+      lanes_q <= lanes;
+    end
+  end
+
+  // Sign extension after the register
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      llr[8*j +: 8] = {{2{lanes_q[6*j + 5]}}, lanes_q[6*j +: 6]};
     end
   end
 
