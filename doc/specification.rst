@@ -1,0 +1,933 @@
+==========================
+Sardoal-LDPC specification
+==========================
+
+Sardoal-LDPC is the soft-decision read engine of a phase-change storage
+controller, built in ASAP7 for a 1.0 GHz core clock at SS, 0.63 V and 100 C.
+Eight copies of one channel partition (``ldpc_channel``) each decode the sense
+data of one media channel. A shared top (``sardoal_ldpc``) holds the AXI4-Lite
+register block, the retry manager, the concentrator onto the host bus, the MBIST
+controller and the test access port.
+
+This document is the plan of the block, with its floorplan and clocking. What is
+seen at the ports and registers, with every handshake and every collision, is
+given in the interface specification. The RTL is not yet frozen. RTL freeze is
+declared later, and the die outline is fixed then from the synthesized area.
+
+Design
+======
+
+A partition takes 16 cells of 3 bits per cycle on a valid/ready sense port. Each
+cell is an MLC phase-change cell that holds two code bits, and its 3 bits give
+the region (0 to 7) in which its resistance fell between seven reference
+positions. One sense beat therefore carries exactly one block column of 32 code
+bits, and a codeword of 1,152 bits arrives as 36 beats. The drift bin, tag and
+read attempt come with the first beat.
+
+The partition has four units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - unit
+     - module
+     - function
+   * - table builder
+     - ``table_builder``
+     - Reads the four mixture words of the codeword's drift bin from the
+       mixture RAM and computes a 6-bit LLR for each of the 8 regions and
+       2 bits, at the reference positions of the codeword's attempt.
+   * - mapper
+     - ``llr_mapper``
+     - Looks up the 32 channel LLRs of each beat in that table.
+   * - layered decoder
+     - ``layer_decoder``
+     - Layered offset min-sum over one block column per cycle, with a read and
+       a write circulant shifter of 256 bits, the min-finder, the V2C FIFO and
+       the check-state store.
+   * - scheduler
+     - ``decode_scheduler``
+     - Sequences load, layers and iterations, computes the syndrome, stops
+       early or at the iteration limit, streams the 32 decision words and
+       raises failure notices.
+
+The top units are listed below. The top also contains one pipeline register
+per partition for the decision stream, placed in the spine near that
+partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - unit
+     - module
+     - function
+   * - register block
+     - ``axi_regs``
+     - AXI4-Lite slave on ``axi_clk``. Holds the channel enables and status
+       registers and reaches every partition's settings and mixture table over
+       its ``cfg_`` bus through a bridge into ``clk``.
+   * - retry manager
+     - ``retry_manager``
+     - Turns each failure notice into a retry request for a re-read with
+       shifted references.
+   * - concentrator
+     - ``concentrator``
+     - Packs each channel's 32-bit decision words into 256-bit beats and
+       arbitrates round-robin, one whole codeword at a time, onto the host bus.
+   * - MBIST controller
+     - ``mbist_ctrl``
+     - Runs March C- on all 88 macros, all partitions in parallel.
+   * - test access port
+     - ``jtag_tap``
+     - IEEE 1149.1 TAP with BYPASS, IDCODE and two MBIST instructions. There is
+       no boundary register.
+   * - clocks and resets
+     - ``clock_reset``
+     - AXI clock divider, scan clock muxes, reset synchronizers and the top's
+       root clock gates.
+
+Normal operation
+================
+
+Software loads the mixture words and the reference positions of every channel,
+sets the channel's bit in TABLES_VALID and then its bit in CHAN_ENABLE. The media
+then sends codewords on the sense port of that channel.
+
+When the first beat of a codeword is presented, the table builder starts at once
+with ``sns_ready`` still low. It reads the four mixture words of the drift bin,
+computes the table, and the first beat is taken when the table is ready. The
+builder normally works while the previous codeword is still decoding, so the
+wait is hidden. The 36 beats then pass through the mapper straight into the
+first layer of the first iteration, which keeps pace with them.
+
+The decoder runs layers of 44 cycles, four per iteration. After each iteration
+the syndrome of the hard decisions is checked. A codeword whose syndrome is zero
+stops, and its 32 decision words (the 1,024 information bits) are read out of
+the posterior RAM, one per cycle, on the ``dec_`` port. The top packs them into
+four host beats. A codeword that reaches the iteration limit without converging
+fails. If its attempt is below the retry limit, the partition sends a failure
+notice and the top asks the media for a re-read with the next attempt, which
+uses the next set of reference positions. At the last attempt the decisions are
+delivered anyway, marked uncorrectable.
+
+As an example, a codeword that converges after three iterations, with
+back-to-back beats and no other traffic, leaves the host bus 569 cycles after
+its last sense beat (section Latency).
+
+Code
+====
+
+The code is quasi-cyclic with length N = 1,152 and circulant size Z = 32, so the
+parity-check matrix has 4 block rows (the layers l = 0 to 3) and 36 block columns
+(c = 0 to 35). Columns 0 to 31 carry the 1,024 information bits and columns 32 to
+35 the parity. The rate is 1024/1152 = 8/9.
+
+Base matrix
+-----------
+
+The shift table S[l][c] gives every circulant. A value of -1 means that the
+block is zero.
+
+.. code-block:: text
+
+   c    0  1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16 17
+   L0  24 -1 19 13 -1  4  6 -1  6  7 -1 30 15 -1 22  7 -1 17
+   L1  26 16 -1  8  9 -1 22  0 -1 21 24 -1 13 17 -1 31 12 -1
+   L2  -1 31 30 -1 19 21 -1  5 19 -1 20  4 -1 28  5 -1 15  7
+   L3   2 25 22 18  6 30 27 25 18 13 15  5 26 31 20 21  1 14
+
+   c   18 19 20 21 22 23 24 25 26 27 28 29 30 31 32 33 34 35
+   L0   9 -1  5 13 -1 21  2 -1 25  1 -1 21  5 -1  1  6 -1  1
+   L1  14  4 -1  3  3 -1 25 26 -1  2  9 -1 12 27 -1 12 30 -1
+   L2  -1  1 23 -1 10 16 -1 12  5 -1 17 23 -1 12 -1 -1 24 31
+   L3   2  7  7  1 10  7 26  5  1  2 21  5 14 22 28 29 14 20
+
+Check r (0 to 31) of layer l is connected to bit (r + S[l][c]) mod 32 of block
+column c. Bit b of block column c is codeword bit 32c + b.
+
+Every information column has a circulant in layer 3 and in two of the layers 0
+to 2: layers 0 and 1 when c mod 3 = 0, layers 1 and 2 when c mod 3 = 1, and
+layers 0 and 2 when c mod 3 = 2. So every information column has weight 3. The
+parity columns follow the pattern rows 1101, 0110, 0011 and 1111 (layers 0 to 3,
+columns 32 to 35), which gives parity column weights 2, 3, 3 and 3. The layer
+weights are 24, 24, 23 and 36. Layers 0 to 2 have at most 32 circulants each,
+which leaves room for distinct shift differences below. Layer 3 has every
+column, so the syndrome formed while layer 3 writes back sees every bit.
+
+No 4-cycles
+-----------
+
+A 4-cycle needs two layers a and b and two columns c and d that both layers
+share, with S[a][c] - S[b][c] = S[a][d] - S[b][d] (mod 32). For every pair of
+layers, the shift differences (S[a][c] - S[b][c]) mod 32 over their shared
+columns are all distinct, so no such pair of columns exists. The pairs share
+12 (layers 0 and 1), 11 (0 and 2), 24 (0 and 3), 12 (1 and 2), 24 (1 and 3) and
+23 (2 and 3) columns. Each of these counts is at most 32, the number of possible
+differences. This is why layers 0 to 2 cannot be full. The girth of the code is
+therefore at least 6.
+
+Parity part invertible
+----------------------
+
+The parity part H_par is the 4 x 4 block matrix of columns 32 to 35. Over the
+ring R = GF(2)[x]/(x^32 - 1) each circulant is the monomial x^S and a zero block
+is 0, so det(H_par) is a polynomial in R. Because 32 is a power of 2,
+x^32 - 1 = (x + 1)^32, and a polynomial is a unit of R exactly when it is not
+divisible by x + 1, that is when it has an odd number of terms. Setting x = 1
+maps det(H_par) to the determinant of the 0/1 pattern over GF(2). The pattern
+determinant of rows 1101, 0110, 0011, 1111 is 1, so det(H_par) is a unit for any
+choice of shifts and H_par is invertible. For the shifts above, det(H_par) has 5
+terms.
+
+The encoder computes parity = H_par^-1 H_info u over GF(2), where u is the
+information vector. The check ``model/ldpc_code.py --check`` in the reference
+model recomputes the distinct differences of every layer pair, the pattern
+determinant and det(H_par) over R, and encodes and checks random codewords. It
+fails on a shift table that breaks any of these.
+
+Fixed-point widths
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - quantity
+     - format
+     - range
+   * - region index
+     - 3 bits unsigned
+     - 0 to 7
+   * - reference position ref[j]
+     - 10 bits unsigned
+     - 0 to 1023
+   * - mixture mean mu
+     - 10 bits unsigned
+     - 0 to 1023
+   * - inverse spread k
+     - 6 bits unsigned
+     - 0 to 63
+   * - penalty c
+     - 8 bits unsigned
+     - 0 to 255
+   * - region centre x
+     - 11 bits, clamped to 10
+     - 0 to 1023
+   * - scaled distance t
+     - 8 bits unsigned
+     - 0 to 255
+   * - state cost D
+     - 9 bits unsigned
+     - 0 to 511
+   * - cost difference diff
+     - 10 bits signed
+     - -511 to 511
+   * - channel LLR
+     - 6 bits signed
+     - -31 to 31
+   * - decoder lane input, posterior P, V2C message Q
+     - 8 bits signed, saturated
+     - -127 to 127
+   * - check magnitudes min1, min2
+     - 6 bits unsigned
+     - 0 to 63
+   * - check message R
+     - 7 bits signed
+     - -63 to 63
+   * - minimum index idx
+     - 6 bits
+     - 0 to 35
+   * - offset beta
+     - 2 bits
+     - 0 to 3
+   * - iteration count
+     - 4 bits
+     - 1 to 10
+
+Table builder
+=============
+
+A mixture word for drift bin b and state s sits at address 4b + s of the
+mixture RAM. Its fields are the mean mu in bits [9:0], the inverse spread k in
+bits [15:10] and the penalty c in bits [23:16]. Bits [31:24] are ignored. The
+cell states s0 to s3 are in order of increasing resistance and are Gray-coded as
+(upper, lower) bits: s0 = (1,1), s1 = (1,0), s2 = (0,0) and s3 = (0,1).
+
+The builder takes the seven references ref[0] to ref[6] of the codeword's
+attempt when it starts. Region 0 lies below ref[0], region r between ref[r-1] and
+ref[r], and region 7 above ref[6]. The region centres are::
+
+   x[0] = max(ref[0] - 16, 0)
+   x[r] = (ref[r-1] + ref[r]) >> 1          for r = 1 to 6
+   x[7] = min(ref[6] + 16, 1023)
+
+For each region r and state s the builder computes::
+
+   d = |x[r] - mu_s|
+   t = min((d * k_s) >> 4, 255)
+   D = min(((t * t) >> 7) + c_s, 511)
+
+For the lower bit (1 in s0 and s3, 0 in s1 and s2) and the upper bit (1 in s0
+and s1, 0 in s2 and s3)::
+
+   diff = min of D over states with the bit at 1 - min of D over states with the bit at 0
+   m    = min(|diff| >> 2, 31)
+   LLR[r][bit] = -m if diff < 0, else m
+
+A positive LLR means that bit 0 is the more likely value. The table is 96 bits
+wide, with LLR[r][bit] at bits (2r + bit) * 6 + 5 down to (2r + bit) * 6, bit 0
+being the lower bit.
+
+As an example, take the reset references of attempt 0 (128, 256, ..., 896) and a
+bin with means 128, 384, 640 and 896, k = 16 and c = 0 for every state. Region 3
+has its centre at x = 448. The distances are 320, 64, 192 and 448, so t is 255,
+64, 192 and 255 and D is 508, 32, 288 and 508. The lower bit gets
+diff = min(508, 508) - min(32, 288) = 476, so LLR = +31 (a lower bit of 0, as in
+s1 and s2). The upper bit gets diff = min(508, 32) - min(288, 508) = -256, so
+LLR = -31 (an upper bit of 1, as in s0 and s1).
+
+Mapper
+======
+
+Cell i (0 to 15) of a beat holds code bits 2i (lower) and 2i + 1 (upper) of the
+beat's block column, and ``sns_cells[3i+2:3i]`` is its region. The mapper puts
+LLR[region_i][0] on lane 2i and LLR[region_i][1] on lane 2i + 1, sign-extended to
+8 bits, with lane j at bits 8j + 7 down to 8j of its 256-bit output. It has one
+register stage.
+
+Decoder arithmetic
+==================
+
+The decoder is a layered offset min-sum decoder. All arithmetic below is exact,
+and the reference model and the RTL agree bit for bit.
+
+Definitions: ``sat8(v)`` clamps v to -127 to 127, ``mag(q) = min(|q|, 63)``, and ``sign(q)`` is 1
+when q < 0. The offset beta is the OFFSET setting (0 to 3, reset value 1).
+
+For every layer l and check r a codeword keeps min1, min2 (6 bits each), idx (a
+column number) and sprod (1 bit). For every edge, that is every layer l, column c
+with a circulant and check r, it keeps esign, the sign of that edge's last Q.
+
+The old check message of an edge is zero in iteration 1. In later iterations::
+
+   m     = max((c == idx ? min2 : min1) - beta, 0)
+   R_old = (sprod ^ esign) ? -m : m
+
+Layer l takes its columns with a circulant in the order 0 to 35. For each such
+column c and each check r::
+
+   Pr[r] = P[c][(r + S[l][c]) mod 32]                       read shifter
+   Q[r]  = sat8(Pr[r] - R_old[l][c][r])
+
+The min-finder of each check starts the layer at min1 = min2 = 63, idx = 0 and
+sprod = 0, and for each column::
+
+   if mag(Q) < min1:   min2 = min1, min1 = mag(Q), idx = c
+   else if mag(Q) < min2: min2 = mag(Q)
+   sprod = sprod ^ sign(Q)
+   esign[l][c][r] = sign(Q)
+
+Note that a magnitude equal to min1 goes to min2 and leaves idx alone, so idx is
+the first column that reached the minimum. After the last column of the layer, each column
+is written back::
+
+   m     = max((c == idx ? min2 : min1) - beta, 0)
+   R_new = (sprod ^ esign[l][c][r]) ? -m : m
+   P[c][(r + S[l][c]) mod 32] = sat8(Q[r] + R_new)          write shifter
+
+The first layer of the first iteration takes P from the mapper (P = LLR) and
+gives every one of the 36 columns a slot. The 12 columns without a circulant in
+layer 0 (c mod 3 = 1 for c below 32, and column 34) are written back unchanged,
+with no rotation, no min-finder update and no check-state write. Without this,
+those columns would never reach the posterior RAM, and layer 1 would read
+columns 1, 4, 7 and so on before anything had written them. Every later layer
+uses only its circulant columns. The slot of a missing column does nothing and
+asserts no RAM enable.
+
+Syndrome, stop and outcome
+--------------------------
+
+After layer 3 of an iteration, which has every column, P holds the iteration's
+final posteriors. The hard decision of a bit is 1 when its posterior is negative.
+The syndrome is::
+
+   syn[l][r] = XOR over columns c with a circulant in layer l of hard(P[c][(r + S[l][c]) mod 32])
+
+and the codeword has converged when every syn[l][r] is 0. After iteration i:
+
+* converged: success, with iterations = i,
+* otherwise, if i equals ITER_LIMIT: failure,
+* otherwise: iteration i + 1.
+
+ITER_LIMIT holds 1 to 10 (a write of 0 is stored as 1 and a write above 10 as
+10). On success the partition delivers the 32 decision words with status 0. On
+failure with attempt < RETRY_LIMIT it sends a failure notice and no data. On
+failure with attempt >= RETRY_LIMIT it delivers the decisions of the last
+iteration with status 1 (uncorrectable). Decision word w (0 to 31) holds the
+hard decisions of block column w, with bit j = hard(P[w][j]).
+
+Schedule
+========
+
+Layer loop
+----------
+
+Every layer has 36 slots, slot c being column c, one per cycle. Layers start
+every 44 cycles. With t0 the cycle of layer l's first slot, column c moves
+through the loop as follows (edges relative to t0 + c for the read side and to
+t0 for the write-back side).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - edge
+     - read side (column c)
+     - write-back side (column 0, column c one cycle per c later)
+   * - t0 + c
+     - posterior read address captured
+     -
+   * - t0 + c + 1
+     - posterior data registered
+     -
+   * - t0 + c + 2
+     - read shifter output registered
+     -
+   * - t0 + c + 3
+     - Q registered and pushed into the V2C FIFO, min-finder updated
+     -
+   * - t0 + 38
+     -
+     - V2C FIFO read of column 0
+   * - t0 + 39
+     - min-finder final (min1, min2, idx, sprod), R_new ready
+     - Q of column 0 registered
+   * - t0 + 40
+     -
+     - P_new = sat8(Q + R_new) registered
+   * - t0 + 41
+     -
+     - write shifter output registered
+   * - t0 + 42
+     -
+     - posterior write address and data registered
+   * - t0 + 43
+     -
+     - posterior write captured by the macro
+
+So column c is read at t0 + c and its new posterior is written at t0 + 43 + c.
+Each stage has a full clock cycle, and every macro output goes straight into a
+flop. The macro's clock-to-output of 218 ps (about 240 ps with the 10% derating
+of the typical-only view, an estimate) leaves about 700 ps for the setup of that
+flop and the uncertainty.
+
+Hazards
+-------
+
+Layer l + 1 starts at t0 + 44 and reads column c at t0 + 44 + c, one cycle after
+layer l wrote it at t0 + 43 + c. Because every layer uses the same column order
+and the same 44-cycle spacing, this holds for every column of every pair of
+consecutive layers, and across the boundary from layer 3 of one iteration to
+layer 0 of the next. A column that layer l lacks is not written by it. The next
+layer that reads it then reads the value of an earlier layer, which was written
+at least 44 cycles earlier still. Between the read of column c for layer l and
+its write-back from layer l, the RAM reads columns c + 1 to 35 of layer l and
+columns 0 to c - 1 of layer l + 1, never column c.
+
+In the cycle t0 + 44 + c the posterior RAM reads column c for layer l + 1 and
+writes column c + 1 for layer l. The read and write addresses of the 1R1W macro
+therefore always differ. The testbench asserts that no posterior word is read
+between its read for a layer and its write-back from that layer, and that no
+macro is read and written at one address in the same cycle.
+
+First layer of the first iteration
+----------------------------------
+
+In iteration 1, layer 0 takes its columns from the mapper and is paced by the
+sense beats. It stalls when they stall. Its t0 is defined so that column 35 is
+read (leaves the mapper) at t0 + 35. With back-to-back beats column c is read at
+t0 + c. With gaps, the earlier columns were read earlier, while the write-back
+side still writes column c at t0 + 43 + c, because it starts from the final
+min-finder state at t0 + 39. The hazard argument above holds unchanged.
+
+Syndrome check and early stop
+-----------------------------
+
+While layer 3 writes back, the sign of each new posterior is rotated into the
+check order of all four layers and accumulated. Column 35 of layer 3 is written
+at t0 + 78, and the verdict is known at t0 + 80. The next iteration has already
+started reading in its slot at t0 + 44. No RAM write of the new iteration comes
+before t0 + 82, so on a zero syndrome the new iteration is cancelled before it
+changes any RAM, and the decision read-out starts at t0 + 81. The testbench
+asserts that a cancelled iteration asserts no RAM write enable.
+
+Iteration length and lanes
+--------------------------
+
+An iteration is four layers of 44 cycles, 176 cycles from the start of its first
+layer to the start of the next iteration's. This is the requirements' limit of
+4 x (36 x 32 / lanes + 8) at 32 lanes.
+
+The parameter LANES exists with only the value 32 supported. With 16 lanes a
+block column takes two cycles, so a layer takes 4 x 18 + 8 = 80 cycles and an
+iteration 320, above the 176-cycle goal. With 64 lanes the posterior and V2C
+words would be 512 bits, which the 64 x 64 macros do not give.
+
+Latency
+-------
+
+Cycle 0 is the cycle in which the partition's port register takes the last sense
+beat of a codeword that converges in three iterations, with back-to-back beats
+and no contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - cycles
+     - ends at cycle
+   * - mapper register, then layer 0 of iteration 1 reads column 35
+     - 2
+     - 2 (t0 = -33)
+   * - rest of iteration 1, iterations 2 and 3, last write of layer 3
+       (t0 + 352 + 132 + 78)
+     - 527
+     - 529
+   * - syndrome verdict (t0 + 80 of the last layer 3)
+     - 2
+     - 531
+   * - 32 decision words read, registered and sent out of the partition's
+       output register
+     - 34
+     - 565
+   * - spine register, concentrator gearbox, arbiter, host output register
+     - 4
+     - 569
+
+The partition's part is 565 cycles to the last ``dec_`` word, and the whole path
+is 569 cycles to the last host beat, against the goal of 600. A codeword that
+needs one or two iterations leaves 352 or 176 cycles earlier (217 and 393
+cycles), so the testbench's iteration_cycles figure, the largest latency
+difference between codewords that need k + 1 and k iterations, is 176.
+
+Codeword overlap
+----------------
+
+The next codeword's table is built while the current one decodes. Its first beat
+is taken after the current codeword's verdict, and its beat c is held until
+decision word c of the current codeword has been read from the posterior RAM.
+So the next codeword's first layer, which overwrites the posterior RAM, never
+overwrites a word that has not been read out. If the read-out is held by
+``dec_ready``, the sense port is held too.
+
+Retry flow
+==========
+
+A read attempt a (0 to 3) selects the reference set REF a. When a codeword fails
+with attempt < RETRY_LIMIT, the partition raises a failure notice with the tag,
+bin and failed attempt. The retry manager takes it and issues one retry request
+on the ``rty_`` port with the channel, the tag, attempt + 1 and the channel's
+RETRY_SHIFT bit. The media then re-reads the codeword with shifted references
+and sends it again with that attempt number. With RETRY_LIMIT at its reset value
+of 3, a codeword gets up to three retries, and attempt 3 is delivered with
+status 1 if it still fails. With RETRY_LIMIT 0, the first failure is delivered
+with status 1 and no request is made. The partition holds its sense port while a
+notice waits, so a channel does not start a new codeword until its notice has
+been taken.
+
+Memories
+========
+
+Each partition has 11 macros, 88 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 40 24
+
+   * - instance
+     - macro
+     - contents
+     - use
+   * - ``u_post0`` to ``u_post3``
+     - fakeregfile_64x64
+     - posterior, address = block column (0 to 35), macro m holds lanes 8m to
+       8m + 7
+     - one 256-bit read and one write per cycle
+   * - ``u_v2c0`` to ``u_v2c3``
+     - fakeregfile_64x64
+     - V2C FIFO of Q words, 64 entries of 256 bits
+     - one push and one pop per cycle, at most 37 entries live
+   * - ``u_chk0``, ``u_chk1``
+     - fakeregfile_128x64
+     - check state: 3,424 per-edge signs (107 circulants x 32) and the minima
+       of 4 x 32 checks (19 bits each)
+     - signs of one column read and written per slot, minima per layer
+   * - ``u_mix``
+     - fakeram7_256x32
+     - mixture words, address 4 x bin + state
+     - 4 reads per codeword, and the table writes from AXI
+
+Every macro sits behind its wrapper (``ram_1r1w_64x64``, ``ram_1r1w_128x64``,
+``ram_1rw_256x32``), whose macro instance is ``u_macro``. Every macro output goes
+straight into a flop. No RAM enable is asserted while a partition is idle,
+except the mixture writes that come on the ``cfg_`` bus. A 1R1W macro is never
+read and written at one address in the same cycle. Mixture reads from AXI return
+0 and leave the RAM disabled. A mixture write waits while the table builder reads
+the RAM.
+
+The macros' Liberty views are typical-only, and sign-off derates them by 10%.
+Every figure that rests on them (macro path slack, the hold repair of about 950
+macro inputs per partition, which need about 60 ps at FF) is an estimate. The
+views' own power figures are placeholders, so the flow and sign-off read the
+macros through a run-time copy of the Liberty with their internal and leakage
+power removed, and sign-off adds the requirements' 1.5 mW per 64 x 64, 1.8 mW
+per 128 x 64 and 1.0 mW per 256 x 32 macro. A partition then counts 16.6 mW of
+macro power.
+
+Clocks, modes and resets
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 14 36
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``clk``
+     - port ``clk``
+     - 1.0 ns
+     - core of both levels, every partition, ``cfg_`` side of the bridge
+   * - ``axi_clk``
+     - divide by 2 in ``clock_reset``, a divider flop then a clock mux cell;
+       defined at the mux output
+     - 2.0 ns
+     - AXI4-Lite logic, forwarded on ``axi_phase``
+   * - ``tck``
+     - port ``tck``
+     - 10.0 ns
+     - TAP in every mode, scan shift clock
+
+``axi_clk`` is synchronous to ``clk``, so paths between the two are timed
+as ordinary single-cycle paths of the faster edge pair, without exceptions. ``tck`` is asynchronous to both, and
+every crossing from it goes through ``sync_2ff``.
+
+Modes
+-----
+
+In func mode ``scan_mode`` and ``scan_en`` are 0. In shift mode both are 1,
+``tck`` replaces ``clk`` and ``axi_clk`` at the top's clock muxes, and each
+partition sees ``tck`` on its ``clk`` pin. Capture is timed in func mode.
+
+Resets
+------
+
+The three resets are active low, asserted asynchronously and released through a
+``reset_sync`` in their own domain. Logic uses synchronous resets, because the
+kit's scan flops have no asynchronous reset. Only the ``reset_sync`` flops, the
+TAP's flops (``trst_n``) and the AXI divider's phase flop are reset
+asynchronously. A synchronous reset needs clock edges, so every clock gate opens
+while its domain's synchronized reset is asserted, and synchronous reset has
+priority in every register's enable. No port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - reset
+     - effect of this reset alone
+   * - ``rst_n``
+     - Resets every ``clk`` register of the top and the partitions: settings
+       return to their reset values, codewords in flight, decision streams,
+       failure notices, retry requests and host transfers are dropped, and an
+       MBIST run is aborted with its status cleared. RAM contents, including the
+       mixture tables, are kept but the built tables are not. The AXI divider
+       keeps running. The AXI side sees the core reset through a ``sync_2ff``
+       and answers a pending settings access once with SLVERR, then answers new
+       settings accesses with SLVERR at once until the core reset ends.
+   * - ``rst_axi_n``
+     - Resets the ``axi_clk`` registers: CHAN_ENABLE, TABLES_VALID and
+       RETRY_SHIFT return to 0, so every channel finishes the codeword it has
+       started and takes no new one. The AXI ready and valid outputs are forced
+       low combinationally from the AXI reset synchronizer's output, which
+       asserts asynchronously. A settings access that has reached the ``cfg_``
+       bus completes in the partition, and its response is dropped. The AXI
+       reset is released only after 2 ``axi_clk`` edges of the running divider.
+   * - ``trst_n``
+     - Puts the TAP into Test-Logic-Reset with IDCODE selected, asynchronously.
+       The ``clk`` side ignores TAP requests while its ``sync_2ff`` copy of
+       ``trst_n`` is asserted. A run already started is not affected.
+
+The divider's phase flop is reset asynchronously only while both ``rst_n`` and
+``rst_axi_n`` are asserted, so ``axi_clk`` runs during a reset of either domain
+alone and stops while both are asserted.
+
+Minimum reset lengths
+---------------------
+
+Each minimum length covers every pipeline, gate and handshake that the reset
+must clear while it is asserted.
+
+``rst_n``, 16 ``clk`` cycles. The longest effects, counted in ``clk`` edges from
+the fall of ``rst_n`` at the top pin, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - step
+     - edges
+     - total
+   * - top ``reset_sync`` asserts asynchronously
+     - 0
+     - 0
+   * - top reset register (ungated), drives the partitions' ``rst_n`` pins
+     - 1
+     - 1
+   * - partition ``reset_sync`` asserts, partition reset pipeline register
+     - 1
+     - 2
+   * - root gate enable register opens the root gate
+     - 1
+     - 3
+   * - first gated edge, every register behind the root and group gates is reset
+     - 1
+     - 4
+   * - AXI side: top reset register seen by ``sync_2ff`` in ``axi_clk``
+       (up to 2 edges to the first ``axi_clk`` edge, then 2 more)
+     - 4
+     - 5
+   * - AXI side answers a pending settings access (one ``axi_clk`` edge)
+     - 2
+     - 7
+
+The longest chain is 7 edges. We set the minimum at 16, about twice that, to
+leave room for a pipeline register on the reset's way along the spine that the
+floorplan may need. After ``rst_n`` rises, a partition takes ``cfg_req`` and
+sense beats at most 4 ``clk`` cycles after the rise at its pin.
+
+``rst_axi_n``, 16 ``clk`` cycles (8 ``axi_clk`` cycles). The AXI registers take
+their reset within 3 ``axi_clk`` edges (reset register, gate enable, first gated
+edge), that is 6 ``clk`` cycles. The longer effect is a settings access already
+issued on the ``cfg_`` bus. Its ``cfg_ack`` comes at most 8 ``clk`` cycles after
+``cfg_req`` at the partition pins, plus one spine register each way and the
+bridge's capture, 11 cycles. The bridge must still be in reset when it arrives,
+so that it is not taken for the answer to the next access. With 2 cycles for the
+bridge's ``clk`` half to see the AXI reset, that makes 13 cycles, which we round
+up to 16, a whole number of ``axi_clk`` cycles with margin.
+
+``trst_n``, 2 ``tck`` cycles (20 ns). The TAP's flops are reset asynchronously
+and need no edge. The ``clk`` side's copy must assert and drop a TAP request in
+flight, which takes at most 3 ``clk`` edges through ``sync_2ff`` and 1 more, 4 ns.
+A test controller times ``trst_n`` in ``tck`` periods, so we give the length as 2
+of them. They cover the 4 ns five times and the recovery of the TAP's flops
+before the next ``tck`` edge.
+
+Power-up order
+--------------
+
+All three resets are held low from power-up until the supplies are stable and
+``clk`` runs. While ``rst_n`` and ``rst_axi_n`` are both low, ``axi_clk`` is
+stopped. ``rst_n`` must then stay low for at least 16 ``clk`` cycles with ``clk``
+running. ``rst_n`` and ``rst_axi_n`` may be released together or in either
+order. When they rise together, the divider starts with ``rst_n`` and the AXI
+domain stays in reset for the first 2 ``axi_clk`` edges of the running divider,
+on which its registers take their reset because its root gate is opened by the
+reset itself. ``trst_n`` may be released at any time after 2 ``tck`` cycles, or
+held low with ``tck`` parked for as long as the board needs. Software starts
+with the sequence given in the integration notes.
+
+Clock gating
+------------
+
+Each partition has a root clock gate (``clock_gate``, an ICGx1 with its test
+enable on ``scan_en``) at its clock pin, instantiated in the RTL. A small ungated
+group sits before it: the reset synchronizer and pipeline register, the port
+registers of ``sns_valid``, ``cfg_req`` and the ``mbist_`` inputs, which wake the
+partition, and the root gate's enable register. The root gate is open while the
+reset is asserted, while a wake-up input is seen, while a codeword or a table
+build is in progress and while an output handshake is pending. Behind it,
+synthesis infers a gate for every register group that has an enable, and the
+reset opens those too. The ``cfg_`` address and data are held from ``cfg_req``
+to ``cfg_ack``, so their port registers can sit behind the root gate. A sense
+beat is taken only with ``sns_ready`` high, by which time the gate is open.
+
+The top has root gates of its own on its ``clk`` groups (concentrator, retry
+manager, MBIST controller) and on the ``axi_clk`` domain, with an ungated group
+of reset synchronizers, the divider and the synchronizers' first stages. The
+target is at least 90% of all flops behind a gate. About 10 ungated flops in a
+partition of roughly 6,000 leave ample room.
+
+Test
+====
+
+Scan
+----
+
+The design is full scan. Each partition has 4 chains (``scan_in[3:0]``,
+``scan_out[3:0]``) and the top 16. Each top chain runs through two partition
+chains and a share of the top's own flops, and the chain lengths are within 10%
+of each other. The flops that are reset asynchronously (the ``reset_sync``
+flops, the TAP and the divider's phase flop) stay off the chains, and no chain
+ends on the first stage of a synchronizer. The chains are stitched after
+synthesis by placement order, so ``scan_out`` is tied to 0 in the RTL. Shift
+runs at 100 MHz on ``tck``, with every clock gate opened by ``scan_en``.
+
+MBIST
+-----
+
+The MBIST controller runs March C- on all 88 macros at once over each
+partition's ``mbist_`` bus: write 0 to every address, then (read 0, write 1) and
+(read 1, write 0) up the addresses, (read 0, write 1) and (read 1, write 0) down
+the addresses, and a final read of 0. Each operation is one bus cycle over 256
+addresses, and a macro ignores the addresses at or above its depth. A run is
+10 x 256 = 2,560 operations, plus at least 4 cycles in which the last read is
+repeated so that its result reaches ``mbist_fail``, about 2.6 us in all.
+
+A run starts from an AXI write of MBIST_CTRL or from the TAP instruction
+MBIST_START, and only when every channel is disabled and idle. Otherwise the
+start is refused and flagged. While it runs, each partition holds its decoder
+idle and gives its RAMs to the test. At the end, MBIST_FAIL holds one fail bit
+per partition and the pass bit is set when all are 0. RAM contents are undefined
+after a run, and every run clears TABLES_VALID, so software must reload the
+mixture tables before it enables a channel again. The MBIST netlist simulation
+runs this sequence on the final netlist with the macro models.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The first estimate of the partition is 92 x 152 um, placed R0 with its sense
+edge north and its spine edge south. The posterior RAMs and one check RAM stand
+in a column on the west edge with their pins facing east (4 x 28 + 33.6 =
+145.6 um of the 152 um height). The V2C RAMs and the other check RAM form the
+same column on the east edge, pins facing west. The mixture RAM sits at the
+north between them, pins facing the table builder. The logic fills the space
+between the columns: table builder and mapper at the north, shifters and
+min-sum in the middle, scheduler and port registers at the south. The sense
+pins lie on the north edge. Every other pin lies on the south edge within its
+west 40%, so that the partitions in front of the keep-out reach past it. Signals
+route on M1 to M6, and the supply pins are the partition's M6 straps.
+
+Top
+---
+
+The top is about 420 x 392 um. The partitions stand in two rows of four, the
+north row (``u_chan0`` to ``u_chan3``) placed R0 and the south row (``u_chan4``
+to ``u_chan7``) placed MX, so every partition's sense pins face the die edge and
+its other pins face the spine. The width is 4 x 92 um of partitions, 3 plain
+channels of 12 um and an 8 um margin at each side (368 + 36 + 16 = 420). The
+height is 2 x 152 um of partitions, an 80 um spine and a 4 um margin at the
+north and south edges (304 + 80 + 8 = 392).
+
+The sense ports of channels 0 to 3 sit on the north edge and those of 4 to 7 on
+the south edge, each in front of its partition. The host bus, AXI4-Lite, retry
+requests, ``clk`` and the resets sit on the west edge within the spine's
+height, and the test ports on the east edge. The spine holds the register block,
+retry manager, concentrator output stage and clock root at its west end, the
+MBIST controller and TAP east of them, and each partition's decision pipeline
+register near that partition.
+
+The monitor keep-out is 40 x 40 um on the spine's centre line, its centre 60 um
+east of the die's centre, at (270, 196) um. It carries a placement blockage and
+routing blockages on M1 to M7. With an 80 um spine a 20 um strip stays free on
+each side of it for the concentrator's buses, the clock trunk and the M7
+straps that route around it. The top routes signals on M1 to M7 and joins the
+partitions' M6 straps with M7. Power comes down an M8 and M9 mesh from bumps at a
+50 um pitch over the whole die, VDD and VSS alternating, about 64 bumps.
+
+Budgets
+=======
+
+Area
+----
+
+26,000 cells at about 0.17 um2 give 4,400 um2 of standard cells per partition,
+and the 11 macros take 2,790 um2 (8 x 234.1 + 2 x 280.9 + 351.1). At 54%
+utilization that needs a core of about 13,300 um2, which the 92 x 152 um
+outline (13,984 um2 with its edge margins) gives. The top's 15,000 cells take
+about 2,550 um2 of the spine's 33,600 um2 (420 x 80), so the spine is set by
+routing and the keep-out, not by area. The outline is fixed at RTL freeze from
+the synthesized area.
+
+Timing
+------
+
+Every partition port is registered inside the partition, so each path between
+the levels gets one whole cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - interface
+     - outside the level
+     - inside the level
+     - clock
+   * - sense inputs at the top
+     - 400 ps
+     - 600 ps, ending at the partition pin
+     - ``clk``
+   * - sense inputs at the partition
+     - 500 ps
+     - 500 ps
+     - ``clk``
+   * - partition spine-side ports
+     - 550 ps
+     - 450 ps
+     - ``clk``
+   * - host bus outputs
+     - 550 ps
+     - 450 ps
+     - ``clk``
+   * - AXI4-Lite ports
+     - 900 ps
+     - 1,100 ps
+     - ``axi_clk``
+   * - retry request ports
+     - 500 ps
+     - 500 ps
+     - ``clk``
+
+The partition's 500 ps on sense inputs leaves the top 100 ps for its port buffer
+and the wire to the partition pin. Minimum delays are 0, so the sense inputs
+need a hold delay equal to the partition's clock insertion. The AXI ports are
+timed against ``axi_clk``, whose phase is forwarded on ``axi_phase``. Setup
+uncertainty is 30 ps and hold uncertainty 10 ps at every level.
+
+IR drop
+-------
+
+The limit is 3% per rail at 1.25 times full-load power, which is 2.4% at the
+full-load power that sign-off computes. The drops of the two levels add, so the
+top takes 1.6% (bumps to the partition pins) and each partition 0.8% (its pins
+to its cells). Each partition is judged at its own full-load power, with the
+requirements' macro powers in place of the views' placeholders.
+
+Power
+-----
+
+At SS and 100 C an SLVT cell leaks about 154 nW, an LVT cell 24 nW and an RVT cell
+3.5 nW (the plan's estimate from the kit's views), and a clock gate saves no
+leakage. At the allowed 32% SLVT with the rest LVT, the 223,000 cells would leak
+about 15 mW, against an estimated full-load standard-cell power of about 150 mW.
+That is two thirds of the idle budget of 15% spent on leakage alone. So SLVT is
+used only on the layer loop's critical paths, cells with slack are moved to RVT
+after routing, and the idle ratio is checked from the first layout on.
+
+The two-channel ratio follows from the idle floor. If idle is about 10% of full
+load and each decoding channel adds an eighth of the rest, two channels give
+10 + 2 x 90 / 8 = 32.5%, within the 40% limit. Both ratios are measured on the
+sustained workload of the top testbench, which runs an idle phase, a two-channel
+phase and a full-load phase of all eight channels decoding worst-case codewords
+to the iteration limit.
