@@ -189,13 +189,33 @@ module table_builder (
           ref_low <= refs_q[9:0];
           ref_high <= refs_q[9:0];
         end
+        3'd1: begin
+          ref_low <= refs_q[9:0];
+          ref_high <= refs_q[19:10];
+        end
+        3'd2: begin
+          ref_low <= refs_q[19:10];
+          ref_high <= refs_q[29:20];
+        end
+        3'd3: begin
+          ref_low <= refs_q[29:20];
+          ref_high <= refs_q[39:30];
+        end
+        3'd4: begin
+          ref_low <= refs_q[39:30];
+          ref_high <= refs_q[49:40];
+        end
+        3'd5: begin
+          ref_low <= refs_q[49:40];
+          ref_high <= refs_q[59:50];
+        end
+        3'd6: begin
+          ref_low <= refs_q[59:50];
+          ref_high <= refs_q[69:60];
+        end
         3'd7: begin
           ref_low <= refs_q[69:60];
           ref_high <= refs_q[69:60];
-        end
-        default: begin
-          ref_low <= refs_q[10*(issue_index[4:2]-3'd1) +: 10];
-          ref_high <= refs_q[10*issue_index[4:2] +: 10];
         end
       endcase
       mean_1 <= mean[issue_index[1:0]];
