@@ -182,10 +182,13 @@ choice of shifts and H_par is invertible. For the shifts above, det(H_par) has 5
 terms.
 
 The encoder computes parity = H_par^-1 H_info u over GF(2), where u is the
-information vector. The check ``model/ldpc_code.py --check`` in the reference
-model recomputes the distinct differences of every layer pair, the pattern
-determinant and det(H_par) over R, and encodes and checks random codewords. It
-fails on a shift table that breaks any of these.
+information vector. The reference model's check, ``model/ldpc_code.py --check``,
+recomputes both properties from the shift table: the distinct differences of
+every layer pair, and the rank of the pattern (4 over GF(2)) and of the expanded
+128 x 128 parity part (128). It also checks the column memberships and weights,
+the schedule's read and write cycles, and that random information words encode
+to a zero syndrome. It fails on a shift table that breaks any of these
+(``--perturb-shift`` gives one).
 
 Fixed-point widths
 ==================
@@ -459,7 +462,7 @@ While layer 3 writes back, the sign of each new posterior is rotated into the
 check order of all four layers and accumulated. Column 35 of layer 3 is written
 at t0 + 78, and the verdict is known at t0 + 80. The next iteration has already
 started reading in its slot at t0 + 44. No RAM write of the new iteration comes
-before t0 + 82, so on a zero syndrome the new iteration is cancelled before it
+before t0 + 82 (its first posterior write would be at t0 + 87), so on a zero syndrome the new iteration is cancelled before it
 changes any RAM, and the decision read-out starts at t0 + 81. The testbench
 asserts that a cancelled iteration asserts no RAM write enable.
 
