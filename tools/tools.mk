@@ -1,0 +1,22 @@
+# Tool command lines of the build (included by the Makefile)
+
+# Synthesis: gatesyn with the project's script; argument words are OUT_DIR SDC FILES
+SYNTH_TOOL := gatesyn
+SYNTH_RUN = $(SYNTH_TOOL) --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(2) $(3)
+
+# Layout stages: laypnr runs OpenROAD Tcl scripts; each log is scanned by the hook
+PNR_TOOL := laypnr
+PNR_RUN = $(PNR_TOOL) -exit $(1) 2>&1 | tee $(2); test $${PIPESTATUS[0]} -eq 0 && tools/pnr_log_check.sh $(2)
+
+# Equivalence: eqcheck, with a job written by tools/eqcheck_job.tcl
+EQUIV_TOOL := eqcheck
+EQUIV_PREPARE = tclsh tools/eqcheck_job.tcl $(1) $(2) $(3)
+EQUIV_RUN = cd $(1) && $(EQUIV_TOOL) --config job.yaml
+
+# Reference for the equivalence check, written by the synthesis tool from the RTL
+EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(1) --remove-port scan_out --threads 8 $(foreach lib,$(2),--lib $(lib)) -o $(3) $(4)
+
+# Simulation: poppy
+SIM_TOOL := poppy
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version; $(SIM_TOOL) --version
