@@ -1,0 +1,89 @@
+# Channel partition: settings of the layout stages
+
+# Design and places
+set design ldpc_channel
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build build/channel
+set threads 8
+set_thread_count $threads
+
+# Libraries: slow corner, every flavour, memories from their run-time copies
+set nldm $platform/lib/NLDM
+set liberty_files {}
+foreach vt {RVT LVT SLVT} {
+  lappend liberty_files \
+    $nldm/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $nldm/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $nldm/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $nldm/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+set macro_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32}
+foreach master $macro_masters {
+  lappend liberty_files $build/lib/$master.lib
+}
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+  lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  lappend lef_files $platform/lef/$master.lef
+}
+
+# Floorplan
+# The outline keeps the plan's aspect (152 um over 92 um) and is sized from the
+# netlist so that cells, taps and memories fill 54% of the core.
+set target_utilization 0.54
+set aspect_ratio [expr {152.0 / 92.0}]
+# Taps, repair buffers and the scan swap's larger flops, on top of the netlist
+set cell_area_growth 1.06
+set core_margin 1.08
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set macro_halo 1.08
+
+# Memory columns: instance name patterns, north to south
+set west_column {u_post0 u_post1 u_post2 u_post3 u_chk0}
+set east_column {u_v2c0 u_v2c1 u_v2c2 u_v2c3 u_chk1}
+set north_macro u_mix
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set sense_ports {sns_*}
+# Spine-side pins stay within this share of the south edge, from its west end
+set spine_pin_share 0.40
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid (the partition's supply pins are its M6 straps)
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.300
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+
+# Routing layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+
+# Scan
+set scan_chains 4
+set scan_length_tolerance 0.10
+set scan_flop_pattern {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$}
+set scan_flop_twin {SDFHx%s_ASAP7_75t_%s}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+# First stages of synchronizers may not end a chain
+set sync_first_stage_pattern {(^|\.)meta(\[0\])?$}
+
+# Placement
+set place_density 0.60
