@@ -1,0 +1,50 @@
+# Channel partition ldpc_channel
+include = "signoff/ldpc_channel.limits.toml"
+design = "designs/ldpc_channel.json"
+
+[files]
+synth = "build/channel/synth.v"
+def = "build/channel/final.def"
+gds = "build/channel/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_channel.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_channel_shift.sdc"]
+
+# Memories: the behavioural models, and Liberty copies without the kit's placeholder power
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+lib = { typical = "build/channel/lib/fakeregfile_64x64.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+lib = { typical = "build/channel/lib/fakeregfile_128x64.lib" }
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+lib = { typical = "build/channel/lib/fakeram7_256x32.lib" }
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, scan_mode = 0 }
+stage = "layout"
+reason = "the scan chains are stitched in the layout; the RTL ties scan_out low and reads neither scan_in nor scan_mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset from the top, asserted asynchronously and released through the partition's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the same reset in scan shift, where the synchronizer's flops stay off the chains"
