@@ -1,0 +1,146 @@
+# Sardoal-LDPC build: synthesis, layout stages, checks and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PYTHON ?= python3
+
+include tools/tools.mk
+
+CHANNEL := build/channel
+CHANNEL_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/ldpc_channel.json"))["files"]))')
+MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32
+MACRO_LIBS := $(MACROS:%=$(CHANNEL)/lib/%.lib)
+CHANNEL_FLOW := flow/channel/settings.tcl
+CHANNEL_SDC := constraints/ldpc_channel.sdc constraints/ldpc_channel_shift.sdc
+
+# Slow-corner Liberty of every flavour, as the layout stages read them
+CELL_LIBS := $(foreach vt,RVT LVT SLVT,\
+  $(PLATFORM_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(PLATFORM_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+# A stage reruns only when the content of its inputs changes: each stamp holds their
+# hashes and is rewritten only when these differ, since CI starts from an empty build/.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE help synth floorplan scan place picture eqcheck early check-floorplan \
+	check-floorplan-bad ci signoff model-check channel clean-channel tool-versions
+
+help:
+	@echo "targets: synth floorplan scan place picture eqcheck early check-floorplan"
+	@echo "         check-floorplan-bad ci signoff clean-channel tool-versions"
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+# Memories' Liberty without the kit's placeholder power
+$(CHANNEL)/lib/%.lib: $(PLATFORM_LIB)/%.lib flow/channel/macro_liberty.tcl
+	tclsh flow/channel/macro_liberty.tcl $< $@
+
+# Synthesis
+$(CHANNEL)/synth.stamp: $(CHANNEL_RTL) $(CHANNEL_SDC) $(MACRO_LIBS) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(CHANNEL)/synth.v: $(CHANNEL)/synth.stamp
+	$(call SYNTH_RUN,$(CHANNEL),constraints/ldpc_channel.sdc,$(CHANNEL_RTL)) 2>&1 | tee $(CHANNEL)/synth.log
+
+synth: $(CHANNEL)/synth.v
+
+# Floorplan, scan and placement
+$(CHANNEL)/floorplan.stamp: $(CHANNEL)/synth.v flow/channel/floorplan.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) FORCE
+	$(stamp)
+
+$(CHANNEL)/floorplan.odb: $(CHANNEL)/floorplan.stamp
+	$(call PNR_RUN,flow/channel/floorplan.tcl,$(CHANNEL)/floorplan.log)
+
+$(CHANNEL)/scan.stamp: $(CHANNEL)/floorplan.odb flow/channel/scan.tcl $(CHANNEL_FLOW) FORCE
+	$(stamp)
+
+$(CHANNEL)/scan.odb: $(CHANNEL)/scan.stamp
+	$(call PNR_RUN,flow/channel/scan.tcl,$(CHANNEL)/scan.log)
+
+$(CHANNEL)/place.stamp: $(CHANNEL)/scan.odb flow/channel/place.tcl $(CHANNEL_FLOW) FORCE
+	$(stamp)
+
+$(CHANNEL)/place.def $(CHANNEL)/place.v &: $(CHANNEL)/place.stamp
+	$(call PNR_RUN,flow/channel/place.tcl,$(CHANNEL)/place.log)
+
+floorplan: $(CHANNEL)/floorplan.odb
+scan: $(CHANNEL)/scan.odb
+place: $(CHANNEL)/place.def
+
+# Picture of the placed partition, kept small for the repository
+runs/ldpc_channel_placed.png: $(CHANNEL)/place.def flow/channel/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/channel/picture.tcl 2>&1 | tee $(CHANNEL)/picture.log
+
+picture: runs/ldpc_channel_placed.png
+
+# Equivalence of the placed netlist with the RTL (scan_out removed, scan_en held low)
+$(CHANNEL)/eqcheck/pass: $(CHANNEL)/place.v $(CHANNEL)/synth.v $(CHANNEL_RTL) tools/eqcheck_job.tcl
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	$(call EQUIV_REFERENCE,ldpc_channel,$(CELL_LIBS) $(MACRO_LIBS),$(@D)/in/ref.v,$(CHANNEL_RTL))
+	$(call EQUIV_PREPARE,$(@D),$(CHANNEL)/place.v,$(CHANNEL)/stages $(CELL_LIBS) $(MACRO_LIBS))
+	$(call EQUIV_RUN,$(@D))
+	touch $@
+
+eqcheck: $(CHANNEL)/eqcheck/pass
+
+# Sign-off's constraint and tap checks on the placed partition
+early: $(CHANNEL)/place.def
+	signoff run signoff/ldpc_channel.toml --early $(CHANNEL)/place.def
+
+# Floorplan and scan targets held against the placed partition
+check-floorplan: $(CHANNEL)/place.def
+	CHECK_DEF=$(CHANNEL)/place.def openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The same check on a floorplan that breaks every rule: it must fail
+check-floorplan-bad:
+	@if CHECK_DEF=tests/cases/floorplan_bad/ldpc_channel.def openroad -exit -no_init scripts/check_floorplan.tcl \
+	    > $(CHANNEL)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+	  grep FAIL $(CHANNEL)/check_floorplan_bad.log; echo "check_floorplan failed the bad floorplan, as it must"; \
+	fi
+
+# Continuous integration
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+CI_TOP_TARGETS ?=
+
+model-check:
+	$(PYTHON) model/ldpc_code.py --check
+	if ls model/test_*.py >/dev/null 2>&1; then $(PYTHON) -m unittest discover -s model -p 'test_*.py'; fi
+
+ci: model-check
+	signoff run signoff/ldpc_channel.toml --only $(SIGNOFF_CI_CHECKS)
+	signoff run signoff/sardoal_ldpc.toml --only $(SIGNOFF_CI_CHECKS)
+	$(MAKE) place
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	mkdir -p $(CHANNEL) && $(MAKE) check-floorplan-bad
+	$(if $(CI_TOP_TARGETS),$(MAKE) $(CI_TOP_TARGETS))
+
+# Full sign-off of every level, from a clean build
+signoff:
+	$(MAKE) place
+	signoff run signoff/ldpc_channel.toml
+
+channel: place picture
+
+clean-channel:
+	rm -rf $(CHANNEL)
+
+FORCE:
+
+-include flow/top/top.mk

@@ -1,0 +1,180 @@
+# Floorplan and scan targets of the channel partition, held against a placed DEF
+#
+#   CHECK_DEF=build/channel/place.def openroad -exit -no_init scripts/check_floorplan.tcl
+#
+# Targets come from the flow's settings. Each rule prints PASS or FAIL; any FAIL, or a
+# rule that cannot be checked, ends the run with an error.
+
+source flow/channel/settings.tcl
+foreach lef $lef_files { read_lef $lef }
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+set failures 0
+proc verdict {rule ok text} {
+  if {$ok} { puts "PASS $rule: $text" } else { puts "FAIL $rule: $text"; incr ::failures }
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Utilization: cells, taps and memories over the core, within 3 points of the target
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+set target [expr {100.0 * $target_utilization}]
+verdict utilization [expr {abs($utilization - $target) <= 3.0}] \
+  [format "%.1f%% of %.0f um2 (target %.0f%%)" $utilization $core_area $target]
+
+# Pin sides: sense ports on the north edge, all others on the south edge's west part
+set wrong_side {}
+set spine_end [expr {[$die xMin] + $spine_pin_share * [$die dx]}]
+set pins 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  incr pins
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set sense [string match $sense_ports $name]
+  if {$sense && [$box yMax] != [$die yMax]} { lappend wrong_side $name }
+  if {!$sense && ([$box yMin] != [$die yMin] || [$box xMax] > $spine_end)} { lappend wrong_side $name }
+}
+verdict pin_sides [expr {$pins > 0 && ![llength $wrong_side]}] \
+  "$pins pins, [llength $wrong_side] off their edge [lrange $wrong_side 0 7]"
+
+# Memories: columns flush with the west and east core edges, north memory at the north edge
+proc find_macro {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])${name}(\[./\]u_macro)?\$" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+proc check_macros {names orientation edge} {
+  set bad {}
+  set previous ""
+  foreach name $names {
+    set found [find_macro $name]
+    if {[llength $found] != 1} { lappend bad "$name missing"; continue }
+    set box [$found getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    if {[$found getOrient] ne $orientation} { lappend bad "$name [$found getOrient]" }
+    switch $edge {
+      west { set flush [expr {[$box xMin] == [$core xMin]}] }
+      east { set flush [expr {[$box xMax] == [$core xMax]}] }
+      north { set flush [expr {[$box yMax] <= [$core yMax] && [$core yMax] - [$box yMax] < [$box dy]}] }
+    }
+    if {!$flush} { lappend bad "$name off the $edge edge" }
+    if {$previous ne "" && [$box yMax] > [$previous yMin]} { lappend bad "$name out of order" }
+    set previous $box
+  }
+  return $bad
+}
+set bad [concat [check_macros $west_column MY west] [check_macros $east_column R0 east] [check_macros [list $north_macro] R90 north]]
+set macros 0
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { incr macros } }
+verdict memories [expr {$macros == 11 && ![llength $bad]}] "$macros macros; [join $bad {, }]"
+
+# Scan chains: traced from scan_in[i] through SI pins (and any buffers) to scan_out[i]
+proc loads_through_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set outputs [lmap mterm [$master getMTerms] { expr {[$mterm getIoType] eq "OUTPUT" ? $mterm : [continue]} }]
+    set inputs [lmap mterm [$master getMTerms] { expr {[$mterm getIoType] eq "INPUT" ? $mterm : [continue]} }]
+    if {[llength $inputs] == 1 && [llength $outputs] == 1 && ![$master isBlock]} {
+      set next [[$inst findITerm [[lindex $outputs 0] getName]] getNet]
+      if {$next ne "NULL"} { lappend found {*}[loads_through_buffers $next] }
+    } else {
+      lappend found $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] { lappend found $bterm }
+  return $found
+}
+set lengths {}
+set chain_faults {}
+set on_chains 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [$block findNet "scan_in\[$chain\]"]
+  set length 0
+  set last ""
+  while {$net ne "NULL" && $length < 100000} {
+    set next_si {}
+    set ends {}
+    foreach load [loads_through_buffers $net] {
+      if {[string match *BTerm* [$load getClassName]]} { lappend ends [$load getName]; continue }
+      if {[$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "SI"} { lappend next_si $load }
+    }
+    if {[llength $next_si] == 1} {
+      set last [[lindex $next_si 0] getInst]
+      incr length
+      set net [[$last findITerm QN] getNet]
+    } else {
+      if {[llength $next_si] > 1} { lappend chain_faults "chain $chain forks" }
+      if {"scan_out\[$chain\]" ni $ends} { lappend chain_faults "chain $chain does not reach scan_out\[$chain\]" }
+      break
+    }
+  }
+  if {$last ne "" && [regexp $sync_first_stage_pattern [$last getName]]} {
+    lappend chain_faults "chain $chain ends on [$last getName]"
+  }
+  lappend lengths $length
+  incr on_chains $length
+}
+set scan_flops 0
+foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops } }
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+set even [expr {$shortest > 0 && $longest <= $shortest * (1 + $scan_length_tolerance)}]
+verdict scan_chains [expr {$even && $on_chains == $scan_flops && ![llength $chain_faults]}] \
+  "lengths $lengths, $on_chains of $scan_flops scan flops on chains; [join $chain_faults {, }]"
+
+# Routing layers: the flow stops at the partition's top layer, and pins and supply straps stay at or under it
+set tech [[ord::get_db] getTech]
+set top_level [[$tech findLayer $top_routing_layer] getRoutingLevel]
+set over {}
+foreach setting [list $signal_layers $clock_layers] {
+  set highest [lindex [split $setting -] end]
+  if {[[$tech findLayer $highest] getRoutingLevel] > $top_level} { lappend over "setting $setting" }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { lappend over "pin [$bterm getName] on [$layer getName]" }
+    }
+  }
+}
+set supply_pins_top 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { lappend over "[$net getName] on [$layer getName]" }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $top_routing_layer} { incr supply_pins_top }
+      }
+    }
+  }
+}
+verdict routing_layers [expr {![llength $over] && $supply_pins_top > 0}] \
+  "top layer $top_routing_layer, $supply_pins_top supply pin shapes on it; [lrange $over 0 5]"
+
+if {$failures} { error "check_floorplan: $failures rules failed" }
+puts "check_floorplan: all rules pass"
