@@ -1,0 +1,236 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started.
+Each finding came with a concrete failing case. A second review then worked
+cases through the refined plan, with the code and the reset scheme in detail.
+The table keeps every finding, its severity, what was done, and the test or run
+that covers it. Bench runs are named by their plusargs. "Partition bench" and
+"top bench" are the self-checking testbenches of ``ldpc_channel`` and
+``sardoal_ldpc``.
+
+Findings of the design review of the plan
+=========================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With a back-substitution parity part, layer 3 lacks two parity columns,
+       so the syndrome formed during its write-back is wrong for almost every
+       correct codeword. Every codeword then runs to the limit, fails and is
+       re-read three times.
+     - high
+     - Layer 3 has a circulant in every column, and the parity pattern (1101,
+       0110, 0011, 1111) is invertible over GF(2), so the parity part is
+       invertible for any shifts.
+     - The reference model's code check. ``+test=converge`` in both benches
+       checks the iteration count of codewords that converge after 1, 2 and 3
+       iterations against the model.
+   * - R2
+     - Three iterations counted as 3 x 176 cycles left out the 35-cycle tail
+       of the last write-back, so decoding after the load gave 605 to 607
+       cycles, over the 600-cycle goal.
+     - high
+     - The first layer of the first iteration takes its columns from the
+       mapper and keeps pace with the beats. The corrected budget is 569
+       cycles.
+     - ``+test=converge`` prints latency_cycles, held to 600 by a goal.
+       ``+test=workload`` runs codewords back to back.
+   * - R3
+     - A final iteration takes 212 cycles from its first read to its verdict.
+       Read as the iteration length, that breaks the 176-cycle goal, and
+       waiting for the verdict before the next iteration would make every
+       iteration 213 cycles.
+     - medium
+     - The iteration length is the start-to-start distance of 176 cycles. The
+       next iteration starts in its slot, and the verdict at t0 + 80 cancels it
+       before its first RAM write.
+     - ``+test=converge`` prints iteration_cycles, held to 176 by a goal. A
+       bench assertion checks that a cancelled iteration writes no RAM.
+   * - R4
+     - At power-up with ``rst_n`` low and no traffic, the root gate stays
+       closed, so no register behind it sees an edge and ``sns_ready``,
+       ``dec_valid`` and ``fail_valid`` keep their power-up values.
+     - high
+     - An ungated group at each partition's clock pin holds the reset pipeline,
+       the wake-up registers and the gate's enable register. The synchronized
+       reset opens every gate, and the minimum reset length covers pipeline and
+       gate latency.
+     - ``+test=resets`` in both benches, at the minimum length from a random
+       start. The four-state reset check with no traffic, and the gate-level
+       runs from an all-ones start.
+   * - R5
+     - A TAP reset released through a ``tck`` synchronizer does nothing while
+       the board parks ``tck`` with ``trst_n`` low. From an all-ones start the
+       MBIST start bit is 1 and a run wipes all 88 RAMs after ``rst_n`` rises.
+     - high
+     - The TAP's flops are reset asynchronously by ``trst_n`` and kept off the
+       scan chains. The ``clk`` side ignores TAP requests while its
+       synchronized copy of ``trst_n`` is asserted.
+     - ``+test=tap_parked`` in the top bench, from a random start with
+       ``tck`` parked and ``trst_n`` low: no MBIST run, decoding passes.
+   * - R6
+     - A ``cfg_req`` held for one ``axi_clk`` cycle is seen at two ``clk``
+       edges, so a table write happens twice, and a one-cycle ack on the wrong
+       phase is missed and hangs the write response.
+     - medium
+     - A bridge in the register block issues each access as a one-cycle
+       request on ``clk``, qualified by the AXI clock's phase, and holds the ack
+       until the next ``axi_clk`` edge.
+     - ``+test=tables`` in the top bench: AXI table writes that collide with
+       the table builder, checked word by word through the decoded results.
+   * - R7
+     - MBIST started from AXI while a channel is at iteration 5 leaves every RAM
+       at zero. The all-zero word passes the syndrome, and 1,024 zero bits go
+       out marked corrected.
+     - medium
+     - MBIST starts only when every channel is disabled and idle, and otherwise
+       sets a refused bit. Software reloads the tables after a run.
+     - ``+test=mbist`` in the top bench starts MBIST mid-decode and expects the
+       refusal and correct decisions. The MBIST netlist simulation.
+   * - R8
+     - With ``rst_n`` alone low, AXI accepts a write to a partition setting.
+       Its response is either held for 40 cycles or the half-done handshake is
+       cleared and the write lost.
+     - medium
+     - The core reset reaches ``axi_clk`` through a synchronizer, and settings
+       accesses get SLVERR at once while it is asserted. The AXI clock divider
+       runs during a reset of either domain alone.
+     - ``+test=resets`` in the top bench, each reset alone in mid-traffic and
+       an access in the first cycle after it ends.
+   * - R9
+     - Sign-off adds the specified macro power on top of the views' own,
+       which already give about 5.5 mW per register file. A partition would
+       count about 74 mW of macro power instead of 16.6 mW, and a grid sized
+       to 2.4% would read about 6.7%.
+     - high
+     - The flow and sign-off read the macros through a run-time copy of their
+       Liberty with internal and leakage power removed.
+     - The partition's power report, which must show 16.6 mW of macro power.
+   * - R10
+     - With a 60 um spine, the keep-out leaves two 10 um strips, each carrying
+       about 270 nets, about 80% of the horizontal tracks.
+     - medium
+     - An 80 um spine, which leaves 20 um strips, and partition spine-side pins
+       within the west 40% of the edge.
+     - A top global route without overflow before the outline is fixed, and
+       the floorplan check of the spine and pin sides.
+
+Lesser remarks
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 9 30 25
+
+   * - remark
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Mixture reads from AXI would enable a RAM in an idle partition.
+     - low
+     - The tables are write-only. A read returns 0 and leaves the RAM disabled.
+     - ``+test=tables`` in the partition bench reads MIX words back as 0. The
+       testbench's assertion on RAM enables while idle.
+   * - 64 lanes need 512-bit words that the macros do not give.
+     - low
+     - LANES is fixed at 32. Sixteen lanes would give 320-cycle iterations,
+       above the 176-cycle goal, so no trial is needed.
+     - The iteration_cycles goal.
+   * - SLVT leakage at SS and 100 C could use most of the idle budget.
+     - medium
+     - SLVT only on the layer loop's critical paths, cells with slack moved
+       to RVT after routing.
+     - The SLVT share script and the idle power ratio of the workload run.
+   * - Most macro inputs need a hold buffer at FF.
+     - low
+     - None needed in the plan. Hold repair inserts them, and the count is an
+       estimate on typical-only views.
+     - Hold at FF in sign-off.
+   * - Sense inputs need their own budget inside the partition.
+     - low
+     - 500 ps outside the partition, leaving the top 100 ps.
+     - The port budget check of both levels.
+   * - Gated registers would go untimed in shift mode with ``scan_en`` held.
+     - low
+     - The flow's shift constraints leave ``scan_en`` free. Sign-off's shift
+       mode holds it by case analysis.
+     - Shift-mode timing, and the scan shift simulation.
+   * - The outcome of races was not stated: a mixture update against the
+       table builder, settings changed mid-codeword, iteration limits of 0 and
+       above 10, MBIST from the TAP and AXI at once or reset mid-run.
+     - medium
+     - Each is stated in the interface specification, section Requests that
+       meet.
+     - ``+test=tables`` and ``+test=iterlimit`` in the partition bench,
+       ``+test=mbist`` in the top bench.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A layer with all 36 columns cannot have distinct shift differences
+       against another full layer, since only 32 values exist, so full layers
+       leave 4-cycles.
+     - high
+     - The code of the specification: layers 0 to 2 have at most 32
+       circulants, and every pair of layers has distinct differences.
+     - The reference model's code check, and ``+test=converge``.
+   * - 2
+     - The first layer of the first iteration skipped the columns it lacks,
+       so their channel LLRs never reached the posterior RAM.
+     - high
+     - That layer gives all 36 columns a slot and writes the missing ones
+       back unchanged.
+     - ``+test=converge`` and ``+test=workload``, bit-exact against the model.
+   * - 3
+     - While both resets are asserted ``axi_clk`` stops, so the synchronous
+       AXI registers are never reset and AXI outputs hold their power-up
+       values.
+     - high
+     - The AXI ready and valid outputs are forced low straight from the
+       asserted AXI reset, and the AXI reset is released only after 2
+       ``axi_clk`` edges of the running divider.
+     - ``+test=resets`` in the top bench with both resets together, and the
+       four-state reset check.
+   * - 4
+     - The AXI logic sampled the asynchronously asserted core-reset flag
+       directly, a metastable crossing. The same held for the ``clk`` side's
+       copy of ``trst_n``.
+     - medium
+     - Both enter their domain through ``sync_2ff`` from a register, and a
+       pending access is answered once from the synchronized flag.
+     - The clock-domain crossing check in sign-off, and ``+test=resets``.
+   * - 5
+     - A table built while the references and mixture were still being
+       loaded would decode the first codeword with wrong LLRs.
+     - medium
+     - Tables are built only while the channel is enabled. A built, unused
+       table is discarded on disable or on a REF or MIX write, and rebuilt
+       before the beat is taken.
+     - ``+test=tables`` in both benches.
+   * - 6
+     - MBIST started from the TAP after the tables were loaded destroys them,
+       and a channel enabled afterwards decodes with garbage mixture words.
+     - high
+     - During MBIST, MIX writes and channel enables get SLVERR. Every run
+       clears TABLES_VALID, and a channel cannot be enabled while its
+       TABLES_VALID bit is 0.
+     - ``+test=mbist`` in the top bench.
