@@ -70,7 +70,7 @@ proc check_macros {names orientation edge} {
     switch $edge {
       west { set flush [expr {[$box xMin] == [$core xMin]}] }
       east { set flush [expr {[$box xMax] == [$core xMax]}] }
-      north { set flush [expr {[$box yMax] <= [$core yMax] && [$core yMax] - [$box yMax] < [$box dy]}] }
+      north { set flush [expr {[$box yMax] <= [$core yMax] && [$core yMax] - [$box yMax] < [$box getDY]}] }
     }
     if {!$flush} { lappend bad "$name off the $edge edge" }
     if {$previous ne "" && [$box yMax] > [$previous yMin]} { lappend bad "$name out of order" }
@@ -96,10 +96,10 @@ proc loads_through_buffers {net} {
       set next [[$inst findITerm [[lindex $outputs 0] getName]] getNet]
       if {$next ne "NULL"} { lappend found {*}[loads_through_buffers $next] }
     } else {
-      lappend found $iterm
+      lappend found [list iterm $iterm]
     }
   }
-  foreach bterm [$net getBTerms] { lappend found $bterm }
+  foreach bterm [$net getBTerms] { lappend found [list bterm $bterm] }
   return $found
 }
 set lengths {}
@@ -107,13 +107,15 @@ set chain_faults {}
 set on_chains 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [$block findNet "scan_in\[$chain\]"]
+  if {$net eq "NULL"} { lappend chain_faults "no scan_in\[$chain\]" }
   set length 0
   set last ""
   while {$net ne "NULL" && $length < 100000} {
     set next_si {}
     set ends {}
-    foreach load [loads_through_buffers $net] {
-      if {[string match *BTerm* [$load getClassName]]} { lappend ends [$load getName]; continue }
+    foreach {kind_load} [loads_through_buffers $net] {
+      lassign $kind_load kind load
+      if {$kind eq "bterm"} { lappend ends [$load getName]; continue }
       if {[$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "SI"} { lappend next_si $load }
     }
     if {[llength $next_si] == 1} {
