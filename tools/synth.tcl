@@ -41,7 +41,7 @@ set_dont_use {DFFHQx4_ASAP7_75t_*}
 # Scan flops come in after synthesis. Flops, latches and clock gates stay RVT,
 # so that the swap and the clock tree see one flavour.
 set_dont_use {SDF*_ASAP7_75t_* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
-  ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL ASYNC_DFF*_ASAP7_75t_L ASYNC_DFF*_ASAP7_75t_SL}
+  ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL}
 # The smallest drives crowd the pins of the lower layers, as in the platform's own list.
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
 
