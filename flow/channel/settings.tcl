@@ -83,7 +83,7 @@ set scan_flop_pattern {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$}
 set scan_flop_twin {SDFHx%s_ASAP7_75t_%s}
 set scan_out_buffer BUFx2_ASAP7_75t_R
 # First stages of synchronizers may not end a chain
-set sync_first_stage_pattern {(^|\.)meta(\[0\])?$}
+set sync_first_stage_pattern {(^|\.)meta(\$_[A-Z0-9_]+)?$}
 
 # Placement
 set place_density 0.60
