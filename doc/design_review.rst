@@ -53,8 +53,8 @@ Findings of the design review of the plan
      - The iteration length is the start-to-start distance of 176 cycles. The
        next iteration starts in its slot, and the verdict at t0 + 80 cancels it
        before its first RAM write.
-     - ``+test=converge`` prints iteration_cycles, held to 176 by a goal. A
-       bench assertion checks that a cancelled iteration writes no RAM.
+     - ``+test=converge`` prints iteration_cycles, held to 176 by a goal. An
+       assertion in the RTL checks that a cancelled iteration writes no RAM.
    * - R4
      - At power-up with ``rst_n`` low and no traffic, the root gate stays
        closed, so no register behind it sees an edge and ``sns_ready``,
@@ -138,8 +138,8 @@ Lesser remarks
    * - Mixture reads from AXI would enable a RAM in an idle partition.
      - low
      - The tables are write-only. A read returns 0 and leaves the RAM disabled.
-     - ``+test=tables`` in the partition bench reads MIX words back as 0. The
-       testbench's assertion on RAM enables while idle.
+     - ``+test=iterlimit`` in the partition bench reads MIX words back as 0.
+       The RTL's assertion on RAM enables while idle.
    * - 64 lanes need 512-bit words that the macros do not give.
      - low
      - LANES is fixed at 32. Sixteen lanes would give 320-cycle iterations,

@@ -286,13 +286,15 @@ While ``mbist_en`` is 1 the decoder is held idle and ``sns_ready`` is 0.
 Reset at the ports
 ------------------
 
-Within 4 cycles after ``rst_n`` falls at the pin, and until at most 4 cycles after
-it rises, ``sns_ready``, ``dec_valid``, ``fail_valid``, ``cfg_ack``,
-``cfg_busy`` and ``mbist_fail`` are 0. A beat taken in the first of those cycles
-belongs to a codeword that the reset drops. From the fourth cycle after the rise
-the partition takes ``cfg_req`` and, once enabled and its table built, sense
-beats. Settings return to their reset values. RAM contents, the mixture words
-included, are kept.
+From the third rising edge after ``rst_n`` falls at the pin until at most 4
+cycles after it rises, ``sns_ready``, ``dec_valid``, ``fail_valid``, ``cfg_ack``,
+``cfg_busy`` and ``mbist_fail`` are 0. The 3 edges are those of the partition's
+reset pipeline register, the root gate's enable register and the first gated
+edge (the specification, section Minimum reset lengths). A beat taken before
+that edge belongs to a codeword that the reset drops. From the fourth cycle
+after the rise the partition takes ``cfg_req`` and, once enabled and its table
+built, sense beats. Settings return to their reset values. RAM contents, the
+mixture words included, are kept.
 
 Top sardoal_ldpc
 ================

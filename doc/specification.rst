@@ -441,9 +441,9 @@ columns 0 to c - 1 of layer l + 1, never column c.
 
 In the cycle t0 + 44 + c the posterior RAM reads column c for layer l + 1 and
 writes column c + 1 for layer l. The read and write addresses of the 1R1W macro
-therefore always differ. The testbench asserts that no posterior word is read
-between its read for a layer and its write-back from that layer, and that no
-macro is read and written at one address in the same cycle.
+therefore always differ. Assertions in the RTL check that no posterior word is
+read between its read for a layer and its write-back from that layer, and that
+no macro is read and written at one address in the same cycle.
 
 First layer of the first iteration
 ----------------------------------
@@ -463,8 +463,8 @@ check order of all four layers and accumulated. Column 35 of layer 3 is written
 at t0 + 78, and the verdict is known at t0 + 80. The next iteration has already
 started reading in its slot at t0 + 44. No RAM write of the new iteration comes
 before t0 + 82 (its first posterior write would be at t0 + 87), so on a zero syndrome the new iteration is cancelled before it
-changes any RAM, and the decision read-out starts at t0 + 81. The testbench
-asserts that a cancelled iteration asserts no RAM write enable.
+changes any RAM, and the decision read-out starts at t0 + 81. An assertion in
+the RTL checks that a cancelled iteration asserts no RAM write enable.
 
 Iteration length and lanes
 --------------------------
