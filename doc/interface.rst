@@ -466,7 +466,7 @@ Register map
      - MBIST_CTRL
      - W [0], R [3:0]
      - 0
-     - write bit 0 = 1 requests a start; read [0] running, [1] done,
+     - a write of 1 to bit 0 requests a start. Reads give [0] running, [1] done,
        [2] refused, [3] pass
    * - 0x0014
      - MBIST_FAIL

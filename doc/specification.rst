@@ -609,7 +609,7 @@ Clocks
      - 1.0 ns
      - core of both levels, every partition, ``cfg_`` side of the bridge
    * - ``axi_clk``
-     - divide by 2 in ``clock_reset``, a divider flop then a clock mux cell;
+     - divide by 2 in ``clock_reset`` (a divider flop, then a clock mux cell),
        defined at the mux output
      - 2.0 ns
      - AXI4-Lite logic, forwarded on ``axi_phase``
