@@ -5,7 +5,7 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/top/synth/sardoal_ldpc.v"
-def = "build/top/place/sardoal_ldpc_placed.def"
+def = "build/top/sardoal_ldpc_placed.def"
 
 [[mode]]
 name = "func"
@@ -15,24 +15,28 @@ sdc = ["constraints/sardoal_ldpc.sdc"]
 name = "shift"
 sdc = ["constraints/sardoal_ldpc_shift.sdc"]
 
-# the channel partition, hardened once and placed eight times
+# The channel partition, hardened once and placed eight times
 [[macro]]
 name = "ldpc_channel"
-lef = "build/channel/abstract/ldpc_channel.lef"
-gds = "build/channel/final/ldpc_channel.gds"
-lib = { slow = "build/channel/abstract/ldpc_channel_SS.lib", typical = "build/channel/abstract/ldpc_channel_TT.lib", fast = "build/channel/abstract/ldpc_channel_FF.lib" }
+lef = "build/top/abstract/ldpc_channel.lef"
+gds = "build/channel/final.gds"
+lib = { slow = "build/top/abstract/ldpc_channel_SS.lib", typical = "build/top/abstract/ldpc_channel_TT.lib", fast = "build/top/abstract/ldpc_channel_FF.lib" }
 
+# Memories inside it: the behavioural models, and Liberty copies without the kit's placeholder power
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+lib = { typical = "build/channel/lib/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+lib = { typical = "build/channel/lib/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/macros/fakeram7_256x32.sv"]
+lib = { typical = "build/channel/lib/fakeram7_256x32.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -45,6 +49,12 @@ scheme = "reset"
 from = ["rst_n", "rst_axi_n", "trst_n"]
 modes = ["func"]
 reason = "resets assert asynchronously and release through a reset synchronizer in their own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_axi_n", "trst_n"]
+modes = ["shift"]
+reason = "the same resets in scan shift, where the synchronizers' flops stay off the chains"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -16,15 +16,6 @@ set channel_master [[ord::get_db] findMaster ldpc_channel]
 set partition_width [expr {[$channel_master getWidth] / double($dbu)}]
 set partition_height [expr {[$channel_master getHeight] / double($dbu)}]
 
-set site_width 0.054
-set row_height 0.270
-set column_step 0.432
-set row_step 0.270
-set channel_width 12.0
-set spine_height 80.0
-set edge_x 8.0
-set edge_y 4.0
-
 proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
 proc snap_up {value step} { expr {ceil($value / $step - 1e-6) * $step} }
 
@@ -38,7 +29,7 @@ set spine_high $north_y
 set die_height [snap_up [expr {$north_y + $partition_height + $edge_y}] $row_step]
 set first_x [snap_down [expr {($die_width - $array_width) / 2}] $column_step]
 
-initialize_floorplan -site asap7sc7p5t \
+initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $edge_x $south_y [expr {$die_width - $edge_x}] [expr {$die_height - $south_y}]]
 source $platform/openRoad/make_tracks.tcl
@@ -59,14 +50,13 @@ foreach inst [$block getInsts] {
 # Monitor keep-out
 # 40 x 40 um on the spine's centre line, 60 um east of the die's centre: no cells and
 # no routing on M1 to M7.
-set keepout_size 40.0
-set keepout_x [expr {$die_width / 2 + 60.0 - $keepout_size / 2}]
+set keepout_x [expr {$die_width / 2 + $keepout_offset - $keepout_size / 2}]
 set keepout_y [expr {($spine_low + $spine_high) / 2 - $keepout_size / 2}]
 set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
 set keepout_dbu [lmap value $keepout { expr {round($value * $dbu)} }]
 odb::dbBlockage_create $block {*}$keepout_dbu
 set tech [ord::get_db_tech]
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+foreach layer $keepout_layers {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_dbu
 }
 
@@ -160,7 +150,7 @@ set west_ports [port_names {host_* axi_* rty_* clk rst_n rst_axi_n}]
 set east_ports [port_names {tck tms tdi tdo trst_n scan_mode scan_en scan_in* scan_out*}]
 set_io_pin_constraint -pin_names $west_ports -region left:$spine_region
 set_io_pin_constraint -pin_names $east_ports -region right:$spine_region
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 
 # Power grid
 # Rails on M1 and M2 in the spine, M5 and M6 straps from the rails up to M7, M7 straps over the
@@ -196,8 +186,6 @@ pdngen
 # Bumps
 # VDD and VSS bumps alternate on a 50 um grid centred on the die. Each bump becomes a pin
 # on the M9 straps of its net under its 16 um pad.
-set bump_pitch 50.0
-set bump_pad 16.0
 set columns [expr {int($die_width / $bump_pitch)}]
 set rows [expr {int($die_height / $bump_pitch)}]
 set bump_x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
@@ -208,6 +196,8 @@ foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create $net $net_name] }
+  # The grid's own pins at the die edge would feed the mesh where no bump is, so they go.
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
   $bterm setIoType INOUT
   $bterm setSigType [$net getSigType]
   set straps {}
@@ -243,10 +233,10 @@ foreach net_name {VDD VSS} {
 puts "floorplan: $bump_count bumps at [format %.1f $bump_pitch] um"
 
 # Taps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
 # Routing layers
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 write_db $::env(TOP_OUT)/floorplan.odb
 write_def $::env(TOP_OUT)/floorplan.def

@@ -1,5 +1,6 @@
 # Libraries and views shared by the top's stages
 
+source [file dirname [info script]]/settings.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
 set corner [expr {[info exists ::env(TOP_CORNER)] ? $::env(TOP_CORNER) : "SS"}]

@@ -1,0 +1,54 @@
+# Partition abstract for the top: LEF and one corner's timing view from the placed partition
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set nldm $platform/lib/NLDM
+set corner $::env(ABSTRACT_CORNER)
+set out $::env(ABSTRACT_OUT)
+set macro_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  read_lef $platform/lef/$master.lef
+}
+
+# One corner a session: with several loaded, every view would get the slow clock-to-output.
+foreach vt {RVT LVT SLVT} {
+  read_liberty $nldm/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $nldm/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+}
+# The memories have a typical view only, which serves every corner.
+foreach master $macro_masters {
+  read_liberty build/channel/lib/$master.lib
+}
+
+read_def $::env(CHANNEL_DEF)
+
+# The partition's constraints without set_driving_cell: a driving cell on the clock port
+# would be counted into every arc of the view, and the top drives the pin itself.
+set source [open constraints/ldpc_channel.sdc r]
+set kept {}
+foreach line [split [read $source] \n] {
+  if {![regexp {^\s*set_driving_cell\s} $line]} { lappend kept $line }
+}
+close $source
+set view_sdc $out/ldpc_channel_views.sdc
+set target [open $view_sdc w]
+puts $target [join $kept \n]
+close $target
+read_sdc $view_sdc
+
+source $platform/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ldpc_channel_$corner -cell_name ldpc_channel $out/ldpc_channel_$corner.lib
+
+# The outline and pins are the same at every corner: write them with the slow view. The
+# partition routes on M1 to M6, so those layers are closed over the whole outline.
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out/ldpc_channel.lef
+}

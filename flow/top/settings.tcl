@@ -1,0 +1,42 @@
+# Top level: settings of the layout stages
+
+# Floorplan
+# Plain channels between partitions stay at or under the specification's 12 um once snapped
+# to the column grid; the spine leaves a 20 um strip on each side of the keep-out.
+set channel_width 12.0
+set spine_height 80.0
+set edge_x 8.0
+set edge_y 4.0
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+# Partitions step by whole site and M5 pitches across, and by whole rows up
+set column_step 0.432
+set row_step 0.270
+
+# Monitor keep-out, east of the die's centre on the spine's centre line
+set keepout_size 40.0
+set keepout_offset 60.0
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+
+# Power
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Placement
+# Units sit in their regions at half density, which leaves room for buffers and the tree.
+set region_density 0.5
+set place_density 0.6

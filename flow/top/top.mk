@@ -1,0 +1,96 @@
+# Top level sardoal_ldpc: synthesis, partition abstract, floorplan, placement and checks
+# (included by the Makefile; tool command lines come from tools/)
+
+include tools/top.mk
+
+TOP := build/top
+TOP_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/sardoal_ldpc.json"))["files"]))')
+TOP_SDC := constraints/sardoal_ldpc.sdc
+TOP_SDCS := $(TOP_SDC) constraints/sardoal_ldpc_shift.sdc
+TOP_NETLIST := $(TOP)/synth/sardoal_ldpc.v
+TOP_FLOW := flow/top/setup.tcl
+ABSTRACT := $(TOP)/abstract
+ABSTRACT_CORNERS := SS TT FF
+CHANNEL_VIEWS := $(ABSTRACT_CORNERS:%=$(ABSTRACT)/ldpc_channel_%.lib)
+
+# Every top stage reads the partition's abstract and the design's netlist this way
+TOP_ENV = CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef CHANNEL_LIB=$(ABSTRACT)/ldpc_channel_CORNER.lib \
+	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_OUT=$(TOP)
+
+.PHONY: synth-top abstract-top floorplan-top place-top picture-top route-estimate-top early-top \
+	check-floorplan-top check-floorplan-top-bad top
+
+# Partition abstract
+# The outline and pins come from the partition's placed database, and each corner's timing
+# view is written in a session of its own.
+$(ABSTRACT)/abstract.stamp: $(CHANNEL)/place.def constraints/ldpc_channel.sdc flow/top/abstract.tcl $(MACRO_LIBS) FORCE
+	$(stamp)
+
+$(ABSTRACT)/ldpc_channel.lef $(CHANNEL_VIEWS) &: $(ABSTRACT)/abstract.stamp
+	@mkdir -p $(ABSTRACT)
+	for corner in $(ABSTRACT_CORNERS); do \
+	  ABSTRACT_CORNER=$$corner CHANNEL_DEF=$(CHANNEL)/place.def ABSTRACT_OUT=$(ABSTRACT) \
+	    $(call PNR_RUN,flow/top/abstract.tcl,$(ABSTRACT)/abstract_$$corner.log) || exit 1; \
+	done
+
+abstract-top: $(ABSTRACT)/ldpc_channel.lef $(CHANNEL_VIEWS)
+
+# Synthesis of the top's own logic, the partitions as boxes with their slow view
+$(TOP)/synth/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(ABSTRACT)/ldpc_channel_SS.lib tools/synth_top.tcl tools/top.mk FORCE
+	$(stamp)
+
+$(TOP_NETLIST): $(TOP)/synth/synth.stamp
+	$(call TOP_SYNTH_RUN,$(TOP)/synth,$(TOP_SDC),$(ABSTRACT)/ldpc_channel_SS.lib,$(TOP_RTL)) 2>&1 | tee $(TOP)/synth/synth.log
+
+synth-top: $(TOP_NETLIST)
+
+# Floorplan and global placement
+$(TOP)/floorplan.stamp: $(TOP_NETLIST) $(ABSTRACT)/ldpc_channel.lef flow/top/floorplan.tcl $(TOP_FLOW) $(TOP_SDCS) FORCE
+	$(stamp)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(TOP_ENV) $(call PNR_RUN,flow/top/floorplan.tcl,$(TOP)/floorplan.log)
+
+$(TOP)/place.stamp: $(TOP)/floorplan.odb $(CHANNEL_VIEWS) flow/top/place.tcl $(TOP_FLOW) FORCE
+	$(stamp)
+
+$(TOP)/sardoal_ldpc_placed.def: $(TOP)/place.stamp
+	$(TOP_ENV) $(call PNR_RUN,flow/top/place.tcl,$(TOP)/place.log)
+
+floorplan-top: $(TOP)/floorplan.odb
+place-top: $(TOP)/sardoal_ldpc_placed.def
+
+# Global-route estimate of the spine strips beside the keep-out
+$(TOP)/route_estimate.rpt: $(TOP)/sardoal_ldpc_placed.def flow/top/route_estimate.tcl
+	$(TOP_ENV) $(call PNR_RUN,flow/top/route_estimate.tcl,$(TOP)/route_estimate.log)
+
+route-estimate-top: $(TOP)/route_estimate.rpt
+
+# Picture of the placed top, kept small for the repository
+runs/sardoal_ldpc_placed.png: $(TOP)/sardoal_ldpc_placed.def flow/top/picture.tcl
+	CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef TOP_DEF=$< TOP_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/top/picture.tcl 2>&1 | tee $(TOP)/picture.log
+
+picture-top: runs/sardoal_ldpc_placed.png
+
+# Sign-off's constraint checks on the placed top
+early-top: $(TOP)/sardoal_ldpc_placed.def
+	signoff run signoff/sardoal_ldpc.toml --early $(TOP)/sardoal_ldpc_placed.def
+
+# Floorplan targets held against the placed top
+check-floorplan-top: $(TOP)/sardoal_ldpc_placed.def
+	CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef CHECK_DEF=$< openroad -exit -no_init scripts/check_floorplan_top.tcl
+
+# The same check on a copy of the placed top that breaks every rule: it must fail
+$(TOP)/floorplan_bad.def: $(TOP)/sardoal_ldpc_placed.def scripts/floorplan_top_bad.tcl
+	CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef CHECK_DEF=$< BAD_DEF=$@ openroad -exit -no_init scripts/floorplan_top_bad.tcl
+
+check-floorplan-top-bad: $(TOP)/floorplan_bad.def
+	@if CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef CHECK_DEF=$< \
+	    openroad -exit -no_init scripts/check_floorplan_top.tcl > $(TOP)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan_top passed a bad floorplan"; exit 1; \
+	else \
+	  grep FAIL $(TOP)/check_floorplan_bad.log; echo "check_floorplan_top failed the bad floorplan, as it must"; \
+	fi
+
+top: place-top picture-top check-floorplan-top
