@@ -52,9 +52,10 @@ Findings of the design review of the plan
      - medium
      - The iteration length is the start-to-start distance of 176 cycles. The
        next iteration starts in its slot, and the verdict at t0 + 80 cancels it
-       before its first RAM write.
+       before its first posterior or check-state write.
      - ``+test=converge`` prints iteration_cycles, held to 176 by a goal. An
-       assertion in the RTL checks that a cancelled iteration writes no RAM.
+       assertion in the RTL checks that a cancelled iteration writes no
+       posterior or check state.
    * - R4
      - At power-up with ``rst_n`` low and no traffic, the root gate stays
        closed, so no register behind it sees an edge and ``sns_ready``,

@@ -82,8 +82,9 @@ then keep ``rst_n`` low for at least 16 more ``clk`` cycles. ``rst_n`` and
 may stay low, with ``tck`` parked, for as long as the test port is unused.
 
 A reset of one domain alone is allowed. A core reset drops every codeword in
-flight and returns the partitions' settings to their reset values, so software
-reloads them. A host codeword cut by it arrives without ``host_last`` and must be
+flight and returns the partitions' settings to their reset values. It also
+clears CHAN_ENABLE and TABLES_VALID, so software reloads the settings and
+enables the channels again with the sequence below. A host codeword cut by it arrives without ``host_last`` and must be
 discarded by the buffer manager. An AXI reset alone clears CHAN_ENABLE,
 TABLES_VALID and RETRY_SHIFT, and lets the channels finish their current
 codewords.

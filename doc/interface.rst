@@ -406,25 +406,28 @@ Retry requests
 --------------
 
 Every failure notice gives exactly one retry request, held until ``rty_ready``.
-Requests of several channels are served round-robin in the same way as the host
-bus. The retry manager holds one request per channel, so a channel whose request
-is still waiting holds its next notice in the partition, and that partition's
-sense port is held.
+Notices of several channels are served round-robin in the same way as the host
+bus. The retry manager holds one request at a time. While it waits for
+``rty_ready``, the notices of every channel wait in the spine and in their
+partitions, and a partition with a waiting notice holds its sense port.
 
 AXI4-Lite
 ---------
 
-The slave serves one access at a time. When it is idle and ``axi_awvalid`` and
-``axi_wvalid`` are both 1, it takes the write, raising ``axi_awready`` and
-``axi_wready`` together for one cycle. Otherwise, when ``axi_arvalid`` is 1, it
-takes the read with ``axi_arready``. A write and a read presented in the same
-cycle are therefore served write first. No new address is taken until the
-response of the current access has been transferred. ``axi_bvalid`` and
-``axi_rvalid`` stay 1 until ``axi_bready`` and ``axi_rready``.
+The slave takes the write address, the write data and the read address each
+into a holding register of its own. The ready of a channel rises in the cycle
+after its valid when that register is empty, and falls after the transfer. One
+access executes at a time from the holding registers. A write executes once its
+address and data are both held and the previous write response has been taken,
+and a read once its address is held and the previous read response has been
+taken. When a write and a read are both waiting, the write executes first, so a
+write and a read presented in the same cycle are served write first. A holding
+register is freed when its access is answered. ``axi_bvalid`` and ``axi_rvalid``
+stay 1 until ``axi_bready`` and ``axi_rready``.
 
-A top register is answered 1 to 2 ``axi_clk`` cycles after the handshake. A
-channel settings word is answered when its ``cfg_ack`` is back, at most 10
-``axi_clk`` cycles after the handshake. The responses are OKAY (0b00) and SLVERR
+A top register is answered in the ``axi_clk`` cycle after its access executes.
+A channel settings word is answered when its ``cfg_ack`` is back, at most 12
+``axi_clk`` cycles after it executes. The responses are OKAY (0b00) and SLVERR
 (0b10). A read answered with SLVERR returns 0. Address bits [1:0] are ignored.
 
 A write with ``axi_wstrb`` other than 0b1111 is answered SLVERR and changes
@@ -501,8 +504,10 @@ Register map
      - reads 0 with OKAY, writes ignored with OKAY
 
 CHAN_ENABLE, TABLES_VALID and RETRY_SHIFT are reset by ``rst_axi_n``.
-CHAN_BUSY, MBIST_CTRL, MBIST_FAIL and the counters are ``clk`` registers reset
-by ``rst_n``. Writes to read-only registers are ignored with OKAY. The rules
+CHAN_ENABLE and TABLES_VALID are also held at 0 while the AXI side sees the core
+reset, because the partitions' settings are lost with it. CHAN_BUSY,
+MBIST_CTRL, MBIST_FAIL and the counters are ``clk`` registers reset by
+``rst_n``. Writes to read-only registers are ignored with OKAY. The rules
 that refuse writes are listed below.
 
 .. list-table::
@@ -511,9 +516,11 @@ that refuse writes are listed below.
 
    * - access
      - response
-   * - CHAN_ENABLE write that sets a bit whose TABLES_VALID bit is 0
+   * - CHAN_ENABLE write with a 1 in a bit whose TABLES_VALID bit is 0
      - SLVERR, no change to any bit
-   * - CHAN_ENABLE or TABLES_VALID write while MBIST runs
+   * - CHAN_ENABLE or TABLES_VALID write while MBIST runs (running = 1)
+     - SLVERR, no change
+   * - CHAN_ENABLE or TABLES_VALID write while the core reset is seen
      - SLVERR, no change
    * - MIX write (settings words 0x100 to 0x1FF) while MBIST runs
      - SLVERR, no change
@@ -528,14 +535,16 @@ TABLES_VALID bit does not disable its channel.
 MBIST control
 -------------
 
-A start request comes from a write of 1 to MBIST_CTRL bit 0 or from the TAP. It
-starts a run only when every CHAN_ENABLE bit and every CHAN_BUSY bit is 0.
-Otherwise it is refused: refused is set to 1 and nothing else changes. A start
-that is taken clears TABLES_VALID, MBIST_FAIL, done, refused and pass, and sets
-running. At the end of the run running falls, done rises, MBIST_FAIL holds the
-fail bit of each partition and pass is 1 if all are 0. A start request while a
-run is in progress is ignored. A core reset aborts a run and clears the status.
-RAM contents are undefined after a run.
+A start request comes from a write of 1 to MBIST_CTRL bit 0 or from the TAP.
+It sets running at once and watches the channels for 8 ``clk`` cycles. If any
+CHAN_ENABLE or CHAN_BUSY bit is 1 in that time, the start is refused: running
+falls, refused is set and nothing else changes. Otherwise the run clears done,
+refused, pass and MBIST_FAIL, holds TABLES_VALID at 0 and runs March C-, 2,560
+operations followed by 10 cycles in which the last read is repeated. At the end
+running falls, done rises, MBIST_FAIL holds the fail bit of each partition and
+pass is 1 if all are 0. The whole run takes about 2,600 ``clk`` cycles. A start
+request while running is 1 is ignored. A core reset aborts a run and clears the
+status. RAM contents are undefined after a run.
 
 Test access port
 ----------------
@@ -571,9 +580,11 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 
 The IDCODE value 0x0DA70001 has version 0, part number 0xDA70, a manufacturer
 field of 0 and bit 0 set. The manufacturer field is to be replaced by the
-chip's own code at integration. A start request crosses into ``clk`` through a
-synchronizer and is judged there as an AXI start is. MBIST_STATUS captures a
-copy of the status that is consistent and at most a few ``clk`` cycles old.
+chip's own code at integration. A start request is held as a level in ``tck``,
+crosses into ``clk`` through a synchronizer, waits until no channel access of the
+register block is in progress, and is then judged as an AXI start is. The status
+bits cross into ``tck`` through synchronizers. The result bits are set one cycle
+before done, so a capture that shows done also shows the result of the run.
 
 Resets at the ports
 -------------------
@@ -589,9 +600,11 @@ Resets at the ports
        ``host_valid`` and ``rty_valid`` are 0 until the partitions and the top
        leave reset, at most 8 cycles after the rise. A settings access is
        answered SLVERR from at most 8 ``axi_clk`` cycles after the fall until
-       at most 8 ``axi_clk`` cycles after the rise. Other AXI registers answer
-       OKAY throughout, the ``clk`` registers reading their reset values, and
-       an MBIST start is ignored. TAP requests are ignored.
+       at most 8 ``axi_clk`` cycles after the rise. CHAN_ENABLE and
+       TABLES_VALID read 0 and refuse writes in the same window. Other AXI
+       registers answer OKAY throughout, the ``clk`` registers reading their
+       reset values, and an MBIST start is ignored. TAP requests are
+       ignored.
    * - ``rst_axi_n``
      - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
        ``axi_rvalid`` are 0 at once, and until 2 ``axi_clk`` edges after the
@@ -647,8 +660,10 @@ Requests that meet
      - Refused (refused = 1). Decoding goes on undisturbed.
    * - MBIST start while a run is in progress
      - Ignored.
-   * - MBIST start and a CHAN_ENABLE write in the same ``clk`` cycle
-     - The write takes effect first. If it sets a bit, the start is refused.
+   * - MBIST start and a CHAN_ENABLE write that meet
+     - Order free. Either the write takes effect and the start is refused in
+       its 8-cycle check, or the start comes first and the write gets SLVERR.
+       A run never starts with a channel enabled.
    * - MIX write, CHAN_ENABLE or TABLES_VALID write while MBIST runs (second
        review, case 6)
      - SLVERR, no change. Every run clears TABLES_VALID, and CHAN_ENABLE refuses
@@ -661,7 +676,8 @@ Requests that meet
    * - core reset alone during a sense beat, host beat or retry request
      - The codewords in the partitions are dropped. A host codeword already
        partly sent is cut without ``host_last`` and is not counted, and a
-       waiting retry request is dropped. AXI and TAP stay as they are.
+       waiting retry request is dropped. CHAN_ENABLE and TABLES_VALID are
+       cleared, RETRY_SHIFT and the TAP stay as they are.
    * - core reset alone during a settings access
      - A pending access is answered once with SLVERR and may or may not have
        taken effect (order free). New settings accesses get SLVERR at once.
@@ -687,8 +703,8 @@ Requests that meet
    * - ``fail_ready`` held at 0 at a partition
      - ``fail_valid`` stays and ``sns_ready`` is 0.
    * - ``rty_ready`` held at 0
-     - The request stays. Each channel's next notice then waits in its
-       partition, which holds its sense port.
+     - The request stays. Further notices wait in the spine and in their
+       partitions, which hold their sense ports.
    * - write and read presented in the same cycle
      - The write is served first.
    * - unmapped address

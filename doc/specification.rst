@@ -461,10 +461,15 @@ Syndrome check and early stop
 While layer 3 writes back, the sign of each new posterior is rotated into the
 check order of all four layers and accumulated. Column 35 of layer 3 is written
 at t0 + 78, and the verdict is known at t0 + 80. The next iteration has already
-started reading in its slot at t0 + 44. No RAM write of the new iteration comes
-before t0 + 82 (its first posterior write would be at t0 + 87), so on a zero syndrome the new iteration is cancelled before it
-changes any RAM, and the decision read-out starts at t0 + 81. An assertion in
-the RTL checks that a cancelled iteration asserts no RAM write enable.
+started reading in its slot at t0 + 44. Its posterior and check-state writes all
+come from the write-back side, whose first slot is at t0 + 82 (V2C FIFO read)
+and whose first posterior write would be at t0 + 87. So on a zero syndrome the
+new iteration is cancelled before it changes any posterior or check state, and
+the decision read-out starts at t0 + 81. The new iteration's V2C pushes, from
+t0 + 47 on, cannot wait for the verdict without a second FIFO. They are dropped
+with the cancel, and the FIFO pointers restart with the next codeword, so no
+pushed word is ever read. An assertion in the RTL checks that a cancelled
+iteration asserts no posterior or check-state write enable.
 
 Iteration length and lanes
 --------------------------
@@ -655,7 +660,10 @@ behind it is in reset.
        mixture tables, are kept but the built tables are not. The AXI divider
        keeps running. The AXI side sees the core reset through a ``sync_2ff``
        and answers a pending settings access once with SLVERR, then answers new
-       settings accesses with SLVERR at once until the core reset ends.
+       settings accesses with SLVERR at once until the core reset ends. Because
+       the partitions' settings are lost, the AXI side also clears CHAN_ENABLE
+       and TABLES_VALID while it sees the core reset, and refuses writes to
+       them.
    * - ``rst_axi_n``
      - Resets the ``axi_clk`` registers: CHAN_ENABLE, TABLES_VALID and
        RETRY_SHIFT return to 0, so every channel finishes the codeword it has
@@ -792,12 +800,15 @@ partition's ``mbist_`` bus: write 0 to every address, then (read 0, write 1) and
 (read 1, write 0) up the addresses, (read 0, write 1) and (read 1, write 0) down
 the addresses, and a final read of 0. Each operation is one bus cycle over 256
 addresses, and a macro ignores the addresses at or above its depth. A run is
-10 x 256 = 2,560 operations, plus at least 4 cycles in which the last read is
-repeated so that its result reaches ``mbist_fail``, about 2.6 us in all.
+10 x 256 = 2,560 operations. Before them the controller watches the channels for
+8 cycles, and after them it repeats the last read for 10 cycles, so that every
+compare has come back through the partition (4 cycles) and the spine. A run
+takes about 2.6 us.
 
 A run starts from an AXI write of MBIST_CTRL or from the TAP instruction
-MBIST_START, and only when every channel is disabled and idle. Otherwise the
-start is refused and flagged. While it runs, each partition holds its decoder
+MBIST_START, and only when every channel is disabled and idle for the whole
+8-cycle check, which also catches a codeword taken just before its channel was
+disabled. Otherwise the start is refused and flagged. While it runs, each partition holds its decoder
 idle and gives its RAMs to the test. At the end, MBIST_FAIL holds one fail bit
 per partition and the pass bit is set when all are 0. RAM contents are undefined
 after a run, and every run clears TABLES_VALID, so software must reload the
