@@ -726,8 +726,8 @@ floorplan may need. After ``rst_n`` rises, a partition takes ``cfg_req`` and
 sense beats at most 4 ``clk`` cycles after the rise at its pin.
 
 ``rst_axi_n``, 16 ``clk`` cycles (8 ``axi_clk`` cycles). The AXI registers take
-their reset within 3 ``axi_clk`` edges (reset register, gate enable, first gated
-edge), that is 6 ``clk`` cycles. The longer effect is a settings access already
+their reset within 2 ``axi_clk`` edges (the root gate's enable register, then the
+first gated edge), that is 4 ``clk`` cycles. The longer effect is a settings access already
 issued on the ``cfg_`` bus. Its ``cfg_ack`` comes at most 8 ``clk`` cycles after
 ``cfg_req`` at the partition pins, plus one spine register each way and the
 bridge's capture, 11 cycles. The bridge must still be in reset when it arrives,
@@ -750,9 +750,9 @@ All three resets are held low from power-up until the supplies are stable and
 stopped. ``rst_n`` must then stay low for at least 16 ``clk`` cycles with ``clk``
 running. ``rst_n`` and ``rst_axi_n`` may be released together or in either
 order. When they rise together, the divider starts with ``rst_n`` and the AXI
-domain stays in reset for the first 2 ``axi_clk`` edges of the running divider,
-on which its registers take their reset because its root gate is opened by the
-reset itself. ``trst_n`` may be released at any time after 2 ``tck`` cycles, or
+reset synchronizer holds the AXI domain in reset for the first 2 ``axi_clk``
+edges of the running divider. The root gate's enable register takes the reset
+at the first of them, and every AXI register takes its reset at the second. ``trst_n`` may be released at any time after 2 ``tck`` cycles, or
 held low with ``tck`` parked for as long as the board needs. Software starts
 with the sequence given in the integration notes.
 
