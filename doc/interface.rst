@@ -192,11 +192,10 @@ Settings bus
 
 ``cfg_req`` is a one-cycle pulse. ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` are
 valid with it and held until ``cfg_ack``. ``cfg_ack`` is a one-cycle pulse 1 to
-8 cycles after ``cfg_req`` at the pins, and ``cfg_rdata`` is valid in the same
-cycle (0 for a write). At most one access is outstanding, so the next
-``cfg_req`` comes at the earliest in the cycle after ``cfg_ack``. A mixture
-access waits while the table builder reads the RAM, which is the only cause of an
-ack later than 2 cycles. ``cfg_req`` is not sent while the partition is in
+8 cycles after ``cfg_req`` at the pins. For a read, ``cfg_rdata`` is valid in
+the same cycle. At most one access is outstanding, so the next ``cfg_req`` comes
+at the earliest in the cycle after ``cfg_ack``. A mixture access waits while the
+table builder reads the RAM. ``cfg_req`` is not sent while the partition is in
 reset, and one sent then is ignored.
 
 ``cfg_busy`` rises at most 2 cycles after a first beat is taken and falls at
@@ -257,7 +256,8 @@ Settings map
 
 Unused bits of a register read 0 and are ignored on a write. A finished codeword
 is one that was delivered or whose failure notice was taken. STATUS[8] is 1 when
-it gave a failure notice or status 1, and STATUS[7:4] then reads ITER_LIMIT.
+it gave a failure notice or status 1, and STATUS[7:4] then reads the
+iteration limit that the codeword ran with.
 The REF words of attempt a are 0x008 + 8a to 0x00E + 8a, and 0x00F + 8a reads 0.
 
 OFFSET, ITER_LIMIT and RETRY_LIMIT are sampled when a codeword's first beat is
@@ -277,7 +277,7 @@ write ports, and the mixture RAM through its single port.
 
 ``mbist_fail`` is set by a mismatch and stays set. A read that enters the pin
 register in cycle n shows its result on ``mbist_fail`` by cycle n + 4. The flag
-is cleared in the second cycle after ``mbist_en`` = 0 reaches the pin register,
+is cleared at most 4 cycles after ``mbist_en`` = 0 reaches the pin register,
 which also drops the results still in flight. The controller therefore keeps
 ``mbist_en`` at 1 for at least 4 cycles after the last read it wants judged,
 repeating that read, and samples ``mbist_fail`` before it lowers ``mbist_en``.
