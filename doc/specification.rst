@@ -890,7 +890,7 @@ the levels gets one whole cycle.
      - clock
    * - sense inputs at the top
      - 400 ps
-     - 600 ps, ending at the partition pin
+     - 100 ps to the partition pin, then the partition's 500 ps
      - ``clk``
    * - sense inputs at the partition
      - 500 ps
