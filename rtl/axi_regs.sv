@@ -1,9 +1,10 @@
 // AXI4-Lite register block on axi_clk and the bridge to the partitions' cfg_ buses on clk.
 // Address, data and read address are each taken into a holding register, and one access
 // at a time executes from there, a complete write before a read. A channel access becomes
-// one cfg_req pulse in the first clk cycle of an axi_clk cycle; the acknowledge is held on
-// the clk side until the next axi_clk edge. Ready and valid outputs are forced low by the
-// AXI reset directly, because both resets together stop axi_clk.
+// one cfg_req pulse in the first clk cycle of an axi_clk cycle. The clk side holds the
+// acknowledge until the AXI side has left its wait, which is at least until the next axi_clk
+// edge. Ready and valid outputs are forced low by the AXI reset directly, because both resets
+// together stop axi_clk.
 module axi_regs #(
   parameter logic [31:0] ID_VALUE = 32'h53444C01
 ) (
@@ -344,7 +345,7 @@ module axi_regs #(
       for (int k = 0; k < 8; k++) begin
         cfg_req_q[k] <= chan_req_q & axi_first & (cfg_sel_q == 3'(k));
       end
-      ack_hold_q <= (|cfg_ack) | (ack_hold_q & axi_first);
+      ack_hold_q <= (|cfg_ack) | (ack_hold_q & cfg_access_busy);
     end
   end
 

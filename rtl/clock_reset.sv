@@ -32,6 +32,9 @@ module clock_reset (
   logic phase_q;
   logic core_gate_en_q;
   logic axi_gate_en_q;
+  logic axi_rst_n_sync;
+  logic divider_stopped;
+  logic [2:0] axi_hold_q;
 
   // divider, stopped only while both resets are asserted
   assign any_rst_n = rst_n | rst_axi_n;
@@ -85,12 +88,31 @@ module clock_reset (
 
   assign core_rst_n = core_rst_n_q;
 
-  // AXI and TAP resets
+  // AXI reset. axi_clk stops while both resets are asserted, so the synchronizer alone may
+  // miss an assertion that no clock edge or event ever shows it (a power-up start with both
+  // resets low). The hold register runs on clk and is cleared while the divider stands still
+  // (two clk cycles with divider_q low), which keeps the AXI reset asserted over the first
+  // two axi_clk edges after the divider starts. Its last stage rises on a clk edge that is
+  // not an axi_clk edge.
   reset_sync u_axi_reset (
     .clk   (axi_clk),
     .arst_n(rst_axi_n),
-    .rst_n (axi_rst_n)
+    .rst_n (axi_rst_n_sync)
   );
+
+  assign divider_stopped = ~divider_q & phase_q;
+
+  always_ff @(posedge core_clk) begin
+    if (divider_stopped) begin
+      axi_hold_q <= 3'd0;
+    end else begin
+      axi_hold_q <= {axi_hold_q[1:0], 1'b1};
+    end
+  end
+
+  assign axi_rst_n = axi_rst_n_sync & axi_hold_q[2];
+
+  // TAP reset
 
   reset_sync u_tap_reset (
     .clk   (tck),

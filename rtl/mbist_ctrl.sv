@@ -1,7 +1,8 @@
 // March C- over addresses 0 to 255, one operation per cycle, broadcast to every partition.
 // A start first watches the channels for CHECK_CYCLES cycles and runs only if every enable
 // and busy bit stayed 0, which covers a codeword that was accepted just before its channel
-// was disabled. After the last operation the final read is repeated for DRAIN_CYCLES
+// was disabled. Status bits read on axi_clk change only in the first clk cycle of an axi_clk
+// cycle, so a clk edge that is also an axi_clk edge never moves them. After the last operation the final read is repeated for DRAIN_CYCLES
 // cycles so that every compare has come back through the spine before the verdict.
 module mbist_ctrl #(
   parameter int CHECK_CYCLES = 8,
@@ -43,6 +44,7 @@ module mbist_ctrl #(
   state_t     state;
   logic [3:0] wait_count;
   logic       quiet;
+  logic       disturbed_q;
   logic [2:0] element;
   logic       second_op;
   logic [7:0] address;
@@ -78,6 +80,7 @@ module mbist_ctrl #(
     if (!rst_n) begin
       state <= IDLE;
       wait_count <= 4'd0;
+      disturbed_q <= 1'b0;
       element <= 3'd0;
       second_op <= 1'b0;
       address <= 8'd0;
@@ -91,13 +94,21 @@ module mbist_ctrl #(
           if (start_event) begin
             state <= CHECK;
             wait_count <= 4'd0;
+            disturbed_q <= 1'b0;
+            refused_q <= 1'b0;
           end
         end
         CHECK: begin
+          if (wait_count != 4'(CHECK_CYCLES - 1)) begin
+            wait_count <= wait_count + 4'd1;
+          end
           if (!quiet) begin
+            disturbed_q <= 1'b1;
+          end
+          if ((wait_count == 4'(CHECK_CYCLES - 1)) & axi_first & (disturbed_q | !quiet)) begin
             state <= IDLE;
             refused_q <= 1'b1;
-          end else if (wait_count == 4'(CHECK_CYCLES - 1)) begin
+          end else if ((wait_count == 4'(CHECK_CYCLES - 1)) & axi_first) begin
             state <= MARCH;
             element <= 3'd0;
             second_op <= 1'b0;
@@ -106,8 +117,6 @@ module mbist_ctrl #(
             refused_q <= 1'b0;
             pass_q <= 1'b0;
             fail_q <= 8'd0;
-          end else begin
-            wait_count <= wait_count + 4'd1;
           end
         end
         MARCH: begin
@@ -136,9 +145,11 @@ module mbist_ctrl #(
           end
         end
         VERDICT: begin
-          state <= IDLE;
-          done_q <= 1'b1;
           pass_q <= (fail_q == 8'd0);
+          if (axi_first) begin
+            state <= IDLE;
+            done_q <= 1'b1;
+          end
         end
         default: begin
           state <= IDLE;
