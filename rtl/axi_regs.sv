@@ -18,7 +18,10 @@ module axi_regs #(
 
   input  logic             axi_awvalid,
   output logic             axi_awready,
+  // byte offset bits [1:0] are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]      axi_awaddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic             axi_wvalid,
   output logic             axi_wready,
   input  logic [31:0]      axi_wdata,
@@ -28,7 +31,9 @@ module axi_regs #(
   output logic [1:0]       axi_bresp,
   input  logic             axi_arvalid,
   output logic             axi_arready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]      axi_araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic             axi_rvalid,
   input  logic             axi_rready,
   output logic [31:0]      axi_rdata,
@@ -84,10 +89,10 @@ module axi_regs #(
   logic        aw_full;
   logic        w_full;
   logic        ar_full;
-  logic [15:0] aw_addr;
+  logic [15:2] aw_addr;
   logic [31:0] w_data;
   logic [3:0]  w_strb;
-  logic [15:0] ar_addr;
+  logic [15:2] ar_addr;
   logic        aw_take;
   logic        w_take;
   logic        ar_take;
@@ -102,8 +107,7 @@ module axi_regs #(
   logic        do_read;
   logic        write_done;
   logic        read_done;
-  logic [15:0] address;
-  logic        aligned;
+  logic [15:2] address;
   logic        chan_space;
   logic [12:0] local_index;
   logic        mix_word;
@@ -163,14 +167,14 @@ module axi_regs #(
 
   always_ff @(posedge axi_clk) begin
     if (aw_take) begin
-      aw_addr <= axi_awaddr;
+      aw_addr <= axi_awaddr[15:2];
     end
     if (w_take) begin
       w_data <= axi_wdata;
       w_strb <= axi_wstrb;
     end
     if (ar_take) begin
-      ar_addr <= axi_araddr;
+      ar_addr <= axi_araddr[15:2];
     end
   end
 
@@ -178,9 +182,8 @@ module axi_regs #(
   assign do_write = (state == IDLE) & aw_full & w_full & ~bvalid_q;
   assign do_read = (state == IDLE) & ~do_write & ar_full & ~rvalid_q;
   assign address = do_write ? aw_addr : ar_addr;
-  assign aligned = (address[1:0] == 2'b00);
-  assign chan_space = address[15] & aligned;
-  assign local_index = aligned ? address[14:2] : 13'h1FFF;
+  assign chan_space = address[15];
+  assign local_index = address[14:2];
   assign mix_word = (address[11:10] == 2'b01);
   assign core_down = ~core_rst_n_axi;
   assign bridge_ack = (state == WAIT) & ack_hold_q;

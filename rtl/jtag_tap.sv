@@ -193,11 +193,12 @@ module jtag_tap #(
     .q  (tap_up_core)
   );
 
-  // clk side of the handshake, deaf while the TAP is seen in reset
+  // clk side of the handshake, deaf while the TAP is seen in reset; a request that meets
+  // a core reset is acknowledged and dropped
   always_ff @(posedge clk) begin
-    if (!rst_n | !tap_up_core) begin
+    if (!tap_up_core) begin
       ack_q <= 1'b0;
-    end else if (start_taken) begin
+    end else if (start_taken | (!rst_n & request_core)) begin
       ack_q <= 1'b1;
     end else if (!request_core) begin
       ack_q <= 1'b0;

@@ -95,7 +95,6 @@ module mbist_ctrl #(
             state <= CHECK;
             wait_count <= 4'd0;
             disturbed_q <= 1'b0;
-            refused_q <= 1'b0;
           end
         end
         CHECK: begin
