@@ -148,7 +148,7 @@ def retry0_set():
 
 
 def worst_set():
-    config = SetConfig(retry_limit=0)
+    config = SetConfig(offset=3, retry_limit=0)
     settings = config.settings()
     wanted = lambda reads: (outcomes_are(UNCORRECTABLE)(reads)  # noqa: E731
                             and reads[0].record.iterations == 10)
@@ -179,24 +179,29 @@ def mixed_set():
             bins = [int(b) for b in rng.integers(58, 64, 4)]
             wanted = lambda reads: reads[-1].record.outcome == UNCORRECTABLE  # noqa: E731
             stress = 1.2
-        codewords += search(config, settings, wanted, 1, bins, 6100 + 100 * n, stress=stress,
+        codewords += search(config, settings, wanted, 1, bins, 60000 + 100 * n, stress=stress,
                             tags=[tags[n]])
     return config, codewords
 
 
 def iterlimit_sets():
     """One group of codewords decoded at ITER_LIMIT writes of 0, 2 and 15."""
-    base = SetConfig(offset=3, retry_limit=0, iter_limit=15)
+    base = SetConfig(offset=1, retry_limit=0, iter_limit=15)
     settings = base.settings()
+
+    # the register clamps 15 to 10; the search decodes up to 15 to find a late converger
+    settings.iter_limit = 15
     two = search(base, settings, converges_in(2), 1, [40, 44, 48], 7000, tags=[0x70])
     three = search(base, settings, converges_in(3), 1, [44, 48, 52], 7100, tags=[0x71])
     late = search(base, settings, lambda reads: reads[0].record.outcome == DELIVERED
-                  and 11 <= reads[0].record.iterations <= 15, 1, [54, 56, 58, 60], 7200,
+                  and 11 <= reads[0].record.iterations <= 15, 1, [52, 60], 7200,
                   tags=[0x72])
     chosen = two + three + late
+    print(f"iterlimit: tag {late[0].reads[0].record.tag:#04x} converges after "
+          f"{late[0].reads[0].record.iterations} iterations without the clamp")
     sets = {}
     for limit in (0, 2, 15):
-        config = SetConfig(offset=3, retry_limit=0, iter_limit=limit)
+        config = SetConfig(offset=1, retry_limit=0, iter_limit=limit)
         limited = config.settings()
         sets[f"iterlimit{limit}"] = (config, [run_codeword(config, limited, c.seed, c.drift_bin,
                                                            c.stress, c.reads[0].record.tag)
