@@ -39,6 +39,7 @@ module channel_regs (
 );
 
   logic [3:0][6:0][9:0] references;
+  logic [7:0][9:0] reference_row;
   logic        is_offset;
   logic        is_iter_limit;
   logic        is_retry_limit;
@@ -109,6 +110,7 @@ module channel_regs (
   end
 
   assign refs = references[ref_attempt];
+  assign reference_row = {10'd0, references[reference_attempt]};
 
   // Read data and acknowledge
   always_comb begin
@@ -125,7 +127,7 @@ module channel_regs (
       read_value[7:4] = status_iterations;
       read_value[8] = status_failed;
     end else if (is_reference) begin
-      read_value[9:0] = references[reference_attempt][reference_index];
+      read_value[9:0] = reference_row[reference_index];
     end
   end
 

@@ -271,7 +271,7 @@ module decode_scheduler (
   logic       wb_next_active;
   logic [5:0] wb_next_slot;
 
-  assign wb_start = running && !stop && slot == 6'd37;
+  assign wb_start = running && slot == 6'd37;
   assign wb_next_active = wb_start || (wb_active && wb_slot != 6'd35);
   assign wb_next_slot = wb_start ? 6'd0 : wb_slot + 6'd1;
 
@@ -432,17 +432,25 @@ module decode_scheduler (
     end
   end
 
-  // Sense port: beat c waits until decision word c has been read
+  // Sense port: beat c waits until decision word c has been read. The beat at the coming edge
+  // is not known when ready is registered, so the new ready must hold either way.
   logic read_pending;
   logic beat_allowed;
+  logic following_allowed;
   logic first_allowed;
+  logic ready_if_kept;
+  logic ready_if_taken;
   logic next_ready;
 
   assign read_pending = readout_waiting || readout_issuing;
   assign beat_allowed = !read_pending || next_beat >= 6'd32 || (readout_issuing && readout_issued > next_beat);
+  assign following_allowed = !read_pending || next_beat >= 6'd31
+                          || (readout_issuing && readout_issued > next_beat + 6'd1);
   assign first_allowed = sns_valid && !beat_taken && cfg_enable && table_valid && !discard_now
                       && !decoding && !fail_valid && !notice && !stop && !mbist_active;
-  assign next_ready = beat_allowed && (next_loading || first_allowed);
+  assign ready_if_kept = next_loading ? beat_allowed : first_allowed;
+  assign ready_if_taken = next_beat != 6'd35 && following_allowed;
+  assign next_ready = ready_if_kept && (!sns_ready || ready_if_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

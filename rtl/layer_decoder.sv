@@ -87,11 +87,11 @@ module layer_decoder (
   endfunction
 
   // Signed check message of one lane
-  function automatic logic [7:0] check_message(input logic [18:0] state, input logic [5:0] column,
+  function automatic logic [7:0] check_message(input logic parity, input logic [11:0] minima, input logic second,
                                                input logic edge_sign);
     logic [5:0] magnitude;
-    magnitude = (column == state[17:12]) ? state[11:6] : state[5:0];
-    return (state[18] ^ edge_sign) ? 8'(-{2'b00, magnitude}) : {2'b00, magnitude};
+    magnitude = second ? minima[11:6] : minima[5:0];
+    return (parity ^ edge_sign) ? 8'(-{2'b00, magnitude}) : {2'b00, magnitude};
   endfunction
 
   // Check store addresses
@@ -229,6 +229,7 @@ module layer_decoder (
   logic [255:0] c_data;
   logic [255:0] rotated;
   logic [1:0][31:0] edge_signs;
+  logic [31:0]  c_second;
 
   circulant_shifter u_read_shifter (
     .data_in (b_data),
@@ -259,6 +260,15 @@ module layer_decoder (
     end
   end
 
+  // Columns that hold a check's smallest magnitude take its second smallest
+  always_ff @(posedge clk) begin
+    if (b_valid && b_has && !b_first_iteration) begin
+      for (int r = 0; r < 32; r++) begin
+        c_second[r] <= b_column == old_state[19*r + 12 +: 6];
+      end
+    end
+  end
+
   for (genvar m = 0; m < 2; m++) begin : g_edge_signs
     always_ff @(posedge clk) begin
       if (b_sign_read && b_column[0] == 1'(m)) begin
@@ -281,7 +291,7 @@ module layer_decoder (
   always_comb begin
     for (int r = 0; r < 32; r++) begin
       logic [7:0] message;
-      message = c_first_iteration ? 8'd0 : check_message(old_state[19*r +: 19], c_column, c_edge_signs[r]);
+      message = c_first_iteration ? 8'd0 : check_message(old_state[19*r + 18], old_state[19*r +: 12], c_second[r], c_edge_signs[r]);
       q_next[8*r +: 8] = saturate({c_data[8*r + 7], c_data[8*r +: 8]} - {message[7], message});
     end
   end
@@ -412,15 +422,16 @@ module layer_decoder (
   logic [1:0]   g_layer;
   logic [255:0] g_p;
   logic [255:0] p_next;
-  logic [639:0] final_words;
+  logic [7:0][1:0][63:0] final_words;
   logic [31:0]  q_signs;
 
-  assign final_words = {32'd0, final_state};
+  assign final_words = {416'd0, final_state};
 
   always_comb begin
     for (int r = 0; r < 32; r++) begin
       logic [7:0] message;
-      message = f_has ? check_message(final_state[19*r +: 19], f_column, f_q[8*r + 7]) : 8'd0;
+      message = f_has ? check_message(final_state[19*r + 18], final_state[19*r +: 12],
+                                        f_column == final_state[19*r + 12 +: 6], f_q[8*r + 7]) : 8'd0;
       p_next[8*r +: 8] = saturate({f_q[8*r + 7], f_q[8*r +: 8]} + {message[7], message});
       q_signs[r] = f_q[8*r + 7];
     end
@@ -480,7 +491,7 @@ module layer_decoder (
         chk_wr_mask[m] <= {32'd0, 32'hFFFF_FFFF};
       end else if (minima_here) begin
         chk_wr_addr[m] <= minima_address(f_layer, minima_word_pair);
-        chk_wr_data[m] <= final_words[{minima_word_pair, 1'(m)}*64 +: 64];
+        chk_wr_data[m] <= final_words[minima_word_pair][m];
         chk_wr_mask[m] <= {64{1'b1}};
       end
     end

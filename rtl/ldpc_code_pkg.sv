@@ -3,6 +3,7 @@ package ldpc_code_pkg;
 
   function automatic logic [5:0] shift_entry(input logic [1:0] layer, input logic [5:0] column);
     logic [35:0][5:0] row;
+    logic [63:0][5:0] padded;
 
     // Each row lists column 35 first, 63 marks a missing circulant
     case (layer)
@@ -19,10 +20,8 @@ package ldpc_code_pkg;
                       6'd7, 6'd10, 6'd1, 6'd7, 6'd7, 6'd2, 6'd14, 6'd1, 6'd21, 6'd20, 6'd31, 6'd26,
                       6'd5, 6'd15, 6'd13, 6'd18, 6'd25, 6'd27, 6'd30, 6'd6, 6'd18, 6'd22, 6'd25, 6'd2};
     endcase
-    if (column < 6'd36) begin
-      return row[column];
-    end
-    return 6'd63;
+    padded = {{28{6'd63}}, row};
+    return padded[column];
   endfunction
 
   // Circulant present at this layer and column
