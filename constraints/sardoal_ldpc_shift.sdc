@@ -11,6 +11,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # Clocks
 create_clock -name tck -period 10000 [get_ports tck]
+# The AXI divider stays on clk, which the tester keeps running at the shift rate.
+create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 

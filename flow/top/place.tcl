@@ -55,8 +55,6 @@ proc make_region {name insts x1 y1 x2 y2} {
 # Register block, retry manager, concentrator output stage and the clock root sit next to
 # their ports; the MBIST controller and the TAP follow east of them.
 set west_cells [unit_cells {^(u_axi_regs|u_retry_manager|u_concentrator|u_clock_reset)[./]}]
-set lane_pattern {^u_concentrator[./]u_lane([0-7])[./]}
-set west_cells [lmap inst $west_cells { expr {[regexp $lane_pattern [$inst getName]] ? [continue] : $inst} }]
 set west_width [expr {max(20000.0, [cell_area $west_cells] / ($region_density * $spine_span))}]
 set west_x2 [expr {$spine_west + $west_width}]
 if {[llength $west_cells]} {
@@ -73,22 +71,27 @@ if {[llength $test_cells]} {
 # Each partition's decision stream is registered in the spine right in front of the
 # partition's spine-side pins, which lie in the west 40% of its edge.
 for {set channel 0} {$channel < 8} {incr channel} {
-  set cells [unit_cells "^u_concentrator\[./\]u_lane${channel}\[./\]"]
+  set cells [unit_cells "^u_spine${channel}\[./\]"]
   if {![llength $cells]} continue
   set partition [[$block findInst u_chan$channel] getBBox]
   set x1 [$partition xMin]
   set x2 [expr {$x1 + 0.4 * [$partition getDX]}]
   set depth [expr {max(5000.0, [cell_area $cells] / ($region_density * ($x2 - $x1)))}]
   if {$channel < 4} {
-    make_region lane$channel $cells $x1 [expr {$spine_high - $depth}] $x2 $spine_high
+    make_region spine$channel $cells $x1 [expr {$spine_high - $depth}] $x2 $spine_high
   } else {
-    make_region lane$channel $cells $x1 $spine_low $x2 [expr {$spine_low + $depth}]
+    make_region spine$channel $cells $x1 $spine_low $x2 [expr {$spine_low + $depth}]
   }
 }
 
 # Global placement
 set_wire_rc -clock -layer M5
 global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# Long spine wires get buffered before legalization
+repair_design -max_wire_length 60
+detailed_placement
 estimate_parasitics -placement
 
 # Timing at SS
