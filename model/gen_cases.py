@@ -211,33 +211,45 @@ def iterlimit_sets():
 
 # files
 
-def write_lines(path, lines, note):
-    with open(path, "w") as handle:
-        handle.write(f"{HEADER}; {note}\n")
-        for line in lines:
-            handle.write(line + "\n")
+def hex_file(lines, note):
+    return "".join(f"{line}\n" for line in [f"{HEADER}; {note}", *lines])
+
+
+def format_set(config, codewords):
+    """File name to text of one case set."""
+    reads = [read for codeword in codewords for read in codeword.reads]
+    for number, read in enumerate(reads):
+        read.record.first_beat_line = COLUMNS * number
+    return {
+        "settings.hex": hex_file([f"{address:03x}{data & 0xFFFFFFFF:08x}"
+                                  for address, data in config.writes()],
+                                 "settings writes {addr[11:0], data[31:0]}"),
+        "reads.hex": hex_file([f"{read.record.pack():016x}" for read in reads],
+                              "{tag, attempt, bin, iterations, outcome, 2'b0, first_beat_line, 24'b0}"),
+        "beats.hex": hex_file([f"{beat:012x}" for read in reads for beat in read.beats],
+                              "sns_cells of beats 0..35 of each read"),
+        "decisions.hex": hex_file([f"{word:08x}" for read in reads for word in read.words],
+                                  "decision words 0..31 of each read"),
+        "count.hex": hex_file([f"{len(reads):04x}"], "number of reads"),
+    }
 
 
 def write_set(name, config, codewords):
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
-    reads = [read for codeword in codewords for read in codeword.reads]
-    for number, read in enumerate(reads):
-        read.record.first_beat_line = COLUMNS * number
+    for file_name, text in format_set(config, codewords).items():
+        with open(os.path.join(folder, file_name), "w") as handle:
+            handle.write(text)
 
-    write_lines(os.path.join(folder, "settings.hex"),
-                [f"{address:03x}{data & 0xFFFFFFFF:08x}" for address, data in config.writes()],
-                "settings writes {addr[11:0], data[31:0]}")
-    write_lines(os.path.join(folder, "reads.hex"), [f"{read.record.pack():016x}" for read in reads],
-                "{tag, attempt, bin, iterations, outcome, 2'b0, first_beat_line, 24'b0}")
-    write_lines(os.path.join(folder, "beats.hex"),
-                [f"{beat:012x}" for read in reads for beat in read.beats],
-                "sns_cells of beats 0..35 of each read")
-    write_lines(os.path.join(folder, "decisions.hex"),
-                [f"{word:08x}" for read in reads for word in read.words],
-                "decision words 0..31 of each read")
-    write_lines(os.path.join(folder, "count.hex"), [f"{len(reads):04x}"], "number of reads")
-    return reads
+
+def differences(name, config, codewords):
+    """Files of a set that differ from what the generator writes now."""
+    changed = []
+    for file_name, text in format_set(config, codewords).items():
+        path = os.path.join(CASES, name, file_name)
+        if not os.path.exists(path) or open(path).read() != text:
+            changed.append(os.path.relpath(path, ROOT))
+    return changed
 
 
 def summary_lines(name, config, codewords):
@@ -275,20 +287,32 @@ def build_sets(groups):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("groups", nargs="*", default=list(GROUPS), choices=[[], *GROUPS],
-                        help="groups of sets to write (all by default)")
+    parser.add_argument("groups", nargs="*", metavar="GROUP",
+                        help=f"groups of sets to write, from {', '.join(GROUPS)} (all by default)")
+    parser.add_argument("--verify", action="store_true",
+                        help="compare the committed files with a fresh run instead of writing")
     args = parser.parse_args(argv)
     groups = args.groups or list(GROUPS)
+    unknown = set(groups) - set(GROUPS)
+    if unknown:
+        parser.error(f"unknown groups {sorted(unknown)}")
 
+    failed = False
     for name, (config, codewords) in build_sets(groups).items():
-        write_set(name, config, codewords)
         for line in summary_lines(name, config, codewords):
             print(line)
+        if args.verify:
+            changed = differences(name, config, codewords)
+            for path in changed:
+                print(f"  differs: {path}")
+            failed |= bool(changed)
+            continue
+        write_set(name, config, codewords)
         errors = check_case_set(os.path.join(CASES, name))
-        if errors:
-            print("\n".join(errors))
-            return 1
-    return 0
+        for error in errors:
+            print(f"  {error}")
+        failed |= bool(errors)
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

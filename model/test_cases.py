@@ -1,0 +1,77 @@
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gen_cases  # noqa: E402
+from ldpc_model import DELIVERED, NOTICE, UNCORRECTABLE, check_case_set, load_case_set  # noqa: E402
+
+CASES = gen_cases.CASES
+SETS = ("conv1", "conv2", "conv3", "retry", "retry0", "worst", "mixed",
+        "iterlimit0", "iterlimit2", "iterlimit15")
+
+
+def reads_of(name):
+    return load_case_set(os.path.join(CASES, name))[1]
+
+
+def attempts_by_tag(reads):
+    codewords = {}
+    for record in reads:
+        codewords.setdefault(record.tag, []).append(record)
+    return codewords
+
+
+class CaseFilesTest(unittest.TestCase):
+
+    def test_sets_decode_to_their_expected_results(self):
+        for name in SETS:
+            with self.subTest(set=name):
+                self.assertEqual(check_case_set(os.path.join(CASES, name)), [])
+
+    def test_generated_note_first(self):
+        for name in SETS:
+            for file_name in ("settings.hex", "reads.hex", "beats.hex", "decisions.hex", "count.hex"):
+                with open(os.path.join(CASES, name, file_name)) as handle:
+                    self.assertTrue(handle.readline().startswith(gen_cases.HEADER), file_name)
+
+    def test_converging_sets(self):
+        for iterations in (1, 2, 3):
+            reads = reads_of(f"conv{iterations}")
+            self.assertGreaterEqual(len(reads), 3)
+            for record in reads:
+                self.assertEqual((record.attempt, record.iterations, record.outcome),
+                                 (0, iterations, DELIVERED))
+            self.assertGreater(len({record.drift_bin for record in reads}), 1)
+
+    def test_retry_sets(self):
+        outcomes = {tag: [(r.attempt, r.outcome) for r in records]
+                    for tag, records in attempts_by_tag(reads_of("retry")).items()}
+        self.assertIn([(0, NOTICE), (1, NOTICE), (2, NOTICE), (3, UNCORRECTABLE)], outcomes.values())
+        self.assertIn([(0, NOTICE), (1, DELIVERED)], outcomes.values())
+        self.assertIn((0, UNCORRECTABLE), [(r.attempt, r.outcome) for r in reads_of("retry0")])
+
+    def test_worst_set(self):
+        reads = reads_of("worst")
+        self.assertGreaterEqual(len(reads), 8)
+        for record in reads:
+            self.assertEqual((record.attempt, record.iterations, record.outcome), (0, 10, UNCORRECTABLE))
+
+    def test_mixed_set(self):
+        reads = reads_of("mixed")
+        self.assertEqual({r.outcome for r in reads}, {DELIVERED, NOTICE, UNCORRECTABLE})
+        self.assertGreaterEqual(len(attempts_by_tag(reads)), 10)
+
+    def test_iteration_limit_sets(self):
+        self.assertEqual({r.iterations for r in reads_of("iterlimit0")}, {1})
+        self.assertEqual(max(r.iterations for r in reads_of("iterlimit2")), 2)
+        self.assertEqual(max(r.iterations for r in reads_of("iterlimit15")), 10)
+
+    def test_generator_reproduces_files(self):
+        for name, (config, codewords) in gen_cases.build_sets(["conv", "retry"]).items():
+            with self.subTest(set=name):
+                self.assertEqual(gen_cases.differences(name, config, codewords), [])
+
+
+if __name__ == "__main__":
+    unittest.main()
