@@ -448,7 +448,7 @@ module decode_scheduler (
                           || (readout_issuing && readout_issued > next_beat + 6'd1);
   assign first_allowed = sns_valid && !beat_taken && cfg_enable && table_valid && !discard_now
                       && !decoding && !fail_valid && !notice && !stop && !mbist_active;
-  assign ready_if_kept = next_loading ? beat_allowed : first_allowed;
+  assign ready_if_kept = beat_allowed && (next_loading || first_allowed);
   assign ready_if_taken = next_beat != 6'd35 && following_allowed;
   assign next_ready = ready_if_kept && (!sns_ready || ready_if_taken);
 
