@@ -35,6 +35,7 @@ module clock_reset (
   logic axi_rst_n_sync;
   logic divider_stopped;
   logic [2:0] axi_hold_q;
+  logic axi_hold_sync_q;
 
   // divider, stopped only while both resets are asserted
   assign any_rst_n = rst_n | rst_axi_n;
@@ -110,7 +111,11 @@ module clock_reset (
     end
   end
 
-  assign axi_rst_n = axi_rst_n_sync & axi_hold_q[2];
+  always_ff @(posedge axi_clk) begin
+    axi_hold_sync_q <= axi_hold_q[2];
+  end
+
+  assign axi_rst_n = axi_rst_n_sync & axi_hold_sync_q;
 
   // TAP reset
 

@@ -2,7 +2,7 @@
 // (4 beats) at a time, round-robin among the channels. Each channel has one beat register
 // that is filled word by word, and a full beat moves into a two-entry output queue whose
 // head drives the host bus. Moves depend only on registered queue state, so host_ready
-// reaches no further than the queue.
+// reaches no further than the queue, and word_ready to the spine leaves a register.
 module concentrator (
   input  logic             clk,
   input  logic             rst_n,
@@ -35,6 +35,10 @@ module concentrator (
   logic [7:0]        beat_status;
   logic [7:0]        accept;
   logic [7:0]        move;
+  logic [7:0]        full_next;
+  logic [7:0]        move_sure_next;
+  logic [7:0]        ready_q;
+  logic              second_bound_next;
   logic [7:0]        first_beat;
   logic [7:0]        filling;
 
@@ -59,9 +63,10 @@ module concentrator (
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       move[k] = locked_q & (grant_q == 3'(k)) & beat_full[k] & ~second_valid;
-      word_ready[k] = ~beat_full[k] | move[k];
-      accept[k] = word_valid[k] & word_ready[k];
-      first_beat[k] = beat_full[k] & (beat_index[k] == 2'd0);
+      accept[k] = word_valid[k] & ready_q[k];
+      full_next[k] = accept[k] ? (beat_slot[k] == 3'd7) : (beat_full[k] & ~move[k]);
+      move_sure_next[k] = (locked_q ? (~last_push & (grant_q == 3'(k))) : (pick_found & (pick == 3'(k)))) & full_next[k] & ~second_bound_next;
+      first_beat[k] = full_next[k] & (beat_index[k] == 2'd0);
       filling[k] = beat_full[k] | (beat_slot[k] != 3'd0) | (beat_index[k] != 2'd0);
     end
   end
@@ -102,7 +107,8 @@ module concentrator (
     end
   end
 
-  // round-robin choice among channels with the first beat of a codeword ready
+  // round-robin choice among channels whose first beat of a codeword is full at the next
+  // edge, so that the beat moves in the cycle after it fills
   always_comb begin
     pick = grant_q;
     pick_found = 1'b0;
@@ -116,6 +122,22 @@ module concentrator (
 
   assign push = |move;
   assign last_push = push & (beat_index[grant_q] == 2'd3);
+
+  // word_ready leaves a register, so the long way to the spine starts at a flop. It is set
+  // only when the beat register will have room: either it is not full, or the full beat of
+  // the channel that holds or is taking the grant will move. The move is judged with the queue's second entry taken
+  // as it would be without a pop, which host_ready can only improve.
+  assign second_bound_next = second_valid | (head_valid & push);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 8'd0;
+    end else begin
+      ready_q <= ~full_next | move_sure_next;
+    end
+  end
+
+  assign word_ready = ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
