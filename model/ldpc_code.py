@@ -170,15 +170,29 @@ def check_four_cycles(shifts, h):
     return failures
 
 
-def check_parity_invertible(h):
+def parity_determinant(shifts):
+    """Exponents of det(H_par) in GF(2)[x]/(x^32 - 1), each circulant being x^shift."""
+    counts = {}
+    for order in itertools.permutations(range(LAYERS)):
+        terms = [shifts[l][INFO_COLUMNS + order[l]] for l in range(LAYERS)]
+        if min(terms) >= 0:
+            exponent = sum(terms) % Z
+            counts[exponent] = counts.get(exponent, 0) ^ 1
+    return sorted(e for e, odd in counts.items() if odd)
+
+
+def check_parity_invertible(shifts, h):
     failures = []
+    determinant = parity_determinant(shifts)
+    if len(determinant) % 2 == 0:
+        failures.append(f"det(H_par) has {len(determinant)} terms, divisible by x + 1")
     pattern_rank = gf2_rank(PARITY_PATTERN)
     if pattern_rank != 4:
         failures.append(f"parity pattern rank {pattern_rank} over GF(2)")
     parity_rank = gf2_rank(h[:, K:])
     if parity_rank != LAYERS * Z:
         failures.append(f"expanded parity part rank {parity_rank}, expected {LAYERS * Z}")
-    return failures, pattern_rank, parity_rank
+    return failures, pattern_rank, parity_rank, determinant
 
 
 def schedule_events(shifts, iterations, layer_cycles, writeback_delay):
@@ -248,9 +262,11 @@ def run_checks(shifts, layer_cycles=LAYER_CYCLES):
     results.append(("no 4-cycles", failures, "shift differences distinct on every layer pair, "
                     "no two checks of H share two bits"))
 
-    failures, pattern_rank, parity_rank = check_parity_invertible(h)
+    failures, pattern_rank, parity_rank, determinant = check_parity_invertible(shifts, h)
+    terms = " + ".join(f"x^{e}" for e in determinant)
     results.append(("parity invertible", failures, f"pattern rank {pattern_rank} over GF(2), "
-                    f"expanded H_par rank {parity_rank} of {LAYERS * Z}"))
+                    f"det(H_par) = {terms} ({len(determinant)} terms), expanded H_par rank "
+                    f"{parity_rank} of {LAYERS * Z}"))
 
     failures, first_write = check_schedule(shifts, layer_cycles=layer_cycles)
     results.append(("schedule", failures, f"{SLOTS_PER_LAYER} slots in {layer_cycles}-cycle "
