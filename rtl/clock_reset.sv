@@ -21,6 +21,7 @@ module clock_reset (
   output logic tap_rst_n,
   output logic core_rst_n_axi,
   output logic axi_rst_n_core,
+  output logic trst_n_core,
   output logic axi_first
 );
 
@@ -36,6 +37,7 @@ module clock_reset (
   logic divider_stopped;
   logic [2:0] axi_hold_q;
   logic axi_hold_sync_q;
+  logic axi_rst_n_seen;
 
   // divider, stopped only while both resets are asserted
   assign any_rst_n = rst_n | rst_axi_n;
@@ -132,11 +134,22 @@ module clock_reset (
     .q  (core_rst_n_axi)
   );
 
+  // trst_n itself, so that the clk side ignores the TAP even with tck parked
+  sync_2ff u_trst_to_core (
+    .clk(core_clk),
+    .d  (trst_n),
+    .q  (trst_n_core)
+  );
+
+  // The AXI registers hold power-up values until axi_clk runs, so the clk side treats the
+  // AXI domain as in reset until the divider has run long enough to reset it.
   sync_2ff u_axi_rst_to_core (
     .clk(core_clk),
     .d  (axi_rst_n),
-    .q  (axi_rst_n_core)
+    .q  (axi_rst_n_seen)
   );
+
+  assign axi_rst_n_core = axi_rst_n_seen & axi_hold_q[2];
 
   // root gates
   always_ff @(posedge core_clk) begin

@@ -17,6 +17,7 @@ module jtag_tap #(
   input  logic        clk,
   input  logic        free_clk,
   input  logic        rst_n,
+  input  logic        trst_n_core,
   output logic        start_request,
   input  logic        start_taken,
   input  logic [11:0] status,
@@ -58,8 +59,6 @@ module jtag_tap #(
   logic [11:0] status_tck;
   logic        request_core;
   logic        ack_q;
-  logic        tap_up_q;
-  logic        tap_up_core;
 
   // state machine
   always_comb begin
@@ -178,25 +177,10 @@ module jtag_tap #(
     );
   end
 
-  // TAP reset state for the clk side: 0 while trst_n holds the TAP, 1 from its first tck edge after
-  always_ff @(posedge tck or negedge tap_rst_n) begin
-    if (!tap_rst_n) begin
-      tap_up_q <= 1'b0;
-    end else begin
-      tap_up_q <= 1'b1;
-    end
-  end
-
-  sync_2ff u_tap_up_sync (
-    .clk(free_clk),
-    .d  (tap_up_q),
-    .q  (tap_up_core)
-  );
-
-  // clk side of the handshake, deaf while the TAP is seen in reset; a request that meets
-  // a core reset is acknowledged and dropped
+  // clk side of the handshake, deaf while trst_n is seen low, which needs no tck edge; a
+  // request that meets a core reset is acknowledged and dropped
   always_ff @(posedge clk) begin
-    if (!tap_up_core) begin
+    if (!trst_n_core) begin
       ack_q <= 1'b0;
     end else if (start_taken | (!rst_n & request_core)) begin
       ack_q <= 1'b1;
@@ -205,7 +189,7 @@ module jtag_tap #(
     end
   end
 
-  assign start_request = request_core & ~ack_q & tap_up_core;
+  assign start_request = request_core & ~ack_q & trst_n_core;
   assign wake = request_core | ack_q;
 
 endmodule

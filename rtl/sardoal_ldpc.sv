@@ -98,7 +98,10 @@ module sardoal_ldpc (
   input  logic         tms,
   input  logic         tdi,
   output logic         tdo,
+  // trst_n resets the TAP asynchronously and is also sampled on clk
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         trst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic         scan_mode,
   input  logic         scan_en,
   input  logic [15:0]  scan_in,
@@ -115,6 +118,7 @@ module sardoal_ldpc (
   logic tap_rst_n;
   logic core_rst_n_axi;
   logic axi_rst_n_core;
+  logic trst_n_core;
   logic axi_first;
   logic core_wake;
   logic axi_wake;
@@ -168,6 +172,7 @@ module sardoal_ldpc (
   logic [7:0]       cfg_ack;
   logic [7:0][31:0] cfg_rdata;
   logic [7:0]       chan_enable;
+  logic [7:0]       chan_enable_core;
   logic [7:0]       chan_busy;
   logic             mbist_en;
   logic             mbist_op;
@@ -183,6 +188,7 @@ module sardoal_ldpc (
   logic             concentrator_busy;
   logic             retry_busy;
   logic             mbist_start;
+  logic             mbist_start_core;
   logic             cfg_access_busy;
   logic             mbist_running;
   logic             mbist_testing;
@@ -215,10 +221,15 @@ module sardoal_ldpc (
     .tap_rst_n     (tap_rst_n),
     .core_rst_n_axi(core_rst_n_axi),
     .axi_rst_n_core(axi_rst_n_core),
+    .trst_n_core   (trst_n_core),
     .axi_first     (axi_first)
   );
 
   assign axi_phase = axi_clk;
+
+  // AXI register outputs count on clk only once the AXI domain is out of reset
+  assign chan_enable_core = chan_enable & {8{axi_rst_n_core}};
+  assign mbist_start_core = mbist_start & axi_rst_n_core;
   assign core_wake = (|spine_wake) | concentrator_busy | retry_busy | mbist_running | axi_core_wake | tap_wake;
 
   // scan chains: top chain t runs through chains 2(t%2) and 2(t%2)+1 of partition t/2,
@@ -589,7 +600,7 @@ module sardoal_ldpc (
     .cfg_wdata        (cfg_wdata),
     .cfg_ack          (cfg_ack[0]),
     .cfg_rdata        (cfg_rdata[0]),
-    .cfg_enable       (chan_enable[0]),
+    .cfg_enable       (chan_enable_core[0]),
     .busy             (chan_busy[0]),
     .mbist_en         (mbist_en),
     .mbist_op         (mbist_op),
@@ -640,7 +651,7 @@ module sardoal_ldpc (
     .cfg_wdata        (cfg_wdata),
     .cfg_ack          (cfg_ack[1]),
     .cfg_rdata        (cfg_rdata[1]),
-    .cfg_enable       (chan_enable[1]),
+    .cfg_enable       (chan_enable_core[1]),
     .busy             (chan_busy[1]),
     .mbist_en         (mbist_en),
     .mbist_op         (mbist_op),
@@ -691,7 +702,7 @@ module sardoal_ldpc (
     .cfg_wdata        (cfg_wdata),
     .cfg_ack          (cfg_ack[2]),
     .cfg_rdata        (cfg_rdata[2]),
-    .cfg_enable       (chan_enable[2]),
+    .cfg_enable       (chan_enable_core[2]),
     .busy             (chan_busy[2]),
     .mbist_en         (mbist_en),
     .mbist_op         (mbist_op),
@@ -742,7 +753,7 @@ module sardoal_ldpc (
     .cfg_wdata        (cfg_wdata),
     .cfg_ack          (cfg_ack[3]),
     .cfg_rdata        (cfg_rdata[3]),
-    .cfg_enable       (chan_enable[3]),
+    .cfg_enable       (chan_enable_core[3]),
     .busy             (chan_busy[3]),
     .mbist_en         (mbist_en),
     .mbist_op         (mbist_op),
@@ -793,7 +804,7 @@ module sardoal_ldpc (
     .cfg_wdata        (cfg_wdata),
     .cfg_ack          (cfg_ack[4]),
     .cfg_rdata        (cfg_rdata[4]),
-    .cfg_enable       (chan_enable[4]),
+    .cfg_enable       (chan_enable_core[4]),
     .busy             (chan_busy[4]),
     .mbist_en         (mbist_en),
     .mbist_op         (mbist_op),
@@ -844,7 +855,7 @@ module sardoal_ldpc (
     .cfg_wdata        (cfg_wdata),
     .cfg_ack          (cfg_ack[5]),
     .cfg_rdata        (cfg_rdata[5]),
-    .cfg_enable       (chan_enable[5]),
+    .cfg_enable       (chan_enable_core[5]),
     .busy             (chan_busy[5]),
     .mbist_en         (mbist_en),
     .mbist_op         (mbist_op),
@@ -895,7 +906,7 @@ module sardoal_ldpc (
     .cfg_wdata        (cfg_wdata),
     .cfg_ack          (cfg_ack[6]),
     .cfg_rdata        (cfg_rdata[6]),
-    .cfg_enable       (chan_enable[6]),
+    .cfg_enable       (chan_enable_core[6]),
     .busy             (chan_busy[6]),
     .mbist_en         (mbist_en),
     .mbist_op         (mbist_op),
@@ -946,7 +957,7 @@ module sardoal_ldpc (
     .cfg_wdata        (cfg_wdata),
     .cfg_ack          (cfg_ack[7]),
     .cfg_rdata        (cfg_rdata[7]),
-    .cfg_enable       (chan_enable[7]),
+    .cfg_enable       (chan_enable_core[7]),
     .busy             (chan_busy[7]),
     .mbist_en         (mbist_en),
     .mbist_op         (mbist_op),
@@ -1049,11 +1060,11 @@ module sardoal_ldpc (
     .clk            (core_gclk),
     .rst_n          (core_rst_n),
     .axi_first      (axi_first),
-    .start_axi      (mbist_start),
+    .start_axi      (mbist_start_core),
     .start_tap      (tap_start),
     .start_tap_taken(tap_start_taken),
     .cfg_access_busy(cfg_access_busy),
-    .chan_enable    (chan_enable),
+    .chan_enable    (chan_enable_core),
     .chan_busy      (chan_busy),
     .mbist_en       (mbist_en),
     .mbist_op       (mbist_op),
@@ -1078,6 +1089,7 @@ module sardoal_ldpc (
     .clk           (core_gclk),
     .free_clk      (core_clk),
     .rst_n         (core_rst_n),
+    .trst_n_core   (trst_n_core),
     .start_request (tap_start),
     .start_taken   (tap_start_taken),
     .status        ({mbist_fail_result, mbist_pass, mbist_refused, mbist_done, mbist_running}),
