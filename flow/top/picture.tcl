@@ -8,12 +8,6 @@ foreach vt {R L SL} {
 read_lef $::env(CHANNEL_LEF)
 read_def $::env(TOP_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M7 M8 M9} {
-  gui::set_display_controls "Layers/$layer" visible true
-}
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-save_image -resolution 0.5 $::env(TOP_PICTURE)
+# The supply mesh would cover the whole die, so it is left out of the picture.
+save_image -resolution 0.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Pins false} $::env(TOP_PICTURE)
