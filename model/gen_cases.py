@@ -38,13 +38,15 @@ class SetConfig:
     iter_limit: int = 10
     retry_limit: int = 3
     refs: list = field(default_factory=reset_references)
+    mix_spare: int = 0
 
     def writes(self):
         words = [(ADDR_OFFSET, self.offset), (ADDR_ITER_LIMIT, self.iter_limit),
                  (ADDR_RETRY_LIMIT, self.retry_limit)]
         for a in range(ATTEMPTS):
             words += [(ADDR_REF + 8 * a + j, self.refs[a][j]) for j in range(REFERENCES)]
-        words += [(ADDR_MIX + n, w) for n, w in enumerate(MEDIUM.mixture_words())]
+        words += [(ADDR_MIX + n, (self.mix_spare + 37 * n) % 256 << 24 | w if self.mix_spare else w)
+                  for n, w in enumerate(MEDIUM.mixture_words())]
         return words
 
     def settings(self):
@@ -158,7 +160,8 @@ def worst_set():
 
 
 def mixed_set():
-    config = SetConfig(offset=2, retry_limit=3, refs=STEPPED_REFERENCES)
+    # bits 31:24 of the mixture words are spare, so fill them to see that they are ignored
+    config = SetConfig(offset=2, retry_limit=3, refs=STEPPED_REFERENCES, mix_spare=0x5A)
     settings = config.settings()
     rng = np.random.default_rng(6000)
     plan = [DELIVERED, DELIVERED, NOTICE, DELIVERED, UNCORRECTABLE, DELIVERED,
