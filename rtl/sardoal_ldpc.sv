@@ -124,6 +124,7 @@ module sardoal_ldpc (
   logic axi_wake;
 
   // partition side of the spine
+  logic [7:0]       part_rst_n;
   logic [7:0]       part_dec_valid;
   logic [7:0]       part_dec_ready;
   logic [7:0][31:0] part_dec_data;
@@ -248,7 +249,7 @@ module sardoal_ldpc (
   // channel partitions
   ldpc_channel u_chan0 (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (part_rst_n[0]),
     .sns_valid   (sns0_valid),
     .sns_ready   (sns0_ready),
     .sns_cells   (sns0_cells),
@@ -287,7 +288,7 @@ module sardoal_ldpc (
 
   ldpc_channel u_chan1 (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (part_rst_n[1]),
     .sns_valid   (sns1_valid),
     .sns_ready   (sns1_ready),
     .sns_cells   (sns1_cells),
@@ -326,7 +327,7 @@ module sardoal_ldpc (
 
   ldpc_channel u_chan2 (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (part_rst_n[2]),
     .sns_valid   (sns2_valid),
     .sns_ready   (sns2_ready),
     .sns_cells   (sns2_cells),
@@ -365,7 +366,7 @@ module sardoal_ldpc (
 
   ldpc_channel u_chan3 (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (part_rst_n[3]),
     .sns_valid   (sns3_valid),
     .sns_ready   (sns3_ready),
     .sns_cells   (sns3_cells),
@@ -404,7 +405,7 @@ module sardoal_ldpc (
 
   ldpc_channel u_chan4 (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (part_rst_n[4]),
     .sns_valid   (sns4_valid),
     .sns_ready   (sns4_ready),
     .sns_cells   (sns4_cells),
@@ -443,7 +444,7 @@ module sardoal_ldpc (
 
   ldpc_channel u_chan5 (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (part_rst_n[5]),
     .sns_valid   (sns5_valid),
     .sns_ready   (sns5_ready),
     .sns_cells   (sns5_cells),
@@ -482,7 +483,7 @@ module sardoal_ldpc (
 
   ldpc_channel u_chan6 (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (part_rst_n[6]),
     .sns_valid   (sns6_valid),
     .sns_ready   (sns6_ready),
     .sns_cells   (sns6_cells),
@@ -521,7 +522,7 @@ module sardoal_ldpc (
 
   ldpc_channel u_chan7 (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (part_rst_n[7]),
     .sns_valid   (sns7_valid),
     .sns_ready   (sns7_ready),
     .sns_cells   (sns7_cells),
@@ -563,6 +564,7 @@ module sardoal_ldpc (
     .clk              (core_gclk),
     .free_clk         (core_clk),
     .rst_n            (core_rst_n),
+    .part_rst_n       (part_rst_n[0]),
     .part_dec_valid   (part_dec_valid[0]),
     .part_dec_ready   (part_dec_ready[0]),
     .part_dec_data    (part_dec_data[0]),
@@ -614,6 +616,7 @@ module sardoal_ldpc (
     .clk              (core_gclk),
     .free_clk         (core_clk),
     .rst_n            (core_rst_n),
+    .part_rst_n       (part_rst_n[1]),
     .part_dec_valid   (part_dec_valid[1]),
     .part_dec_ready   (part_dec_ready[1]),
     .part_dec_data    (part_dec_data[1]),
@@ -665,6 +668,7 @@ module sardoal_ldpc (
     .clk              (core_gclk),
     .free_clk         (core_clk),
     .rst_n            (core_rst_n),
+    .part_rst_n       (part_rst_n[2]),
     .part_dec_valid   (part_dec_valid[2]),
     .part_dec_ready   (part_dec_ready[2]),
     .part_dec_data    (part_dec_data[2]),
@@ -716,6 +720,7 @@ module sardoal_ldpc (
     .clk              (core_gclk),
     .free_clk         (core_clk),
     .rst_n            (core_rst_n),
+    .part_rst_n       (part_rst_n[3]),
     .part_dec_valid   (part_dec_valid[3]),
     .part_dec_ready   (part_dec_ready[3]),
     .part_dec_data    (part_dec_data[3]),
@@ -767,6 +772,7 @@ module sardoal_ldpc (
     .clk              (core_gclk),
     .free_clk         (core_clk),
     .rst_n            (core_rst_n),
+    .part_rst_n       (part_rst_n[4]),
     .part_dec_valid   (part_dec_valid[4]),
     .part_dec_ready   (part_dec_ready[4]),
     .part_dec_data    (part_dec_data[4]),
@@ -818,6 +824,7 @@ module sardoal_ldpc (
     .clk              (core_gclk),
     .free_clk         (core_clk),
     .rst_n            (core_rst_n),
+    .part_rst_n       (part_rst_n[5]),
     .part_dec_valid   (part_dec_valid[5]),
     .part_dec_ready   (part_dec_ready[5]),
     .part_dec_data    (part_dec_data[5]),
@@ -869,6 +876,7 @@ module sardoal_ldpc (
     .clk              (core_gclk),
     .free_clk         (core_clk),
     .rst_n            (core_rst_n),
+    .part_rst_n       (part_rst_n[6]),
     .part_dec_valid   (part_dec_valid[6]),
     .part_dec_ready   (part_dec_ready[6]),
     .part_dec_data    (part_dec_data[6]),
@@ -920,6 +928,7 @@ module sardoal_ldpc (
     .clk              (core_gclk),
     .free_clk         (core_clk),
     .rst_n            (core_rst_n),
+    .part_rst_n       (part_rst_n[7]),
     .part_dec_valid   (part_dec_valid[7]),
     .part_dec_ready   (part_dec_ready[7]),
     .part_dec_data    (part_dec_data[7]),

@@ -8,6 +8,7 @@ module spine_stage (
   input  logic        rst_n,
 
   // partition side
+  output logic        part_rst_n,
   input  logic        part_dec_valid,
   output logic        part_dec_ready,
   input  logic [31:0] part_dec_data,
@@ -57,6 +58,7 @@ module spine_stage (
   output logic        wake
 );
 
+  logic        part_rst_n_q;
   logic        activity_q;
   logic        enable_q;
   logic        dec_ready_q;
@@ -87,7 +89,13 @@ module spine_stage (
   logic        mbist_pat_q;
   logic        mbist_fail_q;
 
-  // ungated group: wake-up and channel enable
+  // ungated group: partition reset, wake-up and channel enable
+  always_ff @(posedge free_clk) begin
+    part_rst_n_q <= rst_n;
+  end
+
+  assign part_rst_n = part_rst_n_q;
+
   always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       activity_q <= 1'b0;
