@@ -3,6 +3,7 @@ source flow/channel/settings.tcl
 
 foreach lef $lef_files { read_lef $lef }
 foreach lib $liberty_files { read_liberty $lib }
+set_dont_use $dont_use_cells
 read_verilog $build/synth.v
 link_design $design
 read_sdc constraints/ldpc_channel.sdc
@@ -140,10 +141,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The upright memories' M4 rails cross the M5 straps; the turned one's run with them,
 # so it is joined to the M6 straps instead.
-define_pdn_grid -name columns -voltage_domains CORE -macro -orient {R0 MY} \
+define_pdn_grid -name columns -voltage_domains CORE -macro -default -orient {R0 MY} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid columns -layers {M4 M5}
-define_pdn_grid -name turned -voltage_domains CORE -macro -orient {R90} \
+define_pdn_grid -name turned -voltage_domains CORE -macro -default -orient {R90} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid turned -layers {M4 M6}
 pdngen

@@ -2,21 +2,39 @@
 source flow/channel/settings.tcl
 
 foreach lib $liberty_files { read_liberty $lib }
+set_dont_use $dont_use_cells
 read_db $build/scan.odb
 read_sdc constraints/ldpc_channel.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Constraints reach every endpoint
-with_output_to_variable check_text { check_setup -verbose }
+# Constraints reach every endpoint. rst_n alone has no input delay: it is asynchronous
+# and bounded by its maximum delay instead.
+with_output_to_variable check_text {
+  check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
+}
 puts $check_text
 if {[string trim $check_text] ne ""} { error "check_setup reports gaps in the constraints" }
+with_output_to_variable check_text { check_setup -verbose -no_input_delay }
+set missing [lrange [split [string trim $check_text] \n] 1 end]
+if {[lsort [lmap port $missing { string trim $port }]] ni {{} rst_n}} {
+  puts $check_text
+  error "inputs without a delay besides rst_n"
+}
+
+# A buffer at every port, next to its pin
+buffer_ports -inputs -outputs
 
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# The moves of the last step can leave a slew or load over its limit
+estimate_parasitics -placement
+repair_design
+detailed_placement
 check_placement -verbose
 
 # Supplies: every cell on the grid, both nets in one piece

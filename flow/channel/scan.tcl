@@ -2,6 +2,7 @@
 source flow/channel/settings.tcl
 
 foreach lib $liberty_files { read_liberty $lib }
+set_dont_use $dont_use_cells
 read_db $build/floorplan.odb
 read_sdc constraints/ldpc_channel.sdc
 source $platform/setRC.tcl

@@ -30,6 +30,11 @@ foreach master $macro_masters {
   lappend lef_files $platform/lef/$master.lef
 }
 
+# Barred cells, as in synthesis: DFFHQx4 has no scan twin, flops and clock gates stay
+# RVT, and the smallest drives crowd the lower layers' pins
+set dont_use_cells {DFFHQx4_ASAP7_75t_* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
+  DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
+
 # Floorplan
 # The outline keeps the plan's aspect (152 um over 92 um) and is sized from the
 # netlist so that cells, taps and memories fill 54% of the core.
