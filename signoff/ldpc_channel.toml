@@ -15,6 +15,22 @@ sdc = ["constraints/ldpc_channel.sdc"]
 name = "shift"
 sdc = ["constraints/ldpc_channel_shift.sdc"]
 
+# Port budgets outside the partition: sense ports face the die edge, with 100 ps of
+# the top's 400 ps budget left for its buffer and wire; every other port faces the spine
+[[timing.port]]
+name = "sns*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # Memories: the behavioural models, and Liberty copies without the kit's placeholder power
 [[macro]]
 name = "fakeregfile_64x64"
