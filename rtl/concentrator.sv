@@ -220,7 +220,7 @@ module concentrator (
 
   assign busy = (|filling) | locked_q | head_valid | second_valid | count_event_q;
 
-  beat_has_room : assert property (@(posedge clk) disable iff (!rst_n) (accept & beat_full & ~move) == 8'd0);
-  queue_has_room : assert property (@(posedge clk) disable iff (!rst_n) !push | ~second_valid);
+  beat_has_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (accept & beat_full & ~move) == 8'd0);
+  queue_has_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push | ~second_valid);
 
 endmodule

@@ -95,6 +95,6 @@ module retry_manager (
 
   assign busy = valid_q | count_event_q | (|notice_valid);
 
-  attempt_in_range : assert property (@(posedge clk) disable iff (!rst_n) !load | (notice_attempt[pick] != 2'd3));
+  attempt_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !load | (notice_attempt[pick] != 2'd3));
 
 endmodule

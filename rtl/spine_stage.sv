@@ -230,7 +230,7 @@ module spine_stage (
 
   assign wake = activity_q | main_valid | skid_valid | notice_q | cfg_req_q | cfg_ack_q;
 
-  skid_has_room : assert property (@(posedge clk) disable iff (!rst_n) !take | main_free | ~skid_valid);
-  notice_has_room : assert property (@(posedge clk) disable iff (!rst_n) !take_notice | ~notice_q);
+  skid_has_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !take | main_free | ~skid_valid);
+  notice_has_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !take_notice | ~notice_q);
 
 endmodule
