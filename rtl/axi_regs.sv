@@ -1,10 +1,9 @@
 // AXI4-Lite register block on axi_clk and the bridge to the partitions' cfg_ buses on clk.
-// Address, data and read address are each taken into a holding register, and one access
-// at a time executes from there, a complete write before a read. A channel access becomes
-// one cfg_req pulse in the first clk cycle of an axi_clk cycle. The clk side holds the
-// acknowledge until the AXI side has left its wait, which is at least until the next axi_clk
-// edge. Ready and valid outputs are forced low by the AXI reset directly, because both resets
-// together stop axi_clk.
+// Write address, write data and read address each go into a holding register, and one
+// access at a time executes from there, a complete write before a read. A channel access
+// becomes one cfg_req pulse in the first clk cycle of an axi_clk cycle, and the clk side
+// holds the acknowledge until the AXI side has left its wait. Ready and valid outputs are
+// forced low by the AXI reset directly, because both resets together stop axi_clk.
 module axi_regs #(
   parameter logic [31:0] ID_VALUE = 32'h53444C01
 ) (

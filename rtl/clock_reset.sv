@@ -92,11 +92,11 @@ module clock_reset (
   assign core_rst_n = core_rst_n_q;
 
   // AXI reset. axi_clk stops while both resets are asserted, so the synchronizer alone may
-  // miss an assertion that no clock edge or event ever shows it (a power-up start with both
-  // resets low). The hold register runs on clk and is cleared while the divider stands still
-  // (two clk cycles with divider_q low), which keeps the AXI reset asserted over the first
-  // two axi_clk edges after the divider starts. Its last stage rises on a clk edge that is
-  // not an axi_clk edge.
+  // miss an assertion that no clock edge or event shows it (a power-up with both resets
+  // low). The hold register runs on clk and is cleared while the divider stands still (two
+  // clk cycles with divider_q low). Its last stage rises on a clk edge between axi_clk edges
+  // and is copied onto axi_clk, so the AXI reset covers the first three axi_clk edges after
+  // the divider starts and the forced-low outputs are timed from axi_clk alone.
   reset_sync u_axi_reset (
     .clk   (axi_clk),
     .arst_n(rst_axi_n),
@@ -120,7 +120,6 @@ module clock_reset (
   assign axi_rst_n = axi_rst_n_sync & axi_hold_sync_q;
 
   // TAP reset
-
   reset_sync u_tap_reset (
     .clk   (tck),
     .arst_n(trst_n),

@@ -1,10 +1,8 @@
-// IEEE 1149.1 test access port with IDCODE, BYPASS and two MBIST instructions, no boundary
-// register. Its flops are reset asynchronously by the synchronized trst_n so that the TAP is
-// in Test-Logic-Reset even with tck parked. An MBIST start is a level request that crosses
-// into clk through sync_2ff and stays up until the clk side's acknowledge comes back the
-// same way. The status register crosses into tck bit by bit through sync_2ff, and the
-// controller sets its result bits a cycle before done, so a capture that sees done also
-// sees the result.
+// IEEE 1149.1 test access port with IDCODE, BYPASS and two MBIST instructions, and no
+// boundary register. Its flops are reset asynchronously by the synchronized trst_n, so the
+// TAP sits in Test-Logic-Reset even with tck parked. An MBIST start is a level that crosses
+// into clk through sync_2ff and stays up until the acknowledge comes back the same way; the
+// status crosses into tck bit by bit, its result bits settling a cycle before done.
 module jtag_tap #(
   parameter logic [31:0] IDCODE = 32'h0DA7_0001
 ) (

@@ -1,9 +1,8 @@
 // March C- over addresses 0 to 255, one operation per cycle, broadcast to every partition.
 // A start first watches the channels for CHECK_CYCLES cycles and runs only if every enable
-// and busy bit stayed 0, which covers a codeword that was accepted just before its channel
-// was disabled. Status bits read on axi_clk change only in the first clk cycle of an axi_clk
-// cycle, so a clk edge that is also an axi_clk edge never moves them. After the last operation the final read is repeated for DRAIN_CYCLES
-// cycles so that every compare has come back through the spine before the verdict.
+// and busy bit stayed 0, which covers a codeword taken just before its channel was disabled.
+// After the last operation the final read is repeated for DRAIN_CYCLES cycles, so every
+// compare has come back through the spine before the verdict.
 module mbist_ctrl #(
   parameter int CHECK_CYCLES = 8,
   parameter int DRAIN_CYCLES = 10
@@ -63,8 +62,9 @@ module mbist_ctrl #(
   logic       pass_q;
   logic [7:0] fail_q;
 
-  // start requests: taken only in the first clk cycle of an axi_clk cycle, so that
-  // CHAN_ENABLE, written on axi_clk edges, is stable for the decision
+  // Start requests are taken, and the status that axi_clk reads changes, only in the first
+  // clk cycle of an axi_clk cycle. CHAN_ENABLE is then stable for the decision, and a clk
+  // edge that is also an axi_clk edge never moves the status.
   assign tap_event = axi_first & start_tap & ~cfg_access_busy;
   assign start_event = (axi_first & start_axi) | tap_event;
   assign start_tap_taken = tap_event;
@@ -139,12 +139,12 @@ module mbist_ctrl #(
           fail_q <= fail_q | mbist_fail;
           if (wait_count == 4'(DRAIN_CYCLES - 1)) begin
             state <= VERDICT;
+            pass_q <= ((fail_q | mbist_fail) == 8'd0);
           end else begin
             wait_count <= wait_count + 4'd1;
           end
         end
         VERDICT: begin
-          pass_q <= (fail_q == 8'd0);
           if (axi_first) begin
             state <= IDLE;
             done_q <= 1'b1;
