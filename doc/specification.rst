@@ -179,13 +179,14 @@ divisible by x + 1, that is when it has an odd number of terms. Setting x = 1
 maps det(H_par) to the determinant of the 0/1 pattern over GF(2). The pattern
 determinant of rows 1101, 0110, 0011, 1111 is 1, so det(H_par) is a unit for any
 choice of shifts and H_par is invertible. For the shifts above, det(H_par) has 5
-terms.
+terms (given below).
 
 The encoder computes parity = H_par^-1 H_info u over GF(2), where u is the
 information vector. The reference model's check, ``model/ldpc_code.py --check``,
 recomputes both properties from the shift table: the distinct differences of
-every layer pair, and the rank of the pattern (4 over GF(2)) and of the expanded
-128 x 128 parity part (128). It also checks the column memberships and weights,
+every layer pair, the rank of the pattern (4 over GF(2)), det(H_par) over R
+(x + x^25 + x^26 + x^27 + x^31, 5 terms) and the rank of the expanded 128 x 128
+parity part (128). It also checks the column memberships and weights,
 the schedule's read and write cycles, and that random information words encode
 to a zero syndrome. It fails on a shift table that breaks any of these
 (``--perturb-shift`` gives one).
@@ -700,20 +701,23 @@ the fall of ``rst_n`` at the top pin, are:
    * - top ``reset_sync`` asserts asynchronously
      - 0
      - 0
-   * - top reset register (ungated), drives the partitions' ``rst_n`` pins
+   * - top reset register (ungated), drives the top's logic
      - 1
      - 1
-   * - partition ``reset_sync`` asserts, partition reset pipeline register
+   * - spine stage reset register (ungated), drives the partition's ``rst_n`` pin
      - 1
      - 2
-   * - root gate enable register opens the root gate
+   * - partition ``reset_sync`` asserts, partition reset pipeline register
      - 1
      - 3
-   * - first gated edge, every register behind the root and group gates is reset
+   * - root gate enable register opens the root gate
      - 1
      - 4
+   * - first gated edge, every register behind the root and group gates is reset
+     - 1
+     - 5
    * - AXI side: top reset register seen by ``sync_2ff`` in ``axi_clk``
-       (up to 2 edges to the first ``axi_clk`` edge, then 2 more)
+       (up to 2 edges to the first ``axi_clk`` edge after edge 1, then 2 more)
      - 4
      - 5
    * - AXI side answers a pending settings access (one ``axi_clk`` edge)
@@ -721,8 +725,8 @@ the fall of ``rst_n`` at the top pin, are:
      - 7
 
 The longest chain is 7 edges. We set the minimum at 16, about twice that, to
-leave room for a pipeline register on the reset's way along the spine that the
-floorplan may need. After ``rst_n`` rises, a partition takes ``cfg_req`` and
+leave room for one more pipeline register on the reset's way along the spine,
+should the layout need it, with margin to spare. After ``rst_n`` rises, a partition takes ``cfg_req`` and
 sense beats at most 4 ``clk`` cycles after the rise at its pin.
 
 ``rst_axi_n``, 16 ``clk`` cycles (8 ``axi_clk`` cycles). The AXI registers take
@@ -760,22 +764,25 @@ Clock gating
 ------------
 
 Each partition has a root clock gate (``clock_gate``, an ICGx1 with its test
-enable on ``scan_en``) at its clock pin, instantiated in the RTL. A small ungated
-group sits before it: the reset synchronizer and pipeline register, the port
-registers of ``sns_valid``, ``cfg_req`` and the ``mbist_`` inputs, which wake the
-partition, and the root gate's enable register. The root gate is open while the
-reset is asserted, while a wake-up input is seen, while a codeword or a table
-build is in progress and while an output handshake is pending. Behind it,
-synthesis infers a gate for every register group that has an enable, and the
-reset opens those too. The ``cfg_`` address and data are held from ``cfg_req``
-to ``cfg_ack``, so their port registers can sit behind the root gate. A sense
-beat is taken only with ``sns_ready`` high, by which time the gate is open.
+enable on ``scan_en``) at its clock pin, instantiated in the RTL. A small group
+runs on the pin clock: the reset synchronizer and pipeline register, the port
+registers of ``sns_valid``, ``cfg_req``, ``cfg_enable`` and ``mbist_en``, which
+wake the partition, a flag that holds a settings request until a gated edge has
+served it, and the root gate's enable register. The data port registers beside
+them (sense, ``cfg_`` and ``mbist_`` fields) load only with their strobes, so
+synthesis gives them gates of their own on the pin clock. The root gate is open
+while the reset is asserted, while a wake-up input is seen, while a codeword, a
+table build, a settings access or an MBIST run is in progress, and while an
+output handshake is pending. Behind it, synthesis infers a gate for every
+register group that has an enable, and the reset opens those too.
 
-The top has root gates of its own on its ``clk`` groups (concentrator, retry
-manager, MBIST controller) and on the ``axi_clk`` domain, with an ungated group
-of reset synchronizers, the divider and the synchronizers' first stages. The
-target is at least 90% of all flops behind a gate. About 10 ungated flops in a
-partition of roughly 6,000 leave ample room.
+The top has one root gate on ``clk`` and one on ``axi_clk``, each with its own
+enable register, opened by the domain's reset or by activity. Its ungated
+group holds the reset synchronizers and their pipeline register, the divider,
+the synchronizers, and in each spine stage the partition's reset register and
+the activity flop that wakes the root gate. The target is at least 90% of all
+flops behind a gate. About a dozen ungated flops in a partition of several
+thousand leave ample room.
 
 Test
 ====
