@@ -44,7 +44,7 @@ module decode_scheduler (
   output logic         rd_first_iteration,
   output logic         prefetch_valid,
   output logic [2:0]   prefetch_word,
-  output logic [1:0]   prefetch_layer,
+  output logic [6:0]   prefetch_address,
   output logic         wb_valid,
   output logic         wb_read,
   output logic [5:0]   wb_column,
@@ -258,7 +258,7 @@ module decode_scheduler (
   always_ff @(posedge clk) begin
     if (next_prefetch) begin
       prefetch_word <= 3'(next_slot - 6'd37);
-      prefetch_layer <= following_layer;
+      prefetch_address <= 7'd72 + 7'(5 * following_layer) + 7'(next_slot - 6'd37);
     end
   end
 

@@ -19,7 +19,7 @@ module layer_decoder (
   // minima prefetch for the next layer, one cycle before the check store read
   input  logic         prefetch_valid,
   input  logic [2:0]   prefetch_word,
-  input  logic [1:0]   prefetch_layer,
+  input  logic [6:0]   prefetch_address,
 
   // first layer of a codeword, columns from the mapper
   input  logic         load_valid,
@@ -109,9 +109,9 @@ module layer_decoder (
   logic       m_paced;
   logic       m_first_iteration;
   logic [5:0] m_column;
-  logic [1:0] m_layer;
   logic       m_sign_read;
   logic [6:0] m_sign_addr;
+  logic [4:0] m_shift;
   logic       source_paced;
   logic [5:0] source_column;
   logic [1:0] source_layer;
@@ -138,8 +138,8 @@ module layer_decoder (
       m_paced <= source_paced;
       m_first_iteration <= load_valid || rd_first_iteration;
       m_column <= source_column;
-      m_layer <= source_layer;
       m_sign_addr <= sign_address(source_layer, source_column[5:1]);
+      m_shift <= circulant_shift(source_layer, source_column);
     end
   end
 
@@ -153,7 +153,7 @@ module layer_decoder (
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       chk_rd_en[m] = prefetch_valid || (m_sign_read && m_column[0] == m[0]);
-      chk_rd_addr[m] = prefetch_valid ? minima_address(prefetch_layer, prefetch_word) : m_sign_addr;
+      chk_rd_addr[m] = prefetch_valid ? prefetch_address : m_sign_addr;
     end
   end
 
@@ -177,7 +177,7 @@ module layer_decoder (
   logic         b_paced;
   logic         b_first_iteration;
   logic [5:0]   b_column;
-  logic [1:0]   b_layer;
+  logic [4:0]   b_shift;
   logic         b_sign_read;
   logic [255:0] b_data;
 
@@ -197,7 +197,7 @@ module layer_decoder (
       b_paced <= m_paced;
       b_first_iteration <= m_first_iteration;
       b_column <= m_column;
-      b_layer <= m_layer;
+      b_shift <= m_shift;
     end
   end
 
@@ -233,7 +233,7 @@ module layer_decoder (
 
   circulant_shifter u_read_shifter (
     .data_in (b_data),
-    .amount  (circulant_shift(b_layer, b_column)),
+    .amount  (b_shift),
     .data_out(rotated)
   );
 
@@ -390,6 +390,7 @@ module layer_decoder (
   logic         f_write;
   logic [5:0]   f_column;
   logic [1:0]   f_layer;
+  logic [4:0]   f_back_shift;
   logic [255:0] f_q;
 
   always_ff @(posedge clk) begin
@@ -406,6 +407,7 @@ module layer_decoder (
       f_write <= wm_read;
       f_column <= wm_column;
       f_layer <= wm_layer;
+      f_back_shift <= 5'd0 - circulant_shift(wm_layer, wm_column);
     end
   end
 
@@ -420,6 +422,7 @@ module layer_decoder (
   logic         g_write;
   logic [5:0]   g_column;
   logic [1:0]   g_layer;
+  logic [4:0]   g_back_shift;
   logic [255:0] g_p;
   logic [255:0] p_next;
   logic [7:0][1:0][63:0] final_words;
@@ -427,12 +430,21 @@ module layer_decoder (
 
   assign final_words = {416'd0, final_state};
 
+  // Both sums are formed while the column is compared with the check's index, so the compare
+  // stays off the adder's path.
   always_comb begin
     for (int r = 0; r < 32; r++) begin
-      logic [7:0] message;
-      message = f_has ? check_message(final_state[19*r + 18], final_state[19*r +: 12],
-                                        f_column == final_state[19*r + 12 +: 6], f_q[8*r + 7]) : 8'd0;
-      p_next[8*r +: 8] = saturate({f_q[8*r + 7], f_q[8*r +: 8]} + {message[7], message});
+      logic [7:0] first_message;
+      logic [7:0] second_message;
+      logic [7:0] first_sum;
+      logic [7:0] second_sum;
+      logic       second;
+      first_message = f_has ? check_message(final_state[19*r + 18], final_state[19*r +: 12], 1'b0, f_q[8*r + 7]) : 8'd0;
+      second_message = f_has ? check_message(final_state[19*r + 18], final_state[19*r +: 12], 1'b1, f_q[8*r + 7]) : 8'd0;
+      first_sum = saturate({f_q[8*r + 7], f_q[8*r +: 8]} + {first_message[7], first_message});
+      second_sum = saturate({f_q[8*r + 7], f_q[8*r +: 8]} + {second_message[7], second_message});
+      second = f_column == final_state[19*r + 12 +: 6];
+      p_next[8*r +: 8] = second ? second_sum : first_sum;
       q_signs[r] = f_q[8*r + 7];
     end
   end
@@ -450,6 +462,7 @@ module layer_decoder (
       g_write <= f_write;
       g_column <= f_column;
       g_layer <= f_layer;
+      g_back_shift <= f_back_shift;
     end
   end
 
@@ -504,13 +517,9 @@ module layer_decoder (
   logic [1:0]   h_layer;
   logic [255:0] h_p;
   logic [255:0] restored;
-  logic [4:0]   back_amount;
-
-  assign back_amount = 5'd0 - circulant_shift(g_layer, g_column);
-
   circulant_shifter u_write_shifter (
     .data_in (g_p),
-    .amount  (back_amount),
+    .amount  (g_back_shift),
     .data_out(restored)
   );
 

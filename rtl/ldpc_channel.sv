@@ -282,7 +282,7 @@ module ldpc_channel (
   logic         rd_first_iteration;
   logic         prefetch_valid;
   logic [2:0]   prefetch_word;
-  logic [1:0]   prefetch_layer;
+  logic [6:0]   prefetch_address;
   logic         wb_valid;
   logic         wb_read;
   logic [5:0]   wb_column;
@@ -335,7 +335,7 @@ module ldpc_channel (
     .rd_first_iteration (rd_first_iteration),
     .prefetch_valid     (prefetch_valid),
     .prefetch_word      (prefetch_word),
-    .prefetch_layer     (prefetch_layer),
+    .prefetch_address   (prefetch_address),
     .wb_valid           (wb_valid),
     .wb_read            (wb_read),
     .wb_column          (wb_column),
@@ -407,7 +407,7 @@ module ldpc_channel (
     .rd_first_iteration(rd_first_iteration),
     .prefetch_valid    (prefetch_valid),
     .prefetch_word     (prefetch_word),
-    .prefetch_layer    (prefetch_layer),
+    .prefetch_address  (prefetch_address),
     .load_valid        (beat_valid),
     .load_column       (beat_column),
     .llr               (llr),
