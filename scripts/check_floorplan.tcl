@@ -17,8 +17,12 @@ proc verdict {rule ok text} {
   if {$ok} { puts "PASS $rule: $text" } else { puts "FAIL $rule: $text"; incr ::failures }
 }
 
+# The core is the die less the flow's margin: read back from a DEF, the core would
+# shrink to the rows, which stop short of the memory columns.
 set die [$block getDieArea]
-set core [$block getCoreArea]
+set margin [expr {round($core_margin * $dbu)}]
+set core [odb::Rect]
+$core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]
 
 # Utilization: cells, taps and memories over the core, within 3 points of the target
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -65,7 +69,7 @@ proc check_macros {names orientation edge} {
     set found [find_macro $name]
     if {[llength $found] != 1} { lappend bad "$name missing"; continue }
     set box [$found getBBox]
-    set core [[ord::get_db_block] getCoreArea]
+    set core $::core
     if {[$found getOrient] ne $orientation} { lappend bad "$name [$found getOrient]" }
     switch $edge {
       west { set flush [expr {[$box xMin] == [$core xMin]}] }
