@@ -14,6 +14,7 @@ module decision_output (
   output logic        issuing,
   output logic [5:0]  issued,
   output logic        busy,
+  output logic        delivered,
   output logic        dec_valid,
   input  logic        dec_ready,
   output logic [31:0] dec_data,
@@ -166,6 +167,7 @@ module decision_output (
     end
   end
 
+  assign delivered = accept && dec_last;
   assign busy = issuing || outstanding != 3'd0;
 
 endmodule

@@ -334,7 +334,11 @@ module decode_scheduler (
   logic deliver;
   logic notice;
   logic readout_waiting;
-  logic readout_status;
+  logic [3:0] verdict_iterations;
+  logic verdict_failed;
+  logic [3:0] output_iterations;
+  logic output_failed;
+  logic delivered;
   logic readout_start;
   logic readout_busy;
   logic readout_issuing;
@@ -365,12 +369,9 @@ module decode_scheduler (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_iterations <= 4'd0;
-      last_failed <= 1'b0;
-    end else if (stop) begin
-      last_iterations <= wb_iteration;
-      last_failed <= !syndrome_zero;
+    if (stop) begin
+      verdict_iterations <= wb_iteration;
+      verdict_failed <= !syndrome_zero;
     end
   end
 
@@ -385,26 +386,28 @@ module decode_scheduler (
     end
   end
 
+  assign readout_start = !readout_busy && (readout_waiting || (stop && deliver));
+
   always_ff @(posedge clk) begin
-    if (stop && deliver) begin
-      readout_status <= !syndrome_zero;
+    if (readout_start) begin
+      output_iterations <= readout_waiting ? verdict_iterations : wb_iteration;
+      output_failed <= readout_waiting ? verdict_failed : !syndrome_zero;
     end
   end
-
-  assign readout_start = !readout_busy && (readout_waiting || (stop && deliver));
 
   decision_output u_output (
     .clk         (clk),
     .rst_n       (rst_n),
     .start       (readout_start),
     .start_tag   (codeword_tag),
-    .start_status(readout_waiting ? readout_status : !syndrome_zero),
+    .start_status(readout_waiting ? verdict_failed : !syndrome_zero),
     .rd_en       (readout_rd_en),
     .rd_addr     (readout_rd_addr),
     .rd_signs    (readout_signs),
     .issuing     (readout_issuing),
     .issued      (readout_issued),
     .busy        (readout_busy),
+    .delivered   (delivered),
     .dec_valid   (dec_valid),
     .dec_ready   (dec_ready),
     .dec_data    (dec_data),
@@ -413,11 +416,28 @@ module decode_scheduler (
     .dec_last    (dec_last)
   );
 
-  // Failure notice
+  // Failure notice, kept behind the words of earlier codewords
+  logic notice_waiting;
+  logic raise_notice;
+  logic notice_taken;
+
+  assign raise_notice = (notice || notice_waiting) && !readout_busy;
+  assign notice_taken = fail_valid && fail_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      notice_waiting <= 1'b0;
+    end else if (raise_notice) begin
+      notice_waiting <= 1'b0;
+    end else if (notice) begin
+      notice_waiting <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fail_valid <= 1'b0;
-    end else if (notice) begin
+    end else if (raise_notice) begin
       fail_valid <= 1'b1;
     end else if (fail_ready) begin
       fail_valid <= 1'b0;
@@ -429,6 +449,20 @@ module decode_scheduler (
       fail_tag <= codeword_tag;
       fail_bin <= codeword_bin;
       fail_attempt <= codeword_attempt;
+    end
+  end
+
+  // Status of the last finished codeword
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_iterations <= 4'd0;
+      last_failed <= 1'b0;
+    end else if (delivered) begin
+      last_iterations <= output_iterations;
+      last_failed <= output_failed;
+    end else if (notice_taken) begin
+      last_iterations <= verdict_iterations;
+      last_failed <= 1'b1;
     end
   end
 
@@ -447,7 +481,7 @@ module decode_scheduler (
   assign following_allowed = !read_pending || next_beat >= 6'd31
                           || (readout_issuing && readout_issued > next_beat + 6'd1);
   assign first_allowed = sns_valid && !beat_taken && cfg_enable && table_valid && !discard_now
-                      && !decoding && !fail_valid && !notice && !stop && !mbist_active;
+                      && !decoding && !fail_valid && !notice && !notice_waiting && !stop && !mbist_active;
   assign ready_if_kept = beat_allowed && (next_loading || first_allowed);
   assign ready_if_taken = next_beat != 6'd35 && following_allowed;
   assign next_ready = ready_if_kept && (!sns_ready || ready_if_taken);
@@ -461,7 +495,7 @@ module decode_scheduler (
   end
 
   // Codeword held until its words are delivered or its notice is taken
-  assign active = loading || decoding || readout_waiting || readout_busy || fail_valid;
+  assign active = loading || decoding || readout_waiting || readout_busy || notice_waiting || fail_valid;
   assign busy = active || table_busy || table_start || table_valid && !cfg_enable || sns_ready
              || next_ready || ready_seen || beat_valid || running || wb_active || verdict_valid;
 
