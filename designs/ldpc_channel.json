@@ -42,12 +42,14 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+case=conv1",
-      "+case=conv2",
-      "+case=conv3",
-      "+case=retry",
-      "+case=worst",
-      "+case=mixed"
+      "+test=workload",
+      "+test=converge",
+      "+test=retry",
+      "+test=backpressure",
+      "+test=tables",
+      "+test=iterlimit",
+      "+test=resets",
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",
