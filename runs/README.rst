@@ -1,0 +1,47 @@
+Runs
+====
+
+Each row is one run of the partition flow, from synthesis to placement at the slow
+corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV and 30 ps of setup uncertainty.
+Slack, TNS and hold are the placement's own timing before the clock tree; hold
+with ideal clocks tells little and is repaired after the tree. Overflow is the
+placer's density overflow at its end; no run has reached routing yet, so there is
+no routing overflow or DRC count. Area is the standard-cell area after placement,
+without the memories (2,785.6 um2 of macros in every run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - utilization
+   * - `01 <01_first_placement.rst>`_
+     - 6c1b17d
+     - placement
+     - +38.4
+     - 0
+     - +7.9
+     - 0.099
+     - n/a
+     - 4,969
+     - 53.5%
+   * - `02 <02_placement_8e72d34.rst>`_
+     - 8e72d34
+     - placement
+     - +26.1
+     - 0
+     - +7.5
+     - 0.099
+     - n/a
+     - 5,000
+     - 53.6%
+
+Figures that rest on the memories' timing are estimates: the kit gives them a
+typical view only, which the constraints derate by 10%.
