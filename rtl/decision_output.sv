@@ -90,7 +90,10 @@ module decision_output (
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!rst_n) begin
+      dec_tag <= 8'd0;
+      dec_status <= 1'b0;
+    end else if (start) begin
       dec_tag <= start_tag;
       dec_status <= start_status;
     end

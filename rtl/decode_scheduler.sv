@@ -445,7 +445,11 @@ module decode_scheduler (
   end
 
   always_ff @(posedge clk) begin
-    if (notice) begin
+    if (!rst_n) begin
+      fail_tag <= 8'd0;
+      fail_bin <= 6'd0;
+      fail_attempt <= 2'd0;
+    end else if (notice) begin
       fail_tag <= codeword_tag;
       fail_bin <= codeword_bin;
       fail_attempt <= codeword_attempt;
