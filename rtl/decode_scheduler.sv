@@ -481,7 +481,8 @@ module decode_scheduler (
   logic next_ready;
 
   assign read_pending = readout_waiting || readout_issuing;
-  assign beat_allowed = !read_pending || next_beat >= 6'd32 || (readout_issuing && readout_issued > next_beat);
+  assign beat_allowed = !read_pending || next_beat >= 6'd32
+                     || (readout_issuing && readout_issued > next_beat);
   assign following_allowed = !read_pending || next_beat >= 6'd31
                           || (readout_issuing && readout_issued > next_beat + 6'd1);
   assign first_allowed = sns_valid && !beat_taken && cfg_enable && table_valid && !discard_now

@@ -86,13 +86,15 @@ module layer_decoder (
     return sum[7:0];
   endfunction
 
-  // Signed check message of one lane
-  function automatic logic [7:0] check_message(input logic parity, input logic [11:0] minima, input logic second,
+  // Signed check message of one lane; the index field is compared by the caller
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [7:0] check_message(input logic [18:0] state, input logic second,
                                                input logic edge_sign);
     logic [5:0] magnitude;
-    magnitude = second ? minima[11:6] : minima[5:0];
-    return (parity ^ edge_sign) ? 8'(-{2'b00, magnitude}) : {2'b00, magnitude};
+    magnitude = second ? state[11:6] : state[5:0];
+    return (state[18] ^ edge_sign) ? 8'(-{2'b00, magnitude}) : {2'b00, magnitude};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Check store addresses
   function automatic logic [6:0] sign_address(input logic [1:0] layer, input logic [4:0] column_pair);
@@ -291,7 +293,10 @@ module layer_decoder (
   always_comb begin
     for (int r = 0; r < 32; r++) begin
       logic [7:0] message;
-      message = c_first_iteration ? 8'd0 : check_message(old_state[19*r + 18], old_state[19*r +: 12], c_second[r], c_edge_signs[r]);
+      message = check_message(old_state[19*r +: 19], c_second[r], c_edge_signs[r]);
+      if (c_first_iteration) begin
+        message = 8'd0;
+      end
       q_next[8*r +: 8] = saturate({c_data[8*r + 7], c_data[8*r +: 8]} - {message[7], message});
     end
   end
@@ -439,8 +444,12 @@ module layer_decoder (
       logic [7:0] first_sum;
       logic [7:0] second_sum;
       logic       second;
-      first_message = f_has ? check_message(final_state[19*r + 18], final_state[19*r +: 12], 1'b0, f_q[8*r + 7]) : 8'd0;
-      second_message = f_has ? check_message(final_state[19*r + 18], final_state[19*r +: 12], 1'b1, f_q[8*r + 7]) : 8'd0;
+      first_message = check_message(final_state[19*r +: 19], 1'b0, f_q[8*r + 7]);
+      second_message = check_message(final_state[19*r +: 19], 1'b1, f_q[8*r + 7]);
+      if (!f_has) begin
+        first_message = 8'd0;
+        second_message = 8'd0;
+      end
       first_sum = saturate({f_q[8*r + 7], f_q[8*r +: 8]} + {first_message[7], first_message});
       second_sum = saturate({f_q[8*r + 7], f_q[8*r +: 8]} + {second_message[7], second_message});
       second = f_column == final_state[19*r + 12 +: 6];
