@@ -294,10 +294,10 @@ module layer_decoder (
     for (int r = 0; r < 32; r++) begin
       logic [7:0] message;
       message = check_message(old_state[19*r +: 19], c_second[r], c_edge_signs[r]);
-      if (c_first_iteration) begin
-        message = 8'd0;
-      end
       q_next[8*r +: 8] = saturate({c_data[8*r + 7], c_data[8*r +: 8]} - {message[7], message});
+      if (c_first_iteration) begin
+        q_next[8*r +: 8] = c_data[8*r +: 8];
+      end
     end
   end
 
@@ -446,14 +446,13 @@ module layer_decoder (
       logic       second;
       first_message = check_message(final_state[19*r +: 19], 1'b0, f_q[8*r + 7]);
       second_message = check_message(final_state[19*r +: 19], 1'b1, f_q[8*r + 7]);
-      if (!f_has) begin
-        first_message = 8'd0;
-        second_message = 8'd0;
-      end
       first_sum = saturate({f_q[8*r + 7], f_q[8*r +: 8]} + {first_message[7], first_message});
       second_sum = saturate({f_q[8*r + 7], f_q[8*r +: 8]} + {second_message[7], second_message});
       second = f_column == final_state[19*r + 12 +: 6];
       p_next[8*r +: 8] = second ? second_sum : first_sum;
+      if (!f_has) begin
+        p_next[8*r +: 8] = f_q[8*r +: 8];
+      end
       q_signs[r] = f_q[8*r + 7];
     end
   end
