@@ -35,7 +35,7 @@ define stamp
 endef
 
 .PHONY: FORCE help synth floorplan scan place picture eqcheck early check-floorplan \
-	check-floorplan-bad ci signoff model-check channel clean-channel tool-versions
+	check-floorplan-bad ci ci-signoff-channel ci-signoff-top signoff model-check channel clean-channel tool-versions
 
 help:
 	@echo "targets: synth floorplan scan place picture eqcheck early check-floorplan"
@@ -121,15 +121,22 @@ model-check:
 	$(PYTHON) model/ldpc_code.py --check
 	if ls model/test_*.py >/dev/null 2>&1; then $(PYTHON) -m unittest discover -s model -p 'test_*.py'; fi
 
-ci: model-check
+# Every step runs, so that one failure does not hide the next; any failure fails CI.
+CI_STEPS = model-check ci-signoff-channel ci-signoff-top place eqcheck early check-floorplan \
+	check-floorplan-bad $(CI_TOP_TARGETS)
+
+ci-signoff-channel:
 	signoff run signoff/ldpc_channel.toml --only $(SIGNOFF_CI_CHECKS)
+
+ci-signoff-top:
 	signoff run signoff/sardoal_ldpc.toml --only $(SIGNOFF_CI_CHECKS)
-	$(MAKE) place
-	$(MAKE) eqcheck
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	mkdir -p $(CHANNEL) && $(MAKE) check-floorplan-bad
-	$(if $(CI_TOP_TARGETS),$(MAKE) $(CI_TOP_TARGETS))
+
+ci:
+	@mkdir -p $(CHANNEL)
+	@failed=""; for step in $(CI_STEPS); do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; echo "CI PASS"
 
 # Full sign-off of every level, from a clean build
 signoff:
