@@ -76,10 +76,11 @@ set_output_delay {*}$test -max 2000 [get_ports tdo]
 set_output_delay {*}$test -min 0 [get_ports tdo]
 
 # Scan ports
-# The chains end on clk registers in this mode as well, so their ports are timed like the retry port.
-set_input_delay {*}$core -max 500 [get_ports scan_in*]
+# The chains run between clk registers in this mode too. The ports sit on the east edge and the
+# chains reach the far partitions, so the outside keeps only 100 ps of the period.
+set_input_delay {*}$core -max 100 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 500 [get_ports scan_out*]
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Asynchronous resets

@@ -89,8 +89,9 @@ set_wire_rc -clock -layer M5
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
-# Long spine wires get buffered before legalization
-repair_design -max_wire_length 60
+# Long spine wires get buffered and the worst paths mended before legalization
+repair_design -max_wire_length 180 -case_ports
+repair_timing -setup -skip_buffer_removal
 detailed_placement
 estimate_parasitics -placement
 
@@ -102,6 +103,7 @@ report_wns >> $report
 report_tns >> $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
+report_checks -path_delay max -slack_max 0 -group_path_count 10000 -format end >> $report
 puts "place: worst setup slack [format %.1f [worst_slack -max]] ps, worst hold slack [format %.1f [worst_slack -min]] ps at $corner"
 
 write_db $::env(TOP_OUT)/placed.odb

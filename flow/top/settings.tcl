@@ -13,6 +13,8 @@ set row_height 0.270
 # Partitions step by whole site and M5 pitches across, and by whole rows up
 set column_step 0.432
 set row_step 0.270
+# The spine's rows stop two rows short of the partitions, so that no rail lies on them
+set spine_row_margin 0.540
 
 # Monitor keep-out, east of the die's centre on the spine's centre line
 set keepout_size 40.0
@@ -37,6 +39,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Placement
-# Units sit in their regions at half density, which leaves room for buffers and the tree.
-set region_density 0.5
+# Units sit in their regions at 30% density: the west end also takes the 405 west ports and
+# the 256-bit host bus, and at half density it crowded its horizontal tracks to 597%.
+set region_density 0.3
 set place_density 0.6
