@@ -43,7 +43,8 @@ Findings of the design review of the plan
        mapper and keeps pace with the beats. The corrected budget is 569
        cycles.
      - ``+test=converge`` prints latency_cycles, held to 600 by a goal.
-       ``+test=workload`` runs codewords back to back.
+       ``+test=backtoback`` in the top bench and the back-to-back part of
+       ``+test=converge`` in the partition bench.
    * - R3
      - A final iteration takes 212 cycles from its first read to its verdict.
        Read as the iteration length, that breaks the 176-cycle goal, and
@@ -86,8 +87,9 @@ Findings of the design review of the plan
      - A bridge in the register block issues each access as a one-cycle
        request on ``clk``, qualified by the AXI clock's phase, and holds the ack
        until the next ``axi_clk`` edge.
-     - ``+test=tables`` in the top bench: AXI table writes that collide with
-       the table builder, checked word by word through the decoded results.
+     - ``+test=tables`` in the top bench: tables rewritten over AXI during
+       traffic, against the table builder, checked through the decoded
+       results.
    * - R7
      - MBIST started from AXI while a channel is at iteration 5 leaves every RAM
        at zero. The all-zero word passes the syndrome, and 1,024 zero bits go

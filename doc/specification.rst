@@ -949,6 +949,6 @@ after routing, and the idle ratio is checked from the first layout on.
 The two-channel ratio follows from the idle floor. If idle is about 10% of full
 load and each decoding channel adds an eighth of the rest, two channels give
 10 + 2 x 90 / 8 = 32.5%, within the 40% limit. Both ratios are measured on the
-sustained workload of the top testbench, which runs an idle phase, a two-channel
-phase and a full-load phase of all eight channels decoding worst-case codewords
-to the iteration limit.
+sustained workload of the top testbench, which runs a full-load phase of all
+eight channels decoding worst-case codewords to the iteration limit, an idle
+phase and a two-channel phase.
