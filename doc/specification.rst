@@ -781,8 +781,9 @@ enable register, opened by the domain's reset or by activity. Its ungated
 group holds the reset synchronizers and their pipeline register, the divider,
 the synchronizers, and in each spine stage the partition's reset register and
 the activity flop that wakes the root gate. The target is at least 90% of all
-flops behind a gate. About a dozen ungated flops in a partition of several
-thousand leave ample room.
+flops behind a gate. The partition's first synthesis left 95 of its 6,509
+flops without a gate, so 98.5% are gated (run record "Placement on the
+revised decoder RTL").
 
 Test
 ====
@@ -876,7 +877,11 @@ Area
 26,000 cells at about 0.17 um2 give 4,400 um2 of standard cells per partition,
 and the 11 macros take 2,790 um2 (8 x 234.1 + 2 x 280.9 + 351.1). At 54%
 utilization that needs a core of about 13,300 um2, which the 92 x 152 um
-outline (13,984 um2 with its edge margins) gives. The top's 15,000 cells take
+outline (13,984 um2 with its edge margins) gives. The first synthesis of the
+partition gave about 28,800 cells and 4,340 um2 of standard cells, and a core of
+93.9 x 155.5 um at the same utilization (run record "First placement of the
+channel partition"), so the outline at RTL
+freeze will be a little larger than the estimate. The top's 15,000 cells take
 about 2,550 um2 of the spine's 33,600 um2 (420 x 80), so the spine is set by
 routing and the keep-out, not by area. The outline is fixed at RTL freeze from
 the synthesized area.
