@@ -878,10 +878,10 @@ Area
 and the 11 macros take 2,790 um2 (8 x 234.1 + 2 x 280.9 + 351.1). At 54%
 utilization that needs a core of about 13,300 um2, which the 92 x 152 um
 outline (13,984 um2 with its edge margins) gives. The first synthesis of the
-partition gave about 28,800 cells and 4,340 um2 of standard cells, and a core of
-93.9 x 155.5 um at the same utilization (run record "First placement of the
-channel partition"), so the outline at RTL
-freeze will be a little larger than the estimate. The top's 15,000 cells take
+partition gave 29,428 cells in about 4,350 um2, close to the estimated area with
+smaller cells, and the flow derived a core of 93.9 x 155.5 um from it (run
+record "First placement of the channel partition"). So the outline at RTL freeze
+will be a little larger than the estimate. The top's 15,000 cells take
 about 2,550 um2 of the spine's 33,600 um2 (420 x 80), so the spine is set by
 routing and the keep-out, not by area. The outline is fixed at RTL freeze from
 the synthesized area.
