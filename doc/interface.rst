@@ -398,9 +398,9 @@ information bits in order. ``host_last`` marks beat 3. The four beats of one
 codeword follow each other with no other channel's beat between them, although
 ``host_valid`` can be 0 between them while the words arrive. Codewords of one
 channel leave in the order the partition delivered them. Among channels the
-arbiter serves one whole codeword at a time, round-robin: when a codeword ends it
-grants the next channel in the order k + 1, k + 2 and so on (mod 8) that has a
-beat ready.
+arbiter serves one whole codeword at a time, round-robin. When a codeword of
+channel k ends, it grants the next channel in the order k + 1, k + 2 and so on
+(mod 8) that has a beat ready.
 
 Retry requests
 --------------
