@@ -57,6 +57,7 @@ module mbist_ctrl #(
   logic       op_q;
   logic [7:0] addr_q;
   logic       pat_q;
+  logic       running_q;
   logic       done_q;
   logic       refused_q;
   logic       pass_q;
@@ -79,6 +80,7 @@ module mbist_ctrl #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
+      running_q <= 1'b0;
       wait_count <= 4'd0;
       disturbed_q <= 1'b0;
       element <= 3'd0;
@@ -93,6 +95,7 @@ module mbist_ctrl #(
         IDLE: begin
           if (start_event) begin
             state <= CHECK;
+            running_q <= 1'b1;
             wait_count <= 4'd0;
             disturbed_q <= 1'b0;
           end
@@ -106,6 +109,7 @@ module mbist_ctrl #(
           end
           if ((wait_count == 4'(CHECK_CYCLES - 1)) & axi_first & (disturbed_q | !quiet)) begin
             state <= IDLE;
+            running_q <= 1'b0;
             refused_q <= 1'b1;
           end else if ((wait_count == 4'(CHECK_CYCLES - 1)) & axi_first) begin
             state <= MARCH;
@@ -147,11 +151,13 @@ module mbist_ctrl #(
         VERDICT: begin
           if (axi_first) begin
             state <= IDLE;
+            running_q <= 1'b0;
             done_q <= 1'b1;
           end
         end
         default: begin
           state <= IDLE;
+          running_q <= 1'b0;
         end
       endcase
     end
@@ -179,7 +185,8 @@ module mbist_ctrl #(
   assign mbist_addr = addr_q;
   assign mbist_pat = pat_q;
 
-  assign running = (state != IDLE);
+  // every status bit leaves a flop, because the TAP samples them through synchronizers
+  assign running = running_q;
   assign testing = (state == MARCH) | (state == DRAIN) | (state == VERDICT);
   assign done = done_q;
   assign refused = refused_q;
