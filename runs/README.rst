@@ -42,6 +42,41 @@ without the memories (2,785.6 um2 of macros in every run).
      - n/a
      - 5,000
      - 53.6%
+   * - `top 01 <top_01_early_constraints.rst>`_
+     - 9759e2c
+     - top, early sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,325
+     - n/a
+   * - `top 02 <top_02_placement.rst>`_
+     - d353fb3
+     - top, placement
+     - +82.7
+     - 0
+     - +14.0
+     - 0.093
+     - n/a
+     - 2,492
+     - 8.5%
+   * - `top 03 <top_03_route_estimate.rst>`_
+     - d353fb3
+     - top, global route
+     - +82.7
+     - 0
+     - +14.0
+     - 3% of gcells
+     - n/a
+     - 2,492
+     - 8.5%
+
+Rows named top are runs of the top level with the partitions as placed blocks. Their
+area is the top's own standard-cell area (synthesis for top 01) and their utilization
+is that of the spine's rows; the overflow of top 03 is the share of gcells that the
+global route could not fit.
 
 Figures that rest on the memories' timing are estimates: the kit gives them a
 typical view only, which the constraints derate by 10%.

@@ -94,3 +94,7 @@ check-floorplan-top-bad: $(TOP)/floorplan_bad.def
 	fi
 
 top: place-top picture-top check-floorplan-top
+
+# The top's share of continuous integration: its constraints on the placed top, and its
+# floorplan check on the good and the broken copy
+CI_TOP_TARGETS := early-top check-floorplan-top check-floorplan-top-bad
