@@ -552,6 +552,20 @@ module ldpc_channel_tb;
     end
   end
 
+  // cfg_busy: up within 2 cycles of a first beat, down within 2 cycles of the last word or notice
+  longint quiet_since = 0;
+
+  always begin
+    step();
+    if (sns_valid || pending.size() != 0 || in_reset || mbist_en || !checks_on) quiet_since = cycle;
+    if (checks_on && !in_reset) begin
+      if (pending.size() != 0 && cycle >= sends[pending[0]].first_cycle + 2 && cfg_busy !== 1'b1) begin
+        fail("cfg_busy low with a codeword in the partition");
+      end
+      if (cycle >= quiet_since + 4 && cfg_busy !== 1'b0) fail("cfg_busy high with the partition idle");
+    end
+  end
+
   // Settings bus
 
   bit   cfg_owned = 1'b0;
@@ -764,6 +778,7 @@ module ldpc_channel_tb;
   task automatic check_last_status(int r, string what);
     logic [31:0] status;
     status_read(status);
+    if (status[0] !== 1'b0) fail($sformatf("%s: STATUS busy with the partition idle", what));
     if (status[7:4] != 4'(read_iterations(r)) || status[8] != (read_outcome(r) != DELIVERED)) begin
       fail($sformatf("%s: STATUS %08h after tag %02h, expected %0d iterations, failed %0d", what, status,
                      read_tag(r), read_iterations(r), read_outcome(r) != DELIVERED));

@@ -1167,6 +1167,10 @@ module sardoal_ldpc_tb;
     retry_shift_value = 8'h00;
     tables_valid_value = 8'h00;
     chan_enable_value = 8'h00;
+    axi_step();
+    if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0) begin
+      fail("AXI ready or valid is not 0 after the first axi_clk edge of the AXI reset's release");
+    end
   endtask
 
   task automatic tap_reset();
