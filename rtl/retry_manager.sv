@@ -32,6 +32,7 @@ module retry_manager (
   logic       pick_found;
   logic       load;
   logic       count_event_q;
+  logic [7:0] pop_q;
 
   // round-robin choice, starting after the channel served last
   always_comb begin
@@ -47,11 +48,19 @@ module retry_manager (
 
   assign load = ~valid_q & pick_found;
 
-  always_comb begin
+  // The pop of the taken notice leaves a register, so no path runs to the spine and back in
+  // one cycle. The notice is gone by the edge at which the next load can happen.
+  always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      notice_ready[k] = load & (pick == 3'(k));
+      if (!rst_n) begin
+        pop_q[k] <= 1'b0;
+      end else begin
+        pop_q[k] <= load & (pick == 3'(k));
+      end
     end
   end
+
+  assign notice_ready = pop_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,7 +102,7 @@ module retry_manager (
     end
   end
 
-  assign busy = valid_q | count_event_q | (|notice_valid);
+  assign busy = valid_q | count_event_q | (|notice_valid) | (|pop_q);
 
   attempt_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !load | (notice_attempt[pick] != 2'd3));
 
