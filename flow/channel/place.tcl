@@ -23,7 +23,7 @@ if {[lsort [lmap port $missing { string trim $port }]] ni {{} rst_n}} {
 }
 
 # A buffer at every port, next to its pin
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

@@ -92,3 +92,5 @@ set sync_first_stage_pattern {(^|\.)meta(\$_[A-Z0-9_]+)?$}
 
 # Placement
 set place_density 0.60
+# Port paths are registered next to the pin, so the port buffers need no low Vt
+set port_buffer BUFx2_ASAP7_75t_R
