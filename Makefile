@@ -138,10 +138,13 @@ ci:
 	done; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; echo "CI PASS"
 
-# Full sign-off of every level, from a clean build
+# Full sign-off of every level, from a clean build; the top adds its level to SIGNOFF_TOP_TARGETS
+SIGNOFF_TOP_TARGETS ?=
+
 signoff:
 	$(MAKE) place
 	signoff run signoff/ldpc_channel.toml
+	$(if $(SIGNOFF_TOP_TARGETS),$(MAKE) $(SIGNOFF_TOP_TARGETS))
 
 channel: place picture
 
