@@ -70,7 +70,16 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=converge",
+      "+test=backtoback",
+      "+test=backpressure",
+      "+test=retry",
+      "+test=tables",
+      "+test=resets",
+      "+test=mbist",
+      "+test=tap_parked",
+      "+test=tap"
     ]
   },
   "spec": "doc/specification.rst",
