@@ -78,5 +78,19 @@ area is the top's own standard-cell area (synthesis for top 01) and their utiliz
 is that of the spine's rows; the overflow of top 03 is the share of gcells that the
 global route could not fit.
 
+   * - `03 <03_placement_5fc4b1e.rst>`_
+     - 5fc4b1e
+     - placement
+     - +15.4
+     - 0
+     - +19.1
+     - 0.099
+     - n/a
+     - 4,857
+     - 53.7%
+
+The gates that stop the flow on faulty constraints were seen to fail once on a
+broken copy of the constraints (`checks <checks_seen_to_fail.rst>`_).
+
 Figures that rest on the memories' timing are estimates: the kit gives them a
 typical view only, which the constraints derate by 10%.
