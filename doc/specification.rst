@@ -532,6 +532,13 @@ So the next codeword's first layer, which overwrites the posterior RAM, never
 overwrites a word that has not been read out. If the read-out is held by
 ``dec_ready``, the sense port is held too.
 
+With back-to-back beats, layer 0 of iteration 1 has t0 two cycles after the
+first beat is taken, so the verdict after ten iterations comes at
+2 + 9 x 176 + 132 + 80 = 1,798 cycles after it. The next first beat is taken two
+cycles later, once decision word 0 has been read. A channel running
+ten-iteration codewords back to back therefore takes one every 1,800 cycles,
+and a channel at three iterations one every 1,800 - 7 x 176 = 568 cycles.
+
 Retry flow
 ==========
 
