@@ -19,7 +19,7 @@ area with the memories            6,928.9 um2 (4,200 um2 of standard cells)
 bits behind clock gates           6,424 of 6,519
 ================================  =========
 
-The outline came out at 93.3 x 153.6 um of core (14,336 um2). Scan swapped 6,517
+The outline came out at 93.15 x 153.9 um of core (14,336 um2; die 95.3 x 156.1 um). Scan swapped 6,517
 flops into four chains of 1,629 to 1,630. After placement the partition has
 29,541 standard cells besides the taps (22,944 RVT, 5,314 LVT, 1,283 SLVT, so 4.3%
 SLVT), 4,857 um2 of them, at 53.7% utilization.
