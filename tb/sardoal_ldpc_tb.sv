@@ -1568,6 +1568,7 @@ module sardoal_ldpc_tb;
   task automatic test_resets();
     logic [31:0] data;
     logic [1:0] resp;
+    logic [1:0] read_resp;
     bit lost;
     bit written;
     use_set("conv2");
@@ -1617,7 +1618,7 @@ module sardoal_ldpc_tb;
     repeat (300 + random_below(600)) step();
     fork
       begin
-        axi_access(1'b1, chan_address(4, ADDR_OFFSET), 32'd1, 4'hF, 1'b1, REG_ID, resp, resp, data, lost);
+        axi_access(1'b1, chan_address(4, ADDR_OFFSET), 32'd1, 4'hF, 1'b1, REG_ID, resp, read_resp, data, lost);
       end
       begin
         repeat (1 + random_below(6)) step();
@@ -1671,7 +1672,7 @@ module sardoal_ldpc_tb;
       for (int delay = 0; delay < 24; delay++) begin
         fork
           begin
-            axi_access(1'b1, chan_address(2, ADDR_ITER_LIMIT), 32'd5, 4'hF, 1'b0, '0, resp, resp, data, lost);
+            axi_access(1'b1, chan_address(2, ADDR_ITER_LIMIT), 32'd5, 4'hF, 1'b0, '0, resp, read_resp, data, lost);
             if (kind != 0 && !lost && resp !== OKAY) begin
               fail($sformatf("reset kind %0d %0d cycles into a write: response %02b", kind, delay, resp));
             end
