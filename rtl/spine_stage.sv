@@ -146,7 +146,7 @@ module spine_stage (
   assign word_tag = main_word[39:32];
   assign word_status = main_word[40];
 
-  // failure notices, at most one held; ready pauses a cycle after each offer
+  // failure notices, at most one held
   assign take_notice = part_fail_valid & fail_ready_q;
   assign notice_next = take_notice | (notice_q & ~notice_ready);
 
@@ -156,7 +156,7 @@ module spine_stage (
       fail_ready_q <= 1'b0;
     end else begin
       notice_q <= notice_next;
-      fail_ready_q <= activity_q & ~notice_next & ~fail_ready_q;
+      fail_ready_q <= activity_q & ~notice_next;
     end
   end
 
