@@ -55,8 +55,8 @@ Findings of the design review of the plan
        next iteration starts in its slot, and the verdict at t0 + 80 cancels it
        before its first posterior or check-state write.
      - ``+test=converge`` prints iteration_cycles, held to 176 by a goal. An
-       assertion in the RTL checks that a cancelled iteration writes no
-       posterior or check state.
+       assertion in the RTL checks that the cancelled iteration writes no RAM
+       from the verdict on.
    * - R4
      - At power-up with ``rst_n`` low and no traffic, the root gate stays
        closed, so no register behind it sees an edge and ``sns_ready``,

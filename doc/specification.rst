@@ -469,8 +469,8 @@ new iteration is cancelled before it changes any posterior or check state, and
 the decision read-out starts at t0 + 81. The new iteration's V2C pushes, from
 t0 + 47 on, cannot wait for the verdict without a second FIFO. They are dropped
 with the cancel, and the FIFO pointers restart with the next codeword, so no
-pushed word is ever read. An assertion in the RTL checks that a cancelled
-iteration asserts no posterior or check-state write enable.
+pushed word is ever read. An assertion in the RTL checks that the cancelled
+iteration writes no register-file macro from the verdict on.
 
 Iteration length and lanes
 --------------------------
