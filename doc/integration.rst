@@ -92,9 +92,9 @@ codewords.
 Power
 =====
 
-The block has one supply, VDD, and its ground, VSS. Power enters from bumps at a
-50 um pitch over the whole block, VDD and VSS alternating, about 64 in all,
-onto an M8 and M9 mesh. M7 straps join the mesh to each partition's M6 straps.
+The block has one supply, VDD, and its ground, VSS. Power enters from bumps on
+a 50 um grid centred on the block, VDD and VSS alternating (8 x 7 bumps at
+420 x 392 um), onto an M8 and M9 mesh with a 10 um pitch. M7 straps join the mesh to each partition's M6 straps.
 The chip's bump array must line up with the block's M9 power pins. The block
 keeps its static IR drop within 2.4% at full-load power (3% at 1.25 times that),
 1.6% from the bumps to the partition pins and 0.8% inside a partition.

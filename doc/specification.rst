@@ -872,8 +872,9 @@ east of the die's centre, at (270, 196) um. It carries a placement blockage and
 routing blockages on M1 to M7. With an 80 um spine a 20 um strip stays free on
 each side of it for the concentrator's buses, the clock trunk and the M7
 straps that route around it. The top routes signals on M1 to M7 and joins the
-partitions' M6 straps with M7. Power comes down an M8 and M9 mesh from bumps at a
-50 um pitch over the whole die, VDD and VSS alternating, about 64 bumps.
+partitions' M6 straps with M7. Power comes down an M8 and M9 mesh (10 um pitch)
+from bumps on a 50 um grid centred on the die, VDD and VSS alternating, 8 x 7
+bumps at 420 x 392 um.
 
 Budgets
 =======
