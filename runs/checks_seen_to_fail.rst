@@ -25,5 +25,11 @@ The floorplan check fails every one of its rules on the hand-made floorplan in
    FAIL scan_chains: lengths 0 0 0 0, 0 of 0 scan flops on chains; ...
    FAIL routing_layers: top layer M6, 0 supply pin shapes on it; {pin scan_out[0] on M7}
 
-The power grid gate (check_power_grid on VDD and VSS after placement) has not yet
-been seen to fail.
+The power grid gate (check_power_grid on VDD and VSS after placement) was run on
+the same database with the VDD straps on M5 and M6 removed, which leaves each
+row pair and memory on its own:
+
+.. code-block:: text
+
+   [WARNING PSM-9098] Cut off from the main part of net VDD: 295 part(s) with 30891 cell and 9 block pins. ...
+   [ERROR PSM-0069] Check connectivity failed on VDD.
