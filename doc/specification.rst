@@ -840,8 +840,10 @@ The first estimate of the partition is 92 x 152 um, placed R0 with its sense
 edge north and its spine edge south. The posterior RAMs and one check RAM stand
 in a column on the west edge with their pins facing east (4 x 28 + 33.6 =
 145.6 um of the 152 um height). The V2C RAMs and the other check RAM form the
-same column on the east edge, pins facing west. The mixture RAM sits at the
-north between them, pins facing the table builder. The logic fills the space
+same column on the east edge, pins facing west. The mixture RAM lies across the
+north edge between the columns, turned by 90 degrees so that its pins face south
+towards the table builder. The flow derives the outline from the synthesized
+area at 54% utilization, with the memory columns setting the least height. The logic fills the space
 between the columns: table builder and mapper at the north, shifters and
 min-sum in the middle, scheduler and port registers at the south. The sense
 pins lie on the north edge. Every other pin lies on the south edge within its
