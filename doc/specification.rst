@@ -661,8 +661,8 @@ behind it is in reset.
    * - reset
      - effect of this reset alone
    * - ``rst_n``
-     - Resets every ``clk`` register of the top and the partitions: settings
-       return to their reset values, codewords in flight, decision streams,
+     - Resets every ``clk`` register of the top and the partitions. Settings
+       return to their reset values. Codewords in flight, decision streams,
        failure notices, retry requests and host transfers are dropped, and an
        MBIST run is aborted with its status cleared. RAM contents, including the
        mixture tables, are kept but the built tables are not. The AXI divider
@@ -673,7 +673,7 @@ behind it is in reset.
        and TABLES_VALID while it sees the core reset, and refuses writes to
        them.
    * - ``rst_axi_n``
-     - Resets the ``axi_clk`` registers: CHAN_ENABLE, TABLES_VALID and
+     - Resets the ``axi_clk`` registers. CHAN_ENABLE, TABLES_VALID and
        RETRY_SHIFT return to 0, so every channel finishes the codeword it has
        started and takes no new one. The AXI ready and valid outputs are forced
        low combinationally from the AXI reset synchronizer's output, which
@@ -731,15 +731,16 @@ the fall of ``rst_n`` at the top pin, are:
      - 2
      - 7
 
-The longest chain is 7 edges. We set the minimum at 16, about twice that, to
-leave room for one more pipeline register on the reset's way along the spine,
-should the layout need it, with margin to spare. After ``rst_n`` rises, a partition takes ``cfg_req`` and
-sense beats at most 4 ``clk`` cycles after the rise at its pin.
+The AXI chain starts from the top reset register at edge 1. The longest chain
+is 7 edges. We set the minimum at 16, about twice that, to leave room for one
+more pipeline register on the reset's way along the spine, should the layout
+need it, with margin to spare. After ``rst_n`` rises, a partition takes
+``cfg_req`` and sense beats at most 4 ``clk`` cycles after the rise at its pin.
 
 ``rst_axi_n``, 16 ``clk`` cycles (8 ``axi_clk`` cycles). The AXI registers take
-their reset within 2 ``axi_clk`` edges (the root gate's enable register, then the
-first gated edge), that is 4 ``clk`` cycles. The longer effect is a settings access already
-issued on the ``cfg_`` bus. Its ``cfg_ack`` comes at most 8 ``clk`` cycles after
+their reset within 2 ``axi_clk`` edges (the root gate's enable register, then
+the first gated edge), that is 4 ``clk`` cycles. The longer effect is a settings
+access already issued on the ``cfg_`` bus. Its ``cfg_ack`` comes at most 8 ``clk`` cycles after
 ``cfg_req`` at the partition pins, plus one spine register each way and the
 bridge's capture, 11 cycles. The bridge must still be in reset when it arrives,
 so that it is not taken for the answer to the next access. With 2 cycles for the
@@ -763,8 +764,9 @@ running. ``rst_n`` and ``rst_axi_n`` may be released together or in either
 order. When they rise together, the divider starts with ``rst_n`` and the AXI
 reset synchronizer holds the AXI domain in reset for the first 2 ``axi_clk``
 edges of the running divider. The root gate's enable register takes the reset
-at the first of them, and every AXI register takes its reset at the second. ``trst_n`` may be released at any time after 2 ``tck`` cycles, or
-held low with ``tck`` parked for as long as the board needs. Software starts
+at the first of them, and every AXI register takes its reset at the second.
+``trst_n`` may be released at any time after 2 ``tck`` cycles, or held low with
+``tck`` parked for as long as the board needs. Software starts
 with the sequence given in the integration notes.
 
 Clock gating
