@@ -84,20 +84,21 @@ may stay low, with ``tck`` parked, for as long as the test port is unused.
 A reset of one domain alone is allowed. A core reset drops every codeword in
 flight and returns the partitions' settings to their reset values. It also
 clears CHAN_ENABLE and TABLES_VALID, so software reloads the settings and
-enables the channels again with the sequence below. A host codeword cut by it arrives without ``host_last`` and must be
-discarded by the buffer manager. An AXI reset alone clears CHAN_ENABLE,
-TABLES_VALID and RETRY_SHIFT, and lets the channels finish their current
-codewords.
+enables the channels again with the sequence below. A host codeword cut by it
+arrives without ``host_last`` and must be discarded by the buffer manager. An
+AXI reset alone clears CHAN_ENABLE, TABLES_VALID and RETRY_SHIFT, and lets the
+channels finish their current codewords.
 
 Power
 =====
 
-The block has one supply, VDD, and its ground, VSS. Power enters from bumps on
-a 50 um grid centred on the block, VDD and VSS alternating (8 x 7 bumps at
-420 x 392 um), onto an M8 and M9 mesh with a 10 um pitch. M7 straps join the mesh to each partition's M6 straps.
-The chip's bump array must line up with the block's M9 power pins. The block
-keeps its static IR drop within 2.4% at full-load power (3% at 1.25 times that),
-1.6% from the bumps to the partition pins and 0.8% inside a partition.
+The block has one supply, VDD, and its ground, VSS. Power enters from bumps on a
+50 um grid centred on the block, VDD and VSS alternating (8 x 7 bumps at 420 x
+392 um), onto an M8 and M9 mesh with a 10 um pitch. M7 straps join the mesh to
+each partition's M6 straps. The chip's bump array must line up with the block's
+M9 power pins. The block keeps its static IR drop within 2.4% at full-load power
+(3% at 1.25 times that), 1.6% from the bumps to the partition pins and 0.8%
+inside a partition.
 
 Pins and keep-out
 =================

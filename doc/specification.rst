@@ -307,8 +307,9 @@ Decoder arithmetic
 The decoder is a layered offset min-sum decoder. All arithmetic below is exact,
 and the reference model and the RTL agree bit for bit.
 
-Definitions: ``sat8(v)`` clamps v to -127 to 127, ``mag(q) = min(|q|, 63)``, and ``sign(q)`` is 1
-when q < 0. The offset beta is the OFFSET setting (0 to 3, reset value 1).
+Definitions: ``sat8(v)`` clamps v to -127 to 127, ``mag(q) = min(|q|, 63)``, and
+``sign(q)`` is 1 when q < 0. The offset beta is the OFFSET setting (0 to 3,
+reset value 1).
 
 For every layer l and check r a codeword keeps min1, min2 (6 bits each), idx (a
 column number) and sprod (1 bit). For every edge, that is every layer l, column c
@@ -334,8 +335,8 @@ sprod = 0, and for each column::
    esign[l][c][r] = sign(Q)
 
 Note that a magnitude equal to min1 goes to min2 and leaves idx alone, so idx is
-the first column that reached the minimum. After the last column of the layer, each column
-is written back::
+the first column that reached the minimum. After the last column of the layer,
+each column is written back::
 
    m     = max((c == idx ? min2 : min1) - beta, 0)
    R_new = (sprod ^ esign[l][c][r]) ? -m : m
@@ -631,9 +632,9 @@ Clocks
      - 10.0 ns
      - TAP in every mode, scan shift clock
 
-``axi_clk`` is synchronous to ``clk``, so paths between the two are timed
-as ordinary single-cycle paths of the faster edge pair, without exceptions. ``tck`` is asynchronous to both, and
-every crossing from it goes through ``sync_2ff``.
+``axi_clk`` is synchronous to ``clk``, so paths between the two are timed as
+ordinary single-cycle paths of the faster edge pair, without exceptions. ``tck``
+is asynchronous to both, and every crossing from it goes through ``sync_2ff``.
 
 Modes
 -----
@@ -740,12 +741,13 @@ need it, with margin to spare. After ``rst_n`` rises, a partition takes
 ``rst_axi_n``, 16 ``clk`` cycles (8 ``axi_clk`` cycles). The AXI registers take
 their reset within 2 ``axi_clk`` edges (the root gate's enable register, then
 the first gated edge), that is 4 ``clk`` cycles. The longer effect is a settings
-access already issued on the ``cfg_`` bus. Its ``cfg_ack`` comes at most 8 ``clk`` cycles after
-``cfg_req`` at the partition pins, plus one spine register each way and the
-bridge's capture, 11 cycles. The bridge must still be in reset when it arrives,
-so that it is not taken for the answer to the next access. With 2 cycles for the
-bridge's ``clk`` half to see the AXI reset, that makes 13 cycles, which we round
-up to 16, a whole number of ``axi_clk`` cycles with margin.
+access already issued on the ``cfg_`` bus. Its ``cfg_ack`` comes at most 8
+``clk`` cycles after ``cfg_req`` at the partition pins, plus one spine register
+each way and the bridge's capture, 11 cycles. The bridge must still be in reset
+when it arrives, so that it is not taken for the answer to the next access. With
+2 cycles for the bridge's ``clk`` half to see the AXI reset, that makes 13
+cycles, which we round up to 16, a whole number of ``axi_clk`` cycles with
+margin.
 
 ``trst_n``, 2 ``tck`` cycles (20 ns). The TAP's flops are reset asynchronously
 and need no edge. The ``clk`` side's copy must assert and drop a TAP request in
@@ -825,12 +827,13 @@ takes about 2.6 us.
 A run starts from an AXI write of MBIST_CTRL or from the TAP instruction
 MBIST_START, and only when every channel is disabled and idle for the whole
 8-cycle check, which also catches a codeword taken just before its channel was
-disabled. Otherwise the start is refused and flagged. While it runs, each partition holds its decoder
-idle and gives its RAMs to the test. At the end, MBIST_FAIL holds one fail bit
-per partition and the pass bit is set when all are 0. RAM contents are undefined
-after a run, and every run clears TABLES_VALID, so software must reload the
-mixture tables before it enables a channel again. The MBIST netlist simulation
-runs this sequence on the final netlist with the macro models.
+disabled. Otherwise the start is refused and flagged. While it runs, each
+partition holds its decoder idle and gives its RAMs to the test. At the end,
+MBIST_FAIL holds one fail bit per partition and the pass bit is set when none is
+set. RAM contents are undefined after a run, and every run clears TABLES_VALID, so
+software must reload the mixture tables before it enables a channel again. The
+MBIST netlist simulation runs this sequence on the final netlist with the macro
+models.
 
 Floorplan
 =========
@@ -840,17 +843,18 @@ Partition
 
 The first estimate of the partition is 92 x 152 um, placed R0 with its sense
 edge north and its spine edge south. The posterior RAMs and one check RAM stand
-in a column on the west edge with their pins facing east (4 x 28 + 33.6 =
-145.6 um of the 152 um height). The V2C RAMs and the other check RAM form the
-same column on the east edge, pins facing west. The mixture RAM lies across the
-north edge between the columns, turned by 90 degrees so that its pins face south
+in a column on the west edge with their pins facing east (4 x 28 + 33.6 = 145.6
+um of the 152 um height). The V2C RAMs and the other check RAM form the same
+column on the east edge, pins facing west. The mixture RAM lies across the north
+edge between the columns, turned by 90 degrees so that its pins face south
 towards the table builder. The flow derives the outline from the synthesized
-area at 54% utilization, with the memory columns setting the least height. The logic fills the space
-between the columns: table builder and mapper at the north, shifters and
-min-sum in the middle, scheduler and port registers at the south. The sense
-pins lie on the north edge. Every other pin lies on the south edge within its
-west 40%, so that the partitions in front of the keep-out reach past it. Signals
-route on M1 to M6, and the supply pins are the partition's M6 straps.
+area at 54% utilization, with the memory columns setting the least height. The
+logic fills the space between the columns: table builder and mapper at the
+north, shifters and min-sum in the middle, scheduler and port registers at the
+south. The sense pins lie on the north edge. Every other pin lies on the south
+edge within its west 40%, so that the partitions in front of the keep-out reach
+past it. Signals route on M1 to M6, and the supply pins are the partition's M6
+straps.
 
 Top
 ---
