@@ -148,9 +148,9 @@ from AXI or from the TAP, and only when every channel is disabled and idle.
 
 1. Write 0 to CHAN_ENABLE and wait until CHAN_BUSY reads 0.
 2. Write 1 to MBIST_CTRL, or shift 1 into the MBIST_START register from the TAP.
-3. Poll MBIST_CTRL (or MBIST_STATUS on the TAP) until done is 1. If refused is
-   1, a channel was still enabled or busy.
-4. Read pass and MBIST_FAIL (one bit per partition).
+3. Poll MBIST_CTRL (or MBIST_STATUS on the TAP) until running is 0. If refused
+   is then 1, a channel was still enabled or busy and no run took place.
+4. Otherwise done is 1. Read pass and MBIST_FAIL (one bit per partition).
 5. Reload every channel's tables and settings before enabling it again. The RAM
    contents are undefined after a run, and the run has cleared TABLES_VALID.
 
