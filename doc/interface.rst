@@ -550,8 +550,11 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-0b0001. There is no boundary register. ``tdo`` changes on the falling edge of
-``tck``, and is 0 outside the Shift-IR and Shift-DR states.
+0b0001. There is no boundary register. Every register shifts least significant
+bit first, ``tdi`` entering at the top bit of the selected register and bit 0
+leaving on ``tdo``. ``tdo`` changes on the falling edge of ``tck``, and is 0
+outside the Shift-IR and Shift-DR states. An instruction takes effect in
+Update-IR.
 
 .. list-table::
    :header-rows: 1
