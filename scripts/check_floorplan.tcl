@@ -74,7 +74,7 @@ proc check_macros {names orientation edge} {
     switch $edge {
       west { set flush [expr {[$box xMin] == [$core xMin]}] }
       east { set flush [expr {[$box xMax] == [$core xMax]}] }
-      north { set flush [expr {[$box yMax] <= [$core yMax] && [$core yMax] - [$box yMax] < [$box getDY]}] }
+      north { set flush [expr {[$box yMax] <= [$core yMax] && [$core yMax] - [$box yMax] < round(0.6 * $::dbu)}] }
     }
     if {!$flush} { lappend bad "$name off the $edge edge" }
     if {$previous ne "" && [$box yMax] > [$previous yMin]} { lappend bad "$name out of order" }
@@ -82,7 +82,7 @@ proc check_macros {names orientation edge} {
   }
   return $bad
 }
-set bad [concat [check_macros $west_column MY west] [check_macros $east_column R0 east] [check_macros [list $north_macro] R90 north]]
+set bad [concat [check_macros $west_column MY west] [check_macros $east_column R0 east] [check_macros [list $north_macro] $north_orientation north]]
 set macros 0
 foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { incr macros } }
 verdict memories [expr {$macros == 11 && ![llength $bad]}] "$macros macros; [join $bad {, }]"

@@ -54,7 +54,7 @@ set macro_count 0
 foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { incr macro_count } }
 if {$macro_count != [llength $all_macros]} { error "$macro_count macros in the netlist, [llength $all_macros] placed by name" }
 
-# The memory columns set the least height, the columns and the north memory the least width
+# The memory columns set the least height; the two columns and the north memory, the least width
 proc column_height {insts} {
   set height 0.0
   foreach inst $insts { set height [expr {$height + [um [[$inst getMaster] getHeight]]}] }
@@ -62,7 +62,7 @@ proc column_height {insts} {
 }
 set column_width [um [[[lindex $west 0] getMaster] getWidth]]
 set least_height [expr {max([column_height $west], [column_height $east]) + 2 * $row_height}]
-set least_width [expr {2 * $column_width + [um [[$north getMaster] getHeight]] + 4 * $macro_halo}]
+set least_width [expr {3 * $column_width + 4 * $macro_halo}]
 if {$core_height < $least_height} {
   set core_height $least_height
   set core_width [expr {$core_area / $core_height}]
@@ -100,12 +100,15 @@ proc place_column {insts x orientation} {
 place_column $west $core_lx MY
 place_column $east [expr {$core_ux - $column_width}] R0
 
-# Mixture memory across the north edge between the columns, turned so that its pins face south
-set north_width [um [[$north getMaster] getHeight]]
+# Mixture memory upright at the north edge, midway between the columns, its pins
+# facing west to the table builder and the mapper. Turned on its side its M4 pins
+# would lie on no M4 track, and the router could not reach them.
+set north_width [um [[$north getMaster] getWidth]]
+set north_height [um [[$north getMaster] getHeight]]
 set north_x [expr {($core_lx + $core_ux - $north_width) / 2}]
 set north_x [expr {floor(($north_x - $core_lx) / $site_width) * $site_width + $core_lx}]
-set north_y [expr {$core_uy - $column_width}]
-place_macro -macro_name [$north getName] -location [list $north_x $north_y] -orientation R90
+set north_y [expr {floor(($core_height - $north_height) / $row_height) * $row_height + $core_ly}]
+place_macro -macro_name [$north getName] -location [list $north_x $north_y] -orientation $north_orientation
 
 foreach inst $all_macros { $inst setPlacementStatus FIRM }
 
@@ -139,14 +142,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The upright memories' M4 rails cross the M5 straps; the turned one's run with them,
-# so it is joined to the M6 straps instead.
-define_pdn_grid -name columns -voltage_domains CORE -macro -default -orient {R0 MY} \
+# The memories' M4 rails cross the M5 straps
+define_pdn_grid -name memories -voltage_domains CORE -macro -default -orient {R0 MY} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid columns -layers {M4 M5}
-define_pdn_grid -name turned -voltage_domains CORE -macro -default -orient {R90} \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid turned -layers {M4 M6}
+add_pdn_connect -grid memories -layers {M4 M5}
 pdngen
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -22,6 +22,19 @@ set macro_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32}
 foreach master $macro_masters {
   lappend liberty_files $build/lib/$master.lib
 }
+# Fast corner for hold, from the tree on; the memories have their typical view only
+set liberty_files_fast {}
+foreach vt {RVT LVT SLVT} {
+  lappend liberty_files_fast \
+    $nldm/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $nldm/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $nldm/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $nldm/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib \
+    $nldm/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
+}
+foreach master $macro_masters {
+  lappend liberty_files_fast $build/lib/$master.lib
+}
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
   lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -52,6 +65,7 @@ set macro_halo 1.08
 set west_column {u_post0 u_post1 u_post2 u_post3 u_chk0}
 set east_column {u_v2c0 u_v2c1 u_v2c2 u_v2c3 u_chk1}
 set north_macro u_mix
+set north_orientation R0
 
 # Pins
 set pin_layer_horizontal M4
@@ -94,3 +108,14 @@ set sync_first_stage_pattern {(^|\.)meta(\$_[A-Z0-9_]+)?$}
 set place_density 0.60
 # Port paths are registered next to the pin, so the port buffers need no low Vt
 set port_buffer BUFx2_ASAP7_75t_R
+
+# Clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_wire_layer M5
+set hold_margin 5
+
+# Routing
+set route_threads 8
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
