@@ -47,8 +47,30 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 write_timing_model -library_name ldpc_channel_$corner -cell_name ldpc_channel $out/ldpc_channel_$corner.lib
 
-# The outline and pins are the same at every corner: write them with the slow view. The
-# partition routes on M1 to M6, so those layers are closed over the whole outline.
+# The outline and pins are the same at every corner: write them with the slow view.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/ldpc_channel.lef
+  set lef $out/ldpc_channel.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # The partition routes on M1 to M6 up to its outline, but the written blockages stop at
+  # its core and would let the top's wires into the strips between core and outline. They
+  # are widened to the outline, on M5 short of the pin row at each edge.
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set width [expr {[[$block getDieArea] dx] / double($dbu)}]
+  set height [expr {[[$block getDieArea] dy] / double($dbu)}]
+  set pin_row 0.2
+  set obstruction "  OBS\n"
+  foreach layer {M1 M2 M3 M4 M6} {
+    append obstruction [format "    LAYER %s ;\n     RECT  0 0 %.3f %.3f ;\n" $layer $width $height]
+  }
+  append obstruction [format "    LAYER M5 ;\n     RECT  0 %.3f %.3f %.3f ;\n" $pin_row $width [expr {$height - $pin_row}]]
+  append obstruction "  END\n"
+  set source [open $lef r]
+  set text [read $source]
+  close $source
+  if {![regsub {  OBS\n.*?\n  END\n} $text $obstruction text]} { error "no OBS section in $lef" }
+  set target [open $lef w]
+  puts -nonewline $target $text
+  close $target
 }
