@@ -1069,9 +1069,10 @@ module sardoal_ldpc_tb;
     tap_idle(1);
   endtask
 
-  // From Run-Test/Idle through a shift of the given register back to Run-Test/Idle
-  task automatic tap_shift(input bit instruction, input int bits, input logic [31:0] data_in,
-                           output logic [31:0] data_out);
+  // From Run-Test/Idle through a shift of the given register back to Run-Test/Idle, with a pause
+  // through Exit1, Pause and Exit2 after bit 'pause_after' (none when it is negative)
+  task automatic tap_shift_paused(input bit instruction, input int bits, input logic [31:0] data_in,
+                                  input int pause_after, output logic [31:0] data_out);
     bit out;
     data_out = '0;
     tap_cycle(1'b1, 1'b0, out);
@@ -1079,11 +1080,22 @@ module sardoal_ldpc_tb;
     tap_cycle(1'b0, 1'b0, out);
     tap_cycle(1'b0, 1'b0, out);
     for (int i = 0; i < bits; i++) begin
-      tap_cycle(i == bits - 1, data_in[i], out);
+      tap_cycle(i == bits - 1 || i == pause_after, data_in[i], out);
       data_out[i] = out;
+      if (i == pause_after) begin
+        tap_cycle(1'b0, 1'b0, out);
+        tap_cycle(1'b0, 1'b0, out);
+        tap_cycle(1'b1, 1'b0, out);
+        tap_cycle(i == bits - 1, 1'b0, out);
+      end
     end
-    tap_cycle(1'b1, 1'b0, out);
+    if (pause_after != bits - 1) tap_cycle(1'b1, 1'b0, out);
     tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_shift(input bit instruction, input int bits, input logic [31:0] data_in,
+                           output logic [31:0] data_out);
+    tap_shift_paused(instruction, bits, data_in, -1, data_out);
   endtask
 
   task automatic tap_instruction(logic [3:0] code);
@@ -1818,9 +1830,26 @@ module sardoal_ldpc_tb;
       if (value[4:0] !== 5'b00110) fail($sformatf("code %04b shifted out %02h", others[i], value[4:0]));
     end
 
-    // IDCODE by instruction and after a TMS reset
+    // IDCODE by instruction and after a TMS reset, and shifts with pauses
     tap_instruction(4'b0001);
     tap_expect_idcode("IDCODE instruction");
+    tap_shift_paused(1'b0, 32, 32'h0, 12, value);
+    if (value !== IDCODE_VALUE) fail($sformatf("IDCODE with a pause %08h", value));
+    tap_shift_paused(1'b0, 32, 32'h0, 31, value);
+    if (value !== IDCODE_VALUE) fail($sformatf("IDCODE with a pause at the end %08h", value));
+    tap_shift_paused(1'b1, 4, 32'hF, 1, value);
+    if (value[3:0] !== 4'b0001) fail($sformatf("instruction register captured %04b with a pause", value[3:0]));
+    tap_shift(1'b0, 3, 32'h6, value);
+    if (value[2:0] !== 3'b100) fail($sformatf("BYPASS after a paused instruction shift %01h", value[2:0]));
+    begin
+      bit out;
+      // Select-IR with TMS high leads to Test-Logic-Reset, which selects IDCODE
+      tap_cycle(1'b1, 1'b0, out);
+      tap_cycle(1'b1, 1'b0, out);
+      tap_cycle(1'b1, 1'b0, out);
+      tap_idle(1);
+      tap_expect_idcode("after Select-IR to Test-Logic-Reset");
+    end
     tap_instruction(4'b1111);
     tap_logic_reset();
     tap_expect_idcode("after a TMS reset");
