@@ -34,11 +34,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE help synth floorplan scan place picture eqcheck early check-floorplan \
+.PHONY: FORCE help synth floorplan scan place cts route picture eqcheck early check-floorplan \
 	check-floorplan-bad ci ci-signoff-channel ci-signoff-top signoff model-check channel clean-channel tool-versions
 
 help:
-	@echo "targets: synth floorplan scan place picture eqcheck early check-floorplan"
+	@echo "targets: synth floorplan scan place cts route picture eqcheck early check-floorplan"
 	@echo "         check-floorplan-bad ci signoff clean-channel tool-versions"
 
 tool-versions:
@@ -76,9 +76,24 @@ $(CHANNEL)/place.stamp: $(CHANNEL)/scan.odb flow/channel/place.tcl $(CHANNEL_FLO
 $(CHANNEL)/place.def $(CHANNEL)/place.v &: $(CHANNEL)/place.stamp
 	$(call PNR_RUN,flow/channel/place.tcl,$(CHANNEL)/place.log)
 
+# Clock tree and routing (outside CI)
+$(CHANNEL)/cts.stamp: $(CHANNEL)/place.def flow/channel/cts.tcl $(CHANNEL_FLOW) FORCE
+	$(stamp)
+
+$(CHANNEL)/cts.odb: $(CHANNEL)/cts.stamp
+	$(call PNR_RUN,flow/channel/cts.tcl,$(CHANNEL)/cts.log)
+
+$(CHANNEL)/route.stamp: $(CHANNEL)/cts.odb flow/channel/route.tcl $(CHANNEL_FLOW) FORCE
+	$(stamp)
+
+$(CHANNEL)/final.def $(CHANNEL)/final.v &: $(CHANNEL)/route.stamp
+	$(call PNR_RUN,flow/channel/route.tcl,$(CHANNEL)/route.log)
+
 floorplan: $(CHANNEL)/floorplan.odb
 scan: $(CHANNEL)/scan.odb
 place: $(CHANNEL)/place.def
+cts: $(CHANNEL)/cts.odb
+route: $(CHANNEL)/final.def
 
 # Picture of the placed partition, kept small for the repository
 runs/ldpc_channel_placed.png: $(CHANNEL)/place.def flow/channel/picture.tcl
@@ -142,7 +157,7 @@ ci:
 SIGNOFF_TOP_TARGETS ?=
 
 signoff:
-	$(MAKE) place
+	$(MAKE) route
 	signoff run signoff/ldpc_channel.toml
 	$(if $(SIGNOFF_TOP_TARGETS),$(MAKE) $(SIGNOFF_TOP_TARGETS))
 
