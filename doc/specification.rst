@@ -845,13 +845,14 @@ The first estimate of the partition is 92 x 152 um, placed R0 with its sense
 edge north and its spine edge south. The posterior RAMs and one check RAM stand
 in a column on the west edge with their pins facing east (4 x 28 + 33.6 = 145.6
 um of the 152 um height). The V2C RAMs and the other check RAM form the same
-column on the east edge, pins facing west. The mixture RAM lies across the north
-edge between the columns, turned by 90 degrees so that its pins face south
-towards the table builder. The flow derives the outline from the synthesized
+column on the east edge, pins facing west. The mixture RAM stands upright at the
+north edge, midway between the columns, with its pins facing west towards the
+table builder and the mapper. Turned on its side, its M4 pins would lie on no
+M4 track and the router could not reach them. The flow derives the outline from the synthesized
 area at 54% utilization, with the memory columns setting the least height. The
-logic fills the space between the columns: table builder and mapper at the
-north, shifters and min-sum in the middle, scheduler and port registers at the
-south. The sense pins lie on the north edge. Every other pin lies on the south
+logic fills the space between the columns, with the table builder and mapper
+at the north, the shifters and min-sum in the middle, and the scheduler and port
+registers at the south. The sense pins lie on the north edge. Every other pin lies on the south
 edge within its west 40%, so that the partitions in front of the keep-out reach
 past it. Signals route on M1 to M6, and the supply pins are the partition's M6
 straps.
