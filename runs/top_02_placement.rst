@@ -87,3 +87,25 @@ Unchecked: clock tree, routing and extraction; hold with ideal clocks tells litt
 The partition view is placement-stage (ideal clock), so its clock insertion is not yet
 in the top's budgets. Slack figures that pass through the partitions rest on the
 memories' typical-only views and are estimates.
+
+Sign-off's placement and grid checks on the placed top (``--only grid,placement``) then
+found two more faults:
+
+.. code-block:: text
+
+   FAIL  placement    3 of 4 items passed
+           fail legal: check_placement: region placement (395): rebuffer124, rebuffer134 and 393 more
+   FAIL  grid         6 of 7 items passed
+           fail pins: 6128 supply pins are on no net of their kind (global_connect ties cells that were added late)
+
+The repair buffers fell outside the unit regions that their drivers belong to, and the
+taps and repair buffers were added after the last ``global_connect``. The regions now
+go once the cells are legal (they only steer the placer), and both stages end with
+``global_connect``. After that, with the partition's blockages closed up to its outline
+and its newer outline of 95.310 x 156.060 um (die 432.864 x 400.410 um):
+
+.. code-block:: text
+
+   place: worst setup slack 89.2 ps, worst hold slack 45.4 ps at SS
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed

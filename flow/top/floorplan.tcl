@@ -234,6 +234,7 @@ puts "floorplan: $bump_count bumps at [format %.1f $bump_pitch] um"
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
+global_connect
 
 # Routing layers
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -93,6 +93,12 @@ estimate_parasitics -placement
 repair_design -max_wire_length 180 -case_ports
 repair_timing -setup -skip_buffer_removal
 detailed_placement
+
+# The regions only steer the placer: they go once the cells are legal, so that later
+# stages and repairs may move cells freely.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+global_connect
 estimate_parasitics -placement
 
 # Timing at SS
