@@ -53,15 +53,15 @@ without the memories (2,785.6 um2 of macros in every run).
      - 2,325
      - n/a
    * - `top 02 <top_02_placement.rst>`_
-     - d353fb3
+     - 563d603
      - top, placement
-     - +82.7
+     - +89.2
      - 0
-     - +14.0
-     - 0.093
+     - +45.4
+     - 0.089
      - n/a
-     - 2,492
-     - 8.5%
+     - 2,520
+     - 8.7%
    * - `top 03 <top_03_route_estimate.rst>`_
      - d353fb3
      - top, global route
