@@ -675,31 +675,29 @@ module ldpc_channel_tb;
   // period after the edge before the first one at which the ports must accept requests
   task automatic apply_reset(int cycles, bit random_inputs);
     real offset;
+    realtime release_time;
     offset = period_ns * (0.05 + 0.9 * real'(random_below(1000)) / 1000.0);
     #(offset);
     rst_n = 1'b0;
     in_reset = 1'b1;
     media_abort = 1'b1;
     cfg_abort = 1'b1;
+    release_time = $realtime + cycles * period_ns;
     fork
       begin
         repeat (RESET_GRACE) @(posedge clk);
         #(period_ns / 4.0);
-        reset_watch = 1'b1;
+        if (!rst_n) reset_watch = 1'b1;
       end
-      begin
-        #(cycles * period_ns);
-      end
-      while (random_inputs && rst_n == 1'b0) begin
-        step();
-        if (rst_n == 1'b0) begin
-          cfg_req = chance(30);
-          cfg_we = random32();
-          cfg_addr = random32();
-          cfg_wdata = random32();
-        end
-      end
-    join_any
+    join_none
+    while (random_inputs && $realtime + 1.5 * period_ns < release_time) begin
+      step();
+      cfg_req = chance(30);
+      cfg_we = random32();
+      cfg_addr = random32();
+      cfg_wdata = random32();
+    end
+    #(release_time - $realtime);
     word_count = 0;
     pending.delete();
     media_queue.delete();
@@ -1366,7 +1364,8 @@ module ldpc_channel_tb;
     void'(random32());
     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
-    rst_n = 1'b0;
+    // the power-up reset falls a fraction of a cycle in, so that its fall is an edge at the pin
+    rst_n = 1'b1;
     cfg_req = 1'b0;
     cfg_we = 1'b0;
     cfg_addr = '0;
