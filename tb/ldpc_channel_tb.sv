@@ -240,6 +240,7 @@ module ldpc_channel_tb;
         finish_run();
       end
     end
+    for (int r = 0; r < MAX_READS; r++) outcome_override[r] = -1;
     case_set = name;
     $display("set %s: %0d reads, %0d settings writes", name, read_count, settings_count);
   endtask
@@ -266,6 +267,13 @@ module ldpc_channel_tb;
 
   function automatic int read_first(int r);
     return int'(reads_mem[r][39:24]);
+  endfunction
+
+  // Outcome of a read where a test's settings differ from the set's (-1: the set's own)
+  int outcome_override [MAX_READS];
+
+  function automatic int expected_outcome(int r);
+    return (outcome_override[r] >= 0) ? outcome_override[r] : read_outcome(r);
   endfunction
 
   function automatic int find_read(logic [7:0] tag, logic [1:0] attempt);
@@ -313,6 +321,7 @@ module ldpc_channel_tb;
   bit    dec_hold = 1'b0;
   bit    fail_hold = 1'b0;
   bit    checks_on = 1'b0;
+  bit    answer_notices = 1'b1;
   bit    in_reset = 1'b1;
   bit    reset_watch = 1'b0;
   int    beats_taken = 0;
@@ -322,7 +331,7 @@ module ldpc_channel_tb;
     int s;
     if (pending.size() == 0) return -1;
     s = pending.pop_front();
-    if ((read_outcome(sends[s].read) == NOTICE) != notice) begin
+    if ((expected_outcome(sends[s].read) == NOTICE) != notice) begin
       fail($sformatf("%s for tag %02h attempt %0d, expected %s", notice ? "failure notice" : "decisions",
                      read_tag(sends[s].read), read_attempt(sends[s].read),
                      notice ? "decisions" : "a failure notice"));
@@ -442,12 +451,13 @@ module ldpc_channel_tb;
       fail($sformatf("delivered tag %02h, expected %02h (read %0d of set %s)", word_tag, read_tag(r), r,
                      case_set));
     end
-    if (word_status != (read_outcome(r) == UNCORRECTABLE)) begin
+    if (word_status != (expected_outcome(r) == UNCORRECTABLE)) begin
       fail($sformatf("tag %02h attempt %0d: status %0d, expected %0d", read_tag(r), read_attempt(r),
-                     word_status, read_outcome(r) == UNCORRECTABLE));
+                     word_status, expected_outcome(r) == UNCORRECTABLE));
     end
     wrong = 0;
-    for (int w = 0; w < WORDS; w++) begin
+    // the set holds no decisions for a read that it expects to end in a notice
+    if (read_outcome(r) != NOTICE) for (int w = 0; w < WORDS; w++) begin
       if (words[w] !== decisions_mem[WORDS * r + w]) begin
         if (wrong < 4) begin
           fail($sformatf("tag %02h attempt %0d word %0d: %08h, expected %08h", read_tag(r),
@@ -526,7 +536,9 @@ module ldpc_channel_tb;
         end
       end
       next = find_read(fail_tag, fail_attempt + 2'd1);
-      if (fail_attempt == 2'd3 || next < 0) begin
+      if (!answer_notices) begin
+        next = -1;
+      end else if (fail_attempt == 2'd3 || next < 0) begin
         fail($sformatf("no re-read of tag %02h after attempt %0d", fail_tag, fail_attempt));
       end else begin
         media_queue.push_back(next);
@@ -777,9 +789,9 @@ module ldpc_channel_tb;
     logic [31:0] status;
     status_read(status);
     if (status[0] !== 1'b0) fail($sformatf("%s: STATUS busy with the partition idle", what));
-    if (status[7:4] != 4'(read_iterations(r)) || status[8] != (read_outcome(r) != DELIVERED)) begin
+    if (status[7:4] != 4'(read_iterations(r)) || status[8] != (expected_outcome(r) != DELIVERED)) begin
       fail($sformatf("%s: STATUS %08h after tag %02h, expected %0d iterations, failed %0d", what, status,
-                     read_tag(r), read_iterations(r), read_outcome(r) != DELIVERED));
+                     read_tag(r), read_iterations(r), expected_outcome(r) != DELIVERED));
     end
   endtask
 
@@ -904,8 +916,24 @@ module ldpc_channel_tb;
   endtask
 
   task automatic test_retry();
+    int first;
+    int second;
     fail_stall_pct = 60;
     run_retry_set("retry", 2'd3);
+
+    // a failure at or above RETRY_LIMIT is delivered with status 1, whatever the attempt
+    first = find_read(8'h40, 2'd0);
+    cfg_write(ADDR_RETRY_LIMIT, 32'd1);
+    outcome_override[find_read(8'h40, 2'd1)] = UNCORRECTABLE;
+    send_one(first, "RETRY_LIMIT 1");
+    check_last_status(find_read(8'h40, 2'd1), "RETRY_LIMIT 1");
+    cfg_write(ADDR_RETRY_LIMIT, 32'd2);
+    second = find_read(8'h40, 2'd2);
+    outcome_override[second] = UNCORRECTABLE;
+    send_one(second, "RETRY_LIMIT 2, attempt 2");
+    send_one(find_read(8'h40, 2'd3), "RETRY_LIMIT 2, attempt 3");
+    wait_not_busy(4, "retry limits");
+
     sends.delete();
     run_retry_set("retry0", 2'd0);
   endtask
@@ -1048,6 +1076,27 @@ module ldpc_channel_tb;
       join
       wait_idle(5000, $sformatf("write at %0d cycles", delay / 2));
     end
+
+    // OFFSET, ITER_LIMIT and RETRY_LIMIT written during a codeword apply from the next one
+    media_queue.push_back(0);
+    wait_taken(sends.size() + 1, 500, "read 0");
+    cfg_write(ADDR_ITER_LIMIT, 32'd1);
+    cfg_write(ADDR_OFFSET, 32'd3);
+    cfg_write(ADDR_RETRY_LIMIT, 32'd0);
+    wait_idle(5000, "settings written during a codeword");
+    cfg_write(ADDR_OFFSET, setting_value(ADDR_OFFSET));
+    cfg_write(ADDR_RETRY_LIMIT, setting_value(ADDR_RETRY_LIMIT));
+    answer_notices = 1'b0;
+    outcome_override[1] = NOTICE;
+    send_one(1, "ITER_LIMIT 1 on the next codeword");
+    begin
+      logic [31:0] status;
+      status_read(status);
+      if (status[8:4] != 5'h11) fail($sformatf("STATUS %08h after a codeword at ITER_LIMIT 1", status));
+    end
+    outcome_override[1] = -1;
+    answer_notices = 1'b1;
+    cfg_write(ADDR_ITER_LIMIT, setting_value(ADDR_ITER_LIMIT));
 
     // a channel disabled while a codeword loads still completes it
     sns_gap_pct = 50;
