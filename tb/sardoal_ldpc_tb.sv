@@ -1744,6 +1744,20 @@ module sardoal_ldpc_tb;
     configure(8'hFF);
     tap_logic_reset();
 
+    // a TAP reset between the MBIST_START shift and its Update-DR makes no request
+    tap_instruction(4'b0010);
+    begin
+      bit out;
+      tap_cycle(1'b1, 1'b0, out);
+      tap_cycle(1'b0, 1'b0, out);
+      tap_cycle(1'b0, 1'b0, out);
+      tap_cycle(1'b1, 1'b1, out);
+    end
+    tap_reset();
+    tap_idle(3);
+    repeat (100) step();
+    axi_expect(REG_MBIST_CTRL, 32'h0, "TAP reset before Update-DR of MBIST_START");
+
     // refused while channels are enabled and busy, decoding undisturbed
     for (int c = 0; c < CHANNELS; c++) foreach (firsts[f]) push_read(c, firsts[f]);
     repeat (100) step();
