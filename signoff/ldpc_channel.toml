@@ -53,6 +53,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 stage = "layout"
 reason = "the scan chains are stitched in the layout; the RTL ties scan_out low and reads neither scan_in nor scan_mode"
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition's logic does not depend on scan mode; the port exists so that every partition and the top share one scan interface"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
