@@ -21,8 +21,6 @@ detailed_placement
 global_route -congestion_iterations 50
 
 detailed_route -output_drc $build/route_drc.rpt
-set_extraction_rules_file $platform/rcx_patterns.rules
-repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -hold_margin $hold_margin
 
 filler_placement $filler_cells
 global_connect
