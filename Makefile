@@ -34,11 +34,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE help synth floorplan scan place cts route picture eqcheck early check-floorplan \
+.PHONY: FORCE help synth floorplan scan place cts route gds picture eqcheck early check-floorplan \
 	check-floorplan-bad ci ci-signoff-channel ci-signoff-top signoff model-check channel clean-channel tool-versions
 
 help:
-	@echo "targets: synth floorplan scan place cts route picture eqcheck early check-floorplan"
+	@echo "targets: synth floorplan scan place cts route gds picture eqcheck early check-floorplan"
 	@echo "         check-floorplan-bad ci signoff clean-channel tool-versions"
 
 tool-versions:
@@ -89,11 +89,22 @@ $(CHANNEL)/route.stamp: $(CHANNEL)/cts.odb flow/channel/route.tcl $(CHANNEL_FLOW
 $(CHANNEL)/final.def $(CHANNEL)/final.v &: $(CHANNEL)/route.stamp
 	$(call PNR_RUN,flow/channel/route.tcl,$(CHANNEL)/route.log)
 
+# One GDS of the routed partition, merged by KLayout with the cells' layouts and the
+# memories' drawn abstracts
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+$(CHANNEL)/final.gds: $(CHANNEL)/final.def flow/channel/stream.py
+	$(KLAYOUT_PYTHON) flow/channel/stream.py $(PLATFORM)/KLayout/asap7.lyt $< $@ \
+	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --gds $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --macro-lef $(MACROS:%=$(PLATFORM)/lef/%.lef) --macro-dir $(CHANNEL)/lib
+
 floorplan: $(CHANNEL)/floorplan.odb
 scan: $(CHANNEL)/scan.odb
 place: $(CHANNEL)/place.def
 cts: $(CHANNEL)/cts.odb
 route: $(CHANNEL)/final.def
+gds: $(CHANNEL)/final.gds
 
 # Picture of the placed partition, kept small for the repository
 runs/ldpc_channel_placed.png: $(CHANNEL)/place.def flow/channel/picture.tcl
@@ -157,7 +168,7 @@ ci:
 SIGNOFF_TOP_TARGETS ?=
 
 signoff:
-	$(MAKE) route
+	$(MAKE) route gds
 	signoff run signoff/ldpc_channel.toml
 	$(if $(SIGNOFF_TOP_TARGETS),$(MAKE) $(SIGNOFF_TOP_TARGETS))
 
