@@ -169,8 +169,11 @@ module concentrator (
     end
   end
 
+  // status and last are control outputs, so they start known
   always_ff @(posedge clk) begin
-    if (pop | ~head_valid) begin
+    if (!rst_n) begin
+      head_entry[BEAT_BITS-1:BEAT_BITS-2] <= 2'b00;
+    end else if (pop | ~head_valid) begin
       if (second_valid) begin
         head_entry <= second_entry;
       end else if (push) begin
