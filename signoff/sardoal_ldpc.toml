@@ -62,12 +62,6 @@ from = ["u_jtag_tap.request_q", "u_jtag_tap.ack_q", "u_mbist_ctrl.done_q", "u_mb
 modes = ["func"]
 reason = "the TAP's MBIST start request crosses into clk, and its acknowledge and the MBIST status bits cross back into tck, each bit through its own two-flop synchronizer; the status is held still while the TAP captures it"
 
-[[crossing]]
-scheme = "other"
-from = ["u_clock_reset.divider_q"]
-modes = ["shift"]
-reason = "in scan shift the divider stays on clk while its readers shift on tck; what they capture from it is shifted out and never used"
-
 # Ports that the specification gives no budget: test access port against tck, with a fifth
 # of its period outside, and the scan ports
 [[timing.port]]

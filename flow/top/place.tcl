@@ -7,8 +7,73 @@ read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_*}
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+
+proc net_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
+  return [$iterm getNet]
+}
+
+# Cells and nets that drive nothing once a tie or test pin has moved
+proc drop_if_unread {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set drivers [lmap iterm [$net getITerms] { $iterm getInst }]
+  odb::dbNet_destroy $net
+  foreach inst $drivers { drop_if_idle $inst }
+}
+proc drop_if_idle {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} return
+    if {[$iterm isInputSignal]} { lappend inputs [$iterm getNet] }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs { drop_if_unread $net }
+}
+
+# Scan flops
+# Plain flops become their scan twins, which have the same QN, so the stored polarity
+# stays. The asynchronously reset flops (reset synchronizers, TAP, divider) have no twin
+# and stay off the chains.
+set scan_en [$block findNet scan_en]
+if {$scan_en eq "NULL"} { error "no net on the scan_en port" }
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp $scan_flop_pattern [$master getName] -> drive vt]} continue
+  set twin [$db findMaster [format $scan_flop_twin $drive $vt]]
+  if {$twin eq "NULL"} { error "no scan twin for [$master getName]" }
+  set name [$inst getName]
+  set nets [dict create]
+  foreach pin {CLK D QN} { dict set nets $pin [net_of $inst $pin] }
+  $inst rename "${name}__plain"
+  set flop [odb::dbInst_create $block $twin $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} { [$flop findITerm $pin] connect $net }
+  }
+  [$flop findITerm SE] connect $scan_en
+  odb::dbInst_destroy $inst
+  lappend scan_flops $flop
+}
+
+# Every clock gate's test enable is scan_en, so that shift reaches gated registers
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set se [$inst findITerm SE]
+  set net [$se getNet]
+  if {$net ne $scan_en} {
+    $se disconnect
+    $se connect $scan_en
+    drop_if_unread $net
+  }
+}
+puts "place: [llength $scan_flops] flops swapped for scan flops"
 
 # Spine geometry, from the rows of the floorplan
 set spine_low 1e12
@@ -88,6 +153,73 @@ for {set channel 0} {$channel < 8} {incr channel} {
 set_wire_rc -clock -layer M5
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
+
+# Scan chains
+# Top chain t continues the partition chains that end on scan_out[1] (t even) or scan_out[3]
+# (t odd) of partition t/2, takes a band of the top's flops ranked west to east, and ends
+# on scan_out[t] through a buffer, whose tie to 0 in the RTL is taken away. The bands go
+# to the partitions' columns in order, so that each chain starts near its partition.
+proc centre {inst axis} {
+  set box [$inst getBBox]
+  if {$axis eq "x"} { return [expr {([$box xMin] + [$box xMax]) / 2}] }
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set by_x [lsort -integer -index 0 [lmap flop $scan_flops { list [centre $flop x] $flop }]]
+set count [llength $by_x]
+set chain_order {}
+foreach column {0 1 2 3} {
+  foreach partition [list $column [expr {$column + 4}]] {
+    lappend chain_order [expr {2 * $partition}] [expr {2 * $partition + 1}]
+  }
+}
+set buffer_master [$db findMaster $scan_out_buffer]
+set report [open $::env(TOP_OUT)/scan_chains.rpt w]
+set shares {}
+for {set band 0} {$band < $scan_chains} {incr band} {
+  set chain [lindex $chain_order $band]
+  set first [expr {$band * $count / $scan_chains}]
+  set last [expr {($band + 1) * $count / $scan_chains - 1}]
+  set order [lmap item [lsort -integer -index 0 [lmap item [lrange $by_x $first $last] {
+    list [expr {[centre [lindex $item 1] y] / 2000 * 1000000 + [lindex $item 0]}] [lindex $item 1]
+  }]] { lindex $item 1 }]
+  if {[regexp $sync_first_stage_pattern [[lindex $order end] getName]]} {
+    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+  }
+
+  set partition [$block findInst u_chan[expr {$chain / 2}]]
+  set tail [$partition findITerm "scan_out\[[expr {$chain % 2 ? 3 : 1}]\]"]
+  set previous [$tail getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "[$partition getName]__scan_tail_$chain"]
+    $tail connect $previous
+  }
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [net_of $flop QN]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]__scan_qn"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie [$iterm getInst]
+      $iterm disconnect
+      drop_if_idle $tie
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  $buffer setLocation {*}[[lindex $order end] getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend shares [llength $order]
+  puts $report "chain $chain partition [$partition getName] top flops [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
+}
+close $report
+puts "place: scan chains with [join $shares {, }] top flops"
 
 # Long spine wires get buffered and the worst paths mended before legalization
 repair_design -max_wire_length 180 -case_ports

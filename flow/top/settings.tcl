@@ -43,3 +43,11 @@ set tap_distance 25
 # the 256-bit host bus, and at half density it crowded its horizontal tracks to 597%.
 set region_density 0.3
 set place_density 0.6
+
+# Scan
+# Sixteen top chains, each through two partition chains and a share of the top's flops
+set scan_chains 16
+set scan_flop_pattern {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$}
+set scan_flop_twin {SDFHx%s_ASAP7_75t_%s}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set sync_first_stage_pattern {(^|\.)meta(\$_[A-Z0-9_]+)?$}
