@@ -1,13 +1,14 @@
 Runs
 ====
 
-Each row is one run of the partition flow, from synthesis to placement at the slow
-corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV and 30 ps of setup uncertainty.
-Slack, TNS and hold are the placement's own timing before the clock tree; hold
-with ideal clocks tells little and is repaired after the tree. Overflow is the
-placer's density overflow at its end; no run has reached routing yet, so there is
-no routing overflow or DRC count. Area is the standard-cell area after placement,
-without the memories (2,785.6 um2 of macros in every run).
+Each row is one run of the partition flow at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV and 30 ps of setup uncertainty. Runs 01 to 03 stopped at placement,
+so their slack, TNS and hold are the placement's own timing with ideal clocks
+(hold is repaired only after the tree), and their overflow is the placer's density
+overflow. Run 04 went on through the clock tree and routing: its slack is on
+extracted wires, its hold at the fast corner, its overflow the global router's and
+its DRC count the detailed router's. Area is the standard-cell area without the
+memories (2,785.6 um2 of macros in every run).
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +89,16 @@ global route could not fit.
      - n/a
      - 4,857
      - 53.7%
+   * - `04 <04_mixture_memory_upright.rst>`_
+     - 563d603
+     - routing
+     - +18.0
+     - 0
+     - +7.0 (FF)
+     - none reported
+     - 0
+     - 5,100
+     - 55.5%
 
 The gates that stop the flow on faulty constraints were seen to fail once on a
 broken copy of the constraints (`checks <checks_seen_to_fail.rst>`_).
