@@ -73,6 +73,16 @@ memories (2,785.6 um2 of macros in every run).
      - n/a
      - 2,492
      - 8.5%
+   * - `top 04 <top_04_scan.rst>`_
+     - 563d603
+     - top, placement with scan
+     - +85.0
+     - 0
+     - +23.0
+     - 0.096
+     - n/a
+     - 2,848
+     - 9.8%
 
 Rows named top are runs of the top level with the partitions as placed blocks. Their
 area is the top's own standard-cell area (synthesis for top 01) and their utilization
