@@ -45,6 +45,11 @@ set_design_rules -same_polarity
 
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
+# The spine's units keep their borders, and their cells the path of their module in their
+# names, so that placement can keep each unit together. The clocking module is flattened,
+# since the constraints name its clock mux by its flat name.
+set_keep_hierarchy concentrator axi_regs retry_manager mbist_ctrl jtag_tap spine_stage
+
 if {$channel_lib eq "-"} {
   read_rtl -top sardoal_ldpc -blackbox ldpc_channel {*}$rtl_files
 } else {
@@ -59,4 +64,4 @@ report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
 report_estimate -path_count 4 > $out_dir/synth_estimate.txt
 report_checks -path_count 10 > $out_dir/synth_checks.txt
-write_netlist $out_dir/sardoal_ldpc.v
+write_netlist -flat -paths $out_dir/sardoal_ldpc.v
