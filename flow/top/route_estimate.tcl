@@ -8,6 +8,8 @@ source $platform/setRC.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set guides $::env(TOP_OUT)/route_estimate.guide
+# The router writes its congestion report only when there is congestion.
+file delete -force $::env(TOP_OUT)/route_estimate_congestion.rpt
 global_route -allow_congestion -guide_file $guides \
   -congestion_report_file $::env(TOP_OUT)/route_estimate_congestion.rpt
 
