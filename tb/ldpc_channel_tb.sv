@@ -938,14 +938,41 @@ module ldpc_channel_tb;
     run_retry_set("retry0", 2'd0);
   endtask
 
+  // Holds dec_ready low once 31 words of a codeword have gone, so that the next codeword
+  // loads and finishes decoding while the last word still waits
+  task automatic hold_last_word(int cycles);
+    while (word_count != WORDS - 1) step();
+    dec_hold = 1'b1;
+    repeat (cycles) step();
+    dec_hold = 1'b0;
+  endtask
+
   task automatic test_backpressure();
+    int delivered_reads[$];
+    int notice_reads[$];
+    load_set("mixed");
+    load_settings();
+    cfg_enable = 1'b1;
+
+    // a codeword that ends in decisions, then one that ends in a notice, behind a waiting last word
+    for (int r = 0; r < read_count; r++) begin
+      if (read_attempt(r) == 2'd0 && read_outcome(r) == DELIVERED) delivered_reads.push_back(r);
+      if (read_attempt(r) == 2'd0 && read_outcome(r) == NOTICE) notice_reads.push_back(r);
+    end
+    media_queue.push_back(delivered_reads[0]);
+    media_queue.push_back(delivered_reads[1]);
+    hold_last_word(2400);
+    wait_idle(20000, "decisions behind a waiting word");
+    media_queue.push_back(delivered_reads[2]);
+    media_queue.push_back(notice_reads[0]);
+    hold_last_word(2400);
+    wait_idle(40000, "notice behind a waiting word");
+
+    // random stalls everywhere
     sns_gap_pct = 30;
     dec_stall_pct = 40;
     fail_stall_pct = 50;
     garbage = 1'b1;
-    load_set("mixed");
-    load_settings();
-    cfg_enable = 1'b1;
     fork
       begin
         for (int r = 0; r < read_count; r++) begin
