@@ -35,7 +35,7 @@ define stamp
 endef
 
 .PHONY: FORCE help synth floorplan scan place cts route gds picture eqcheck early check-floorplan \
-	check-floorplan-bad ci ci-signoff-channel ci-signoff-top signoff model-check channel clean-channel tool-versions
+	check-floorplan-bad ci ci-signoff-channel ci-signoff-top signoff signoff-channel model-check channel clean-channel tool-versions
 
 help:
 	@echo "targets: synth floorplan scan place cts route gds picture eqcheck early check-floorplan"
@@ -164,13 +164,19 @@ ci:
 	done; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; echo "CI PASS"
 
-# Full sign-off of every level, from a clean build; the top adds its level to SIGNOFF_TOP_TARGETS
+# Full sign-off of every level, from a clean build. The top adds its level and the
+# project's own checks to SIGNOFF_TOP_TARGETS; every step runs, and any failure fails.
 SIGNOFF_TOP_TARGETS ?=
+SIGNOFF_STEPS = signoff-channel $(SIGNOFF_TOP_TARGETS)
+
+signoff-channel: $(CHANNEL)/final.gds
+	signoff run signoff/ldpc_channel.toml
 
 signoff:
-	$(MAKE) route gds
-	signoff run signoff/ldpc_channel.toml
-	$(if $(SIGNOFF_TOP_TARGETS),$(MAKE) $(SIGNOFF_TOP_TARGETS))
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF FAIL:$$failed"; exit 1; fi; echo "SIGNOFF PASS"
 
 channel: place picture
 
@@ -180,3 +186,4 @@ clean-channel:
 FORCE:
 
 -include flow/top/top.mk
+-include flow/checks.mk
