@@ -83,6 +83,16 @@ memories (2,785.6 um2 of macros in every run).
      - n/a
      - 2,848
      - 9.8%
+   * - `top 05 <top_05_unit_names.rst>`_
+     - 006640b
+     - top, global route
+     - +48.0
+     - 0
+     - +13.9
+     - none
+     - n/a
+     - 2,855
+     - 9.8%
 
 Rows named top are runs of the top level with the partitions as placed blocks. Their
 area is the top's own standard-cell area (synthesis for top 01) and their utilization

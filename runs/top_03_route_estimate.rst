@@ -32,6 +32,5 @@ The crowded gcells lie at the west end, in front of the spine-side pins of u_cha
 and u_chan4 and inside the west region. The partitions place all 165 spine-side pins
 within the west 40% of their edge, and the gcells along that edge are mostly over the
 partitions' blockages. The peak was 597% with the west region 23.8 um wide, 663% at
-40.2 um before the setup repair, and 588% after it: widening the region did not remove it. Open: spreading the spine-side pins over more of
-the partition edge, and a routability-driven placement of the west end, are to be
-judged at the routing stage, together with the clock tree that this estimate lacks.
+40.2 um before the setup repair, and 588% after it: widening the region did not remove it. The cause was found later (run 05): the units' gates had no module path in their names,
+joined no region, and were placed away from their registers.
