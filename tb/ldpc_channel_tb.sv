@@ -785,10 +785,10 @@ module ldpc_channel_tb;
     end while (!status[1]);
   endtask
 
-  task automatic check_last_status(int r, string what);
+  task automatic check_last_status(int r, string what, bit busy = 1'b0);
     logic [31:0] status;
     status_read(status);
-    if (status[0] !== 1'b0) fail($sformatf("%s: STATUS busy with the partition idle", what));
+    if (status[0] !== busy) fail($sformatf("%s: STATUS busy bit %b, expected %b", what, status[0], busy));
     if (status[7:4] != 4'(read_iterations(r)) || status[8] != (expected_outcome(r) != DELIVERED)) begin
       fail($sformatf("%s: STATUS %08h after tag %02h, expected %0d iterations, failed %0d", what, status,
                      read_tag(r), read_iterations(r), expected_outcome(r) != DELIVERED));
@@ -1195,7 +1195,18 @@ module ldpc_channel_tb;
       cfg_expect(ADDR_ITER_LIMIT, limits[n], names[n]);
       cfg_enable = 1'b1;
       for (int r = 0; r < read_count; r++) begin
-        send_one(r, names[n]);
+        if (r == 0) begin
+          send_one(r, names[n]);
+        end else begin
+          // STATUS keeps the previous codeword's result until the last word is taken
+          media_queue.push_back(r);
+          while (word_count != WORDS - 1) step();
+          dec_hold = 1'b1;
+          repeat (4) step();
+          check_last_status(r - 1, {names[n], ", before the last word"}, 1'b1);
+          dec_hold = 1'b0;
+          wait_idle(30000, names[n]);
+        end
         wait_not_busy(4, names[n]);
         check_last_status(r, names[n]);
       end
