@@ -1716,6 +1716,34 @@ module sardoal_ldpc_tb;
       end
     end
 
+    // the core reset and the AXI reset in each cycle of a settings read
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int delay = 0; delay < 20; delay++) begin
+        fork
+          begin
+            axi_access(1'b0, '0, '0, '0, 1'b1, chan_address(2, ADDR_ITER_LIMIT), resp, read_resp, data, lost);
+            if (!lost && !(read_resp === OKAY && data === 32'd10) && !(kind == 0 && read_resp === SLVERR && data === 0)) begin
+              fail($sformatf("reset kind %0d %0d cycles into a read: %02b %08h", kind, delay, read_resp, data));
+            end
+          end
+          begin
+            while (!axi_call_started) #(period_ns / 8.0);
+            repeat (delay) step();
+            if (kind == 0) core_reset(RESET_CYCLES);
+            else axi_reset(AXI_RESET_CYCLES);
+          end
+        join
+        axi_read_resp(chan_address(2, ADDR_ITER_LIMIT), data, resp);
+        if (resp === SLVERR) begin
+          repeat (AXI_SEES_CORE_RESET + 2) axi_step();
+          axi_read_resp(chan_address(2, ADDR_ITER_LIMIT), data, resp);
+        end
+        if (resp !== OKAY || data !== 32'd10) begin
+          fail($sformatf("reset kind %0d %0d cycles into a read, then ITER_LIMIT %02b %08h", kind, delay, resp, data));
+        end
+      end
+    end
+
     // decoding after it all
     configure(8'hFF);
     for (int c = 0; c < CHANNELS; c++) foreach (firsts[f]) push_read(c, firsts[f]);
