@@ -43,8 +43,20 @@ puts $target [join $kept \n]
 close $target
 read_sdc $view_sdc
 
+# A routed partition is timed from its extracted wires and its built clock tree, so that
+# the view carries the tree's insertion; a placed one from estimated wires and ideal clocks.
 source $platform/setRC.tcl
-estimate_parasitics -placement
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ldpc_channel_$corner -cell_name ldpc_channel $out/ldpc_channel_$corner.lib
 
 # The outline and pins are the same at every corner: write them with the slow view.
@@ -55,7 +67,6 @@ if {$corner eq "SS"} {
   # The partition routes on M1 to M6 up to its outline, but the written blockages stop at
   # its core and would let the top's wires into the strips between core and outline. They
   # are widened to the outline, on M5 short of the pin row at each edge.
-  set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set width [expr {[[$block getDieArea] dx] / double($dbu)}]
   set height [expr {[[$block getDieArea] dy] / double($dbu)}]

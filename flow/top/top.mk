@@ -10,6 +10,9 @@ TOP_SDCS := $(TOP_SDC) constraints/sardoal_ldpc_shift.sdc
 TOP_NETLIST := $(TOP)/synth/sardoal_ldpc.v
 TOP_FLOW := flow/top/setup.tcl
 ABSTRACT := $(TOP)/abstract
+# The partition database that the abstract is written from: the placed one, or the routed
+# one for sign-off
+CHANNEL_ABSTRACT_DEF ?= $(CHANNEL)/place.def
 ABSTRACT_CORNERS := SS TT FF
 CHANNEL_VIEWS := $(ABSTRACT_CORNERS:%=$(ABSTRACT)/ldpc_channel_%.lib)
 
@@ -18,18 +21,18 @@ TOP_ENV = CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef CHANNEL_LIB=$(ABSTRACT)/ldpc_
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_OUT=$(TOP)
 
 .PHONY: synth-top abstract-top floorplan-top place-top picture-top route-estimate-top early-top \
-	check-floorplan-top check-floorplan-top-bad top
+	check-floorplan-top check-floorplan-top-bad signoff-top top
 
 # Partition abstract
 # The outline and pins come from the partition's placed database, and each corner's timing
 # view is written in a session of its own.
-$(ABSTRACT)/abstract.stamp: $(CHANNEL)/place.def constraints/ldpc_channel.sdc flow/top/abstract.tcl $(MACRO_LIBS) FORCE
+$(ABSTRACT)/abstract.stamp: $(CHANNEL_ABSTRACT_DEF) constraints/ldpc_channel.sdc flow/top/abstract.tcl $(MACRO_LIBS) FORCE
 	$(stamp)
 
 $(ABSTRACT)/ldpc_channel.lef $(CHANNEL_VIEWS) &: $(ABSTRACT)/abstract.stamp
 	@mkdir -p $(ABSTRACT)
 	for corner in $(ABSTRACT_CORNERS); do \
-	  ABSTRACT_CORNER=$$corner CHANNEL_DEF=$(CHANNEL)/place.def ABSTRACT_OUT=$(ABSTRACT) \
+	  ABSTRACT_CORNER=$$corner CHANNEL_DEF=$(CHANNEL_ABSTRACT_DEF) ABSTRACT_OUT=$(ABSTRACT) \
 	    $(call PNR_RUN,flow/top/abstract.tcl,$(ABSTRACT)/abstract_$$corner.log) || exit 1; \
 	done
 
@@ -98,3 +101,13 @@ top: place-top picture-top check-floorplan-top
 # The top's share of continuous integration: its constraints on the placed top, and its
 # floorplan check on the good and the broken copy
 CI_TOP_TARGETS := early-top check-floorplan-top check-floorplan-top-bad
+
+# The top's share of make signoff: the placed top on the routed partition's abstract. The top
+# is not routed yet, so the layout checks that need its routes and GDS fail there.
+signoff-top: $(CHANNEL)/final.def
+	$(MAKE) --no-print-directory CHANNEL_ABSTRACT_DEF=$(CHANNEL)/final.def place-top
+	failed=""; signoff run signoff/sardoal_ldpc.toml || failed=1; \
+	  $(MAKE) --no-print-directory CHANNEL_ABSTRACT_DEF=$(CHANNEL)/final.def check-floorplan-top || failed=1; \
+	  test -z "$$failed"
+
+SIGNOFF_TOP_TARGETS := signoff-top
