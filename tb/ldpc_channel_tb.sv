@@ -1343,6 +1343,15 @@ module ldpc_channel_tb;
     mbist_wrong_read(100, 1'b1, "128-word macros and the mixture RAM");
     mbist_wrong_read(200, 1'b1, "mixture RAM");
 
+    // a wrong read followed at once by mbist_en low leaves nothing behind
+    mbist_op_cycle(1'b0, 7, 1'b1);
+    mbist_en = 1'b0;
+    repeat (MBIST_LATENCY + 1) step();
+    repeat (12) begin
+      if (mbist_fail) fail("mbist_fail set after mbist_en fell");
+      step();
+    end
+
     // decoding after the test, with the tables reloaded
     mbist_en = 1'b0;
     repeat (4) step();
