@@ -93,6 +93,16 @@ memories (2,785.6 um2 of macros in every run).
      - n/a
      - 2,855
      - 9.8%
+   * - `top 06 <top_06_routed_abstract.rst>`_
+     - 006640b
+     - top, placement on the routed partition
+     - +109.2
+     - 0
+     - +14.2
+     - 0.097
+     - n/a
+     - 2,848
+     - 9.8%
 
 Rows named top are runs of the top level with the partitions as placed blocks. Their
 area is the top's own standard-cell area (synthesis for top 01) and their utilization
