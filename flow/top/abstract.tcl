@@ -5,6 +5,7 @@ set nldm $platform/lib/NLDM
 set corner $::env(ABSTRACT_CORNER)
 set out $::env(ABSTRACT_OUT)
 set macro_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32}
+set_thread_count 8
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

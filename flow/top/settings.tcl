@@ -1,5 +1,8 @@
 # Top level: settings of the layout stages
 
+# The machine is shared, so each stage keeps to eight threads
+set threads 8
+
 # Floorplan
 # Plain channels between partitions stay at or under the specification's 12 um once snapped
 # to the column grid; the spine leaves a 20 um strip on each side of the keep-out.

@@ -4,6 +4,7 @@ source [file dirname [info script]]/settings.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
 set corner [expr {[info exists ::env(TOP_CORNER)] ? $::env(TOP_CORNER) : "SS"}]
+set_thread_count $threads
 
 proc read_design_views {} {
   global platform nldm corner
