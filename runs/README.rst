@@ -103,6 +103,16 @@ memories (2,785.6 um2 of macros in every run).
      - n/a
      - 2,848
      - 9.8%
+   * - `top 07 <top_07_first_clock_tree.rst>`_
+     - 006640b
+     - top, clock tree
+     - +2.6
+     - 0
+     - -59.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Rows named top are runs of the top level with the partitions as placed blocks. Their
 area is the top's own standard-cell area (synthesis for top 01) and their utilization

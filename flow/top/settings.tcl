@@ -54,3 +54,10 @@ set scan_flop_pattern {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$}
 set scan_flop_twin {SDFHx%s_ASAP7_75t_%s}
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set sync_first_stage_pattern {(^|\.)meta(\$_[A-Z0-9_]+)?$}
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_max_skew 30
+# Hold at SS is repaired with a little in hand for the fast corner
+set hold_margin 10

@@ -21,7 +21,7 @@ TOP_ENV = CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef CHANNEL_LIB=$(ABSTRACT)/ldpc_
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_OUT=$(TOP)
 
 .PHONY: synth-top abstract-top floorplan-top place-top picture-top route-estimate-top early-top \
-	check-floorplan-top check-floorplan-top-bad signoff-top top
+	check-floorplan-top check-floorplan-top-bad signoff-top cts-top top
 
 # Partition abstract
 # The outline and pins come from the partition's placed database, and each corner's timing
@@ -62,6 +62,12 @@ $(TOP)/sardoal_ldpc_placed.def: $(TOP)/place.stamp
 
 floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/sardoal_ldpc_placed.def
+
+# Clock tree and repair, timed at SS
+$(TOP)/sardoal_ldpc_cts.def: $(TOP)/sardoal_ldpc_placed.def flow/top/cts.tcl $(TOP_FLOW)
+	$(TOP_ENV) $(call PNR_RUN,flow/top/cts.tcl,$(TOP)/cts.log)
+
+cts-top: $(TOP)/sardoal_ldpc_cts.def
 
 # Global-route estimate of the spine strips beside the keep-out
 $(TOP)/route_estimate.rpt: $(TOP)/sardoal_ldpc_placed.def flow/top/route_estimate.tcl
