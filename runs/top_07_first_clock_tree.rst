@@ -19,16 +19,27 @@ budgets count from the registers' mean arrival, and repairs setup and then hold 
 What the run shows:
 
 - 404 endpoints miss hold, every one a sense input of a partition
-  (``u_chan*/sns_cells``, ``sns_valid``, ``sns_attempt`` and the like). The sense ports have a minimum delay of 0
-  and run straight to the partition pins, behind which the partition's own tree adds
-  154 to 215 ps. As the specification's budget says, each of these inputs needs a hold
-  delay of about the partition's insertion, and the repair did not add it.
+  (``u_chan*/sns_cells``, ``sns_valid``, ``sns_attempt`` and the like). The top's
+  registers, from whose mean arrival the port budgets count, see the clock at about
+  514 ps; the partitions' clock pins see it at up to 627 ps, since the last leaf buffer
+  drives 187 ps of wire to the pin. With a minimum input delay of 0 and 46.6 ps of hold
+  at the pin (this run used the placed partition's view, with an ideal clock), the sense
+  inputs miss by up to 59 ps. Hold cells cannot sit on these nets, which run from the die
+  edge straight into the partitions with no rows on the way:
+
+  .. code-block:: text
+
+     [INFO RSZ-9481] The rows are packed where 153 fixes of hold want their cells
+
+  The fix belongs to the tree (partition clock pins on time with the top's registers)
+  and to the partition, whose own hold repair pads its sense inputs by its insertion once
+  its tree is built.
 - The clk tree is 17 levels deep (564 to 598 ps), since the tree builder balances the
   top's registers against the partitions' insertion and the clock gates; 8 leaf nets have
   slews up to 438 ps.
 - The tck tree, which serves only the TAP in this mode, came out 20 levels deep with
   511 ps between its registers.
 
-Next: hold buffers on the sense inputs ahead of the partition pins, a slew limit for the
+Next: partition clock pins balanced with the top's registers, a slew limit for the
 leaves (``-max_sink_slew``), and the tck tree built on its own without balancing against
 clk. Unchecked: routing and extraction.
