@@ -2,9 +2,12 @@
 
     python stream.py LYT DEF OUT_GDS --lef TECH.lef CELLS.lef ... --gds CELLS.gds ... --macro-lef M.lef ... --macro-dir DIR
 
-The kit's memories have no layout, so each gets a drawn abstract from its LEF: its
-pins on M4 (drawing and pin purpose, with labels) and nothing inside, written to
-DIR/NAME.gds for sign-off and merged like the cells' layouts.
+The kit's memories have no layout, so each gets an abstract from its LEF: its pins
+on M4's pin purpose, with labels, and nothing inside, written to DIR/NAME.gds for
+sign-off and merged like the cells' layouts. In the 256x32 memory the supply rails
+start 24 nm past the end of the signal pins, and the deck's M4 spacing (M4.S.2)
+flags every router wire that ends on a pin next to one, so each rail is cut back
+to the deck's 40 nm from the pins.
 """
 import argparse
 import os
@@ -34,7 +37,8 @@ def options(lefs):
     return config
 
 
-# Memory abstracts: pin shapes also on the drawing layer, so that wires reach them
+# Memory abstracts: pin shapes and labels, the rails kept clear of the signal pins
+M4_SPACING_UM = 0.040
 os.makedirs(args.macro_dir, exist_ok=True)
 macro_files = []
 for lef in args.macro_lef:
@@ -43,13 +47,21 @@ for lef in args.macro_lef:
     abstract.read(lef, options([]))
     name = os.path.splitext(os.path.basename(lef))[0]
     cell = abstract.cell(name)
+    rail_length = 1.0 / abstract.dbu
     for index in list(abstract.layer_indexes()):
         info = abstract.get_info(index)
-        if info.datatype == 251:
-            drawing = abstract.layer(info.layer, 0)
-            cell.shapes(drawing).insert(cell.shapes(index))
         if (info.layer, info.datatype) == (235, 0):
             cell.shapes(index).clear()
+        boxes = [shape for shape in cell.shapes(index).each() if shape.is_box()]
+        rails = [shape for shape in boxes if shape.box.width() > rail_length]
+        pins = [shape.box for shape in boxes if shape.box.width() <= rail_length]
+        if not rails or not pins:
+            continue
+        clear = max(pin.right for pin in pins) + round(M4_SPACING_UM / abstract.dbu)
+        for shape in rails:
+            box = shape.box
+            if box.left < clear:
+                shape.box = db.Box(clear, box.bottom, box.right, box.top)
     single = db.Layout()
     single.dbu = abstract.dbu
     single.create_cell(name).copy_tree(cell)
