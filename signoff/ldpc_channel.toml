@@ -36,16 +36,19 @@ load_ff = 4
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 lib = { typical = "build/channel/lib/fakeregfile_64x64.lib" }
+gds = "build/channel/lib/fakeregfile_64x64.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 lib = { typical = "build/channel/lib/fakeregfile_128x64.lib" }
+gds = "build/channel/lib/fakeregfile_128x64.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/macros/fakeram7_256x32.sv"]
 lib = { typical = "build/channel/lib/fakeram7_256x32.lib" }
+gds = "build/channel/lib/fakeram7_256x32.gds"
 
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
