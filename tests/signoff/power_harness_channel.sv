@@ -1,0 +1,17 @@
+// Workload run of the partition testbench for power, ended at +stop_ns
+module power_harness_channel;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  ldpc_channel_tb bench ();
+
+  longint stop_ns;
+
+  initial begin
+    if ($value$plusargs("stop_ns=%d", stop_ns)) begin
+      #(stop_ns * 1ns);
+      $display("HARNESS STOP at %0d ns", stop_ns);
+      $finish;
+    end
+  end
+endmodule
