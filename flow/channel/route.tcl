@@ -22,6 +22,11 @@ global_route -congestion_iterations 50
 
 detailed_route -output_drc $build/route_drc.rpt
 
+# Repair on the routed wires, where the tool has a hook for it
+if {[file exists tools/route_repair.tcl]} {
+  source tools/route_repair.tcl
+}
+
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
