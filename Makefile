@@ -83,7 +83,7 @@ $(CHANNEL)/cts.stamp: $(CHANNEL)/place.def flow/channel/cts.tcl $(CHANNEL_FLOW) 
 $(CHANNEL)/cts.odb: $(CHANNEL)/cts.stamp
 	$(call PNR_RUN,flow/channel/cts.tcl,$(CHANNEL)/cts.log)
 
-$(CHANNEL)/route.stamp: $(CHANNEL)/cts.odb flow/channel/route.tcl $(CHANNEL_FLOW) FORCE
+$(CHANNEL)/route.stamp: $(CHANNEL)/cts.odb flow/channel/route.tcl $(wildcard tools/route_repair.tcl) $(CHANNEL_FLOW) FORCE
 	$(stamp)
 
 $(CHANNEL)/final.def $(CHANNEL)/final.v &: $(CHANNEL)/route.stamp
