@@ -329,6 +329,7 @@ module table_builder (
   logic [4:0] upper_scaled;
   logic [5:0] lower_llr;
   logic [5:0] upper_llr;
+  logic [7:0][11:0] table_entry;
 
   assign region_finished = stage_valid[9] && stage_index[9][1:0] == 2'd3;
   assign finished_region = stage_index[9][4:2];
@@ -338,10 +339,14 @@ module table_builder (
   assign upper_llr = upper_negative ? -{1'b0, upper_scaled} : {1'b0, upper_scaled};
   assign done_next = region_finished && finished_region == 3'd7;
 
+  // Entries are written whole by region index. A shifted part-select write becomes a
+  // negative-offset select in the synthesized netlist, which some simulators misread.
   always_ff @(posedge clk) begin
     if (region_finished) begin
-      table_llr[12*finished_region +: 12] <= {upper_llr, lower_llr};
+      table_entry[finished_region] <= {upper_llr, lower_llr};
     end
   end
+
+  assign table_llr = table_entry;
 
 endmodule
