@@ -1451,6 +1451,11 @@ module sardoal_ldpc_tb;
 
     for (int c = 0; c < CHANNELS; c++) push_read(c, firsts[1 + c % 2]);
     wait_idle(60000, "retry set");
+
+    // one channel alone, its notices following each other
+    rty_stall_pct = 0;
+    push_read(3, firsts[0]);
+    wait_idle(20000, "retry set on one channel");
     wait_channels_idle(4, "retry");
     check_counters("retry");
 
