@@ -27,7 +27,7 @@ module concentrator (
 
   localparam int BEAT_BITS = 256 + 3 + 8 + 1 + 1;
 
-  logic [7:0][255:0] beat_data;
+  logic [7:0][7:0][31:0] beat_data;
   logic [7:0][2:0]   beat_slot;
   logic [7:0][1:0]   beat_index;
   logic [7:0]        beat_full;
@@ -94,11 +94,12 @@ module concentrator (
   end
 
   // a word taken during a move starts the next beat, so the moving beat's fields are
-  // read by the queue before this edge overwrites them
+  // read by the queue before this edge overwrites them. Words are written by slot index,
+  // because a shifted part-select write is misread by some simulators once synthesized.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
       if (accept[k]) begin
-        beat_data[k][32*beat_slot[k] +: 32] <= word_data[k];
+        beat_data[k][beat_slot[k]] <= word_data[k];
       end
       if (accept[k] & (beat_slot[k] == 3'd0) & ((beat_index[k] + 2'(move[k])) == 2'd0)) begin
         beat_tag[k] <= word_tag[k];
