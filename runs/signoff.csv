@@ -1,0 +1,22 @@
+name,figure,value
+ldpc_channel,bench_codeword_cycles,1800
+ldpc_channel,bench_cycles,14373
+ldpc_channel,bench_full_end_ns,12315
+ldpc_channel,bench_full_start_ns,1549
+ldpc_channel,bench_idle_end_ns,14371
+ldpc_channel,bench_idle_start_ns,12371
+ldpc_channel,bench_iteration_cycles,176
+ldpc_channel,bench_latency_cycles,566
+ldpc_channel,cell_area_um2,5100.27
+ldpc_channel,core_area_um2,11427.1
+ldpc_channel,die_area_um2,14874.1
+ldpc_channel,excepted_endpoints,8
+ldpc_channel,exceptions,7
+ldpc_channel,hold_slack_ns,0.005515
+ldpc_channel,max_delays_ns,1
+ldpc_channel,period_ns,1
+ldpc_channel,power_mw,24.8463
+ldpc_channel,setup_slack_ns,0.027066
+ldpc_channel,synth_cells,26977
+ldpc_channel,timed_endpoints,30240
+ldpc_channel,wire_length_um,242447
