@@ -35,7 +35,7 @@ define stamp
 endef
 
 .PHONY: FORCE help synth floorplan scan place cts route gds picture eqcheck early check-floorplan \
-	check-floorplan-bad ci ci-signoff-channel ci-signoff-top signoff signoff-channel model-check channel clean-channel tool-versions
+	check-floorplan-bad ci ci-signoff-channel ci-signoff-top ci-flow signoff signoff-channel model-check channel clean-channel tool-versions
 
 help:
 	@echo "targets: synth floorplan scan place cts route gds picture eqcheck early check-floorplan"
@@ -139,30 +139,35 @@ check-floorplan-bad:
 	  grep FAIL $(CHANNEL)/check_floorplan_bad.log; echo "check_floorplan failed the bad floorplan, as it must"; \
 	fi
 
-# Continuous integration
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+# Continuous integration: sign-off's source checks of both levels run beside the
+# partition's flow. Every step runs, so that one failure does not hide the next, and
+# any failure fails CI.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 CI_TOP_TARGETS ?=
+CI_FLOW_STEPS = place eqcheck early check-floorplan check-floorplan-bad $(CI_TOP_TARGETS)
 
 model-check:
 	$(PYTHON) model/ldpc_code.py --check
 	if ls model/test_*.py >/dev/null 2>&1; then $(PYTHON) -m unittest discover -s model -p 'test_*.py'; fi
 
-# Every step runs, so that one failure does not hide the next; any failure fails CI.
-CI_STEPS = model-check ci-signoff-channel ci-signoff-top place eqcheck early check-floorplan \
-	check-floorplan-bad $(CI_TOP_TARGETS)
-
 ci-signoff-channel:
-	signoff run signoff/ldpc_channel.toml --only $(SIGNOFF_CI_CHECKS)
+	signoff run signoff/ldpc_channel.toml --only $(SIGNOFF_CI_CHECKS) > $(CHANNEL)/ci_signoff_channel.log 2>&1 \
+	  || { cat $(CHANNEL)/ci_signoff_channel.log; exit 1; }; cat $(CHANNEL)/ci_signoff_channel.log
 
 ci-signoff-top:
-	signoff run signoff/sardoal_ldpc.toml --only $(SIGNOFF_CI_CHECKS)
+	signoff run signoff/sardoal_ldpc.toml --only $(SIGNOFF_CI_CHECKS) > $(CHANNEL)/ci_signoff_top.log 2>&1 \
+	  || { cat $(CHANNEL)/ci_signoff_top.log; exit 1; }; cat $(CHANNEL)/ci_signoff_top.log
+
+ci-flow:
+	@failed=""; for step in $(CI_FLOW_STEPS); do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI FLOW FAIL:$$failed"; exit 1; fi
 
 ci:
 	@mkdir -p $(CHANNEL)
-	@failed=""; for step in $(CI_STEPS); do \
-	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; echo "CI PASS"
+	@if $(MAKE) --no-print-directory -k -j3 model-check ci-signoff-channel ci-signoff-top ci-flow; then \
+	  echo "CI PASS"; else echo "CI FAIL"; exit 1; fi
 
 # Full sign-off of every level, from a clean build. The top adds its level and the
 # project's own checks to SIGNOFF_TOP_TARGETS; every step runs, and any failure fails.
