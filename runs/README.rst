@@ -139,9 +139,22 @@ global route could not fit.
      - 0
      - 5,100
      - 55.5%
+   * - `05 <05_first_signoff.rst>`_
+     - 006640b
+     - GDS, sign-off
+     - +27.1 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - none reported
+     - 0
+     - 5,100
+     - 55.5%
 
 The gates that stop the flow on faulty constraints were seen to fail once on a
 broken copy of the constraints (`checks <checks_seen_to_fail.rst>`_).
+
+``signoff.csv`` is the sign-off command's own record of the last recorded run
+(``signoff run signoff/ldpc_channel.toml --record``); each later run is held to it.
 
 Figures that rest on the memories' timing are estimates: the kit gives them a
 typical view only, which the constraints derate by 10%.
