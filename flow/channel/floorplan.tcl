@@ -114,7 +114,7 @@ foreach inst $all_macros { $inst setPlacementStatus FIRM }
 
 # Taps and endcaps; the rows around the memories are cut back by the halo
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y $macro_halo_y
 
 # Pins: sense ports across the north edge, all others in the west part of the south edge
 set sense [lsort [lmap port [get_ports $sense_ports] { get_name $port }]]
@@ -144,7 +144,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The memories' M4 rails cross the M5 straps
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -orient {R0 MY} \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo $macro_halo_y $macro_halo $macro_halo_y]
 add_pdn_connect -grid memories -layers {M4 M5}
 pdngen
 

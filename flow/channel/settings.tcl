@@ -60,6 +60,9 @@ set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 set macro_halo 1.08
+# Rows stay in the gaps between the stacked memories, so that the core read back
+# from the rows spans the columns too
+set macro_halo_y 0.54
 
 # Memory columns: instance name patterns, north to south
 set west_column {u_post0 u_post1 u_post2 u_post3 u_chk0}
