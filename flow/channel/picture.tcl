@@ -8,4 +8,4 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5} {
   lappend options -display_option [list "Layers/$layer" false]
 }
-save_image -resolution 0.3 {*}$options runs/ldpc_channel_placed.png
+save_image -resolution 0.25 {*}$options runs/ldpc_channel_placed.png
