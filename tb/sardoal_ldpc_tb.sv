@@ -337,6 +337,7 @@ module sardoal_ldpc_tb;
         finish_run();
       end
     end
+    for (int r = 0; r < MAX_READS; r++) outcome_override[r] = -1;
     case_set = name;
     $display("set %s: %0d reads, %0d settings writes", name, read_count, settings_count);
   endtask
@@ -363,6 +364,13 @@ module sardoal_ldpc_tb;
 
   function automatic int read_first(int r);
     return int'(reads_mem[r][39:24]);
+  endfunction
+
+  // Outcome of a read where a test's settings differ from the set's (-1: the set's own)
+  int outcome_override [MAX_READS];
+
+  function automatic int expected_outcome(int r);
+    return (outcome_override[r] >= 0) ? outcome_override[r] : read_outcome(r);
   endfunction
 
   function automatic int find_read(logic [7:0] tag, logic [1:0] attempt);
@@ -434,6 +442,7 @@ module sardoal_ldpc_tb;
   bit    host_hold = 1'b0;
   bit    rty_hold = 1'b0;
   bit    checks_on = 1'b0;
+  bit    answer_retries = 1'b1;
   bit    core_in_reset = 1'b1;
   bit    core_watch = 1'b0;
   bit    axi_watch = 1'b0;
@@ -447,7 +456,7 @@ module sardoal_ldpc_tb;
   // Host codewords leave in delivery order and notices in notice order, each per channel
   function automatic int take_pending(int channel, bit notice);
     for (int i = 0; i < pending[channel].size(); i++) begin
-      if ((read_outcome(sends[pending[channel][i]].read) == NOTICE) == notice) begin
+      if ((expected_outcome(sends[pending[channel][i]].read) == NOTICE) == notice) begin
         int s;
         s = pending[channel][i];
         pending[channel].delete(i);
@@ -600,12 +609,13 @@ module sardoal_ldpc_tb;
       fail($sformatf("channel %0d: host tag %02h, expected %02h (read %0d of set %s)", c, host_cur_tag,
                      read_tag(r), r, case_set));
     end
-    if (host_cur_status != (read_outcome(r) == UNCORRECTABLE)) begin
+    if (host_cur_status != (expected_outcome(r) == UNCORRECTABLE)) begin
       fail($sformatf("channel %0d tag %02h attempt %0d: status %0d, expected %0d", c, read_tag(r),
-                     read_attempt(r), host_cur_status, read_outcome(r) == UNCORRECTABLE));
+                     read_attempt(r), host_cur_status, expected_outcome(r) == UNCORRECTABLE));
     end
     wrong = 0;
-    for (int w = 0; w < WORDS; w++) begin
+    // the set holds no decisions for a read that it expects to end in a notice
+    if (read_outcome(r) != NOTICE) for (int w = 0; w < WORDS; w++) begin
       if (host_words[w] !== decisions_mem[WORDS * r + w]) begin
         if (wrong < 4) begin
           fail($sformatf("channel %0d tag %02h attempt %0d word %0d: %08h, expected %08h", c, read_tag(r),
@@ -634,7 +644,7 @@ module sardoal_ldpc_tb;
         host_cur_tag = host_tag;
         host_cur_status = host_status;
         for (int i = 0; i < pending[host_chan].size(); i++) begin
-          if (read_outcome(sends[pending[host_chan][i]].read) != NOTICE) begin
+          if (expected_outcome(sends[pending[host_chan][i]].read) != NOTICE) begin
             if (sends[pending[host_chan][i]].host_first_cycle == 0) begin
               sends[pending[host_chan][i]].host_first_cycle = cycle + 1;
             end
@@ -695,7 +705,9 @@ module sardoal_ldpc_tb;
         fail($sformatf("rty_shift %0d for channel %0d, RETRY_SHIFT is %02h", rty_shift, c, retry_shift_value));
       end
       next = find_read(rty_tag, rty_attempt);
-      if (rty_attempt == 2'd0 || next < 0) begin
+      if (!answer_retries) begin
+        next = -1;
+      end else if (rty_attempt == 2'd0 || next < 0) begin
         fail($sformatf("no read of tag %02h attempt %0d to answer the request", rty_tag, rty_attempt));
       end else begin
         media_queue[c].push_back(next);
@@ -1402,6 +1414,17 @@ module sardoal_ldpc_tb;
     wait_idle(5000, "held host bus");
     check_round_robin(host_order, CHANNELS, "host bus after a hold");
 
+    // a lone codeword at every distance from the channel served last
+    begin
+      int c;
+      c = host_order[host_order.size() - 1];
+      for (int distance = 1; distance <= CHANNELS; distance++) begin
+        c = (c + distance) % CHANNELS;
+        push_read(c, firsts[1]);
+        wait_idle(5000, $sformatf("lone host codeword at distance %0d", distance));
+      end
+    end
+
     // random stalls everywhere
     use_set("mixed");
     configure(8'hFF);
@@ -1456,6 +1479,26 @@ module sardoal_ldpc_tb;
     rty_stall_pct = 0;
     push_read(3, firsts[0]);
     wait_idle(20000, "retry set on one channel");
+
+    // a lone request at every distance from the channel served last, from codewords that
+    // fail at ITER_LIMIT 1 and are not read again
+    use_set("conv2");
+    configure(8'hFF);
+    for (int c = 0; c < CHANNELS; c++) chan_write(c, ADDR_ITER_LIMIT, 32'd1);
+    outcome_override[firsts[0]] = NOTICE;
+    answer_retries = 1'b0;
+    begin
+      int c;
+      c = rty_order[rty_order.size() - 1];
+      for (int distance = 1; distance <= CHANNELS; distance++) begin
+        c = (c + distance) % CHANNELS;
+        push_read(c, firsts[0]);
+        wait_idle(5000, $sformatf("lone retry request at distance %0d", distance));
+        if (rty_order[rty_order.size() - 1] != c) fail($sformatf("retry request of channel %0d not seen", c));
+      end
+    end
+    answer_retries = 1'b1;
+    outcome_override[firsts[0]] = -1;
     wait_channels_idle(4, "retry");
     check_counters("retry");
 
