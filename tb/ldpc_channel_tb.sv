@@ -688,7 +688,9 @@ module ldpc_channel_tb;
   task automatic apply_reset(int cycles, bit random_inputs);
     real offset;
     realtime release_time;
-    offset = period_ns * (0.05 + 0.9 * real'(random_below(1000)) / 1000.0);
+    // at power-up the reset falls before the first rising edge
+    if ($realtime == 0) offset = period_ns * (0.05 + 0.4 * real'(random_below(1000)) / 1000.0);
+    else offset = period_ns * (0.05 + 0.9 * real'(random_below(1000)) / 1000.0);
     #(offset);
     rst_n = 1'b0;
     in_reset = 1'b1;
