@@ -1,19 +1,132 @@
-# Sardoal-LDPC top clock tree: trees balanced against the partitions' insertion, repair, timing at SS
+# Sardoal-LDPC top clock tree: clk balanced against the partitions' insertion, the AXI and
+# test clock branches tuned by hand, repair at SS and FF in both modes
 
 source [file dirname [info script]]/setup.tcl
-read_design_views
+read_design_corners
 read_db $::env(TOP_OUT)/placed.odb
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_*}
+set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc inputs_of {inst} {
+  lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Late arrival of the clock's rising edge at a pin, at SS
+proc arrival {iterm} {
+  get_property [get_pins [iterm_name $iterm]] arrival_max_rise
+}
+
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set time [get_property $pin arrival_max_rise]
+    if {$time eq ""} continue
+    set total [expr {$total + $time}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Moves a clock sink one net up its branch, past the buffer that drives it, and removes
+# that buffer once it drives nothing; 0 if no buffer drives the sink.
+proc move_up {sink} {
+  set net [$sink getNet]
+  set source [driver_of $net]
+  if {$source eq "NULL"} { return 0 }
+  set buffer [$source getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} { return 0 }
+  $sink disconnect
+  $sink connect [[$buffer findITerm A] getNet]
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  estimate_parasitics -placement
+  return 1
+}
+
+# Arrival of the clock at the net above a sink, were the sink moved there
+proc arrival_above {sink} {
+  set source [driver_of [$sink getNet]]
+  if {$source eq "NULL"} { return "" }
+  set buffer [$source getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} { return "" }
+  return [arrival [$buffer findITerm A]]
+}
+
+# Puts a buffer right before a clock sink and returns it
+proc delay_sink {sink cell name} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set box [$sink getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [iterm_name $sink]] \
+    -location $location -buffer_name $name -net_name $name]
+  estimate_parasitics -placement
+  return $buffer
+}
+
+# Delays a clock sink by buffers until it arrives closest to the target; returns them
+proc delay_to {sink target cell name} {
+  set added {}
+  while {[arrival $sink] < $target} {
+    set before [arrival $sink]
+    set buffer [delay_sink $sink $cell $name]
+    if {[arrival $sink] - $target > $target - $before} {
+      remove_buffers $buffer
+      estimate_parasitics -placement
+      break
+    }
+    lappend added $buffer
+    if {[llength $added] > 40} { error "[iterm_name $sink] stays short of its clock arrival" }
+  }
+  return $added
+}
+
+# Test inputs of the clock muxes
+# The tree builder traces tck through the muxes and balances the TAP's registers against
+# the whole core tree behind them, which spread them over half a nanosecond. The muxes'
+# test inputs leave tck while the trees are built and get a branch of their own
+# afterwards.
+set tck_net [$block findNet tck]
+set core_mux [$block findInst u_clock_reset.u_core_clock_mux.u_cell]
+set axi_mux [$block findInst u_clock_reset.u_axi_clock_mux.u_cell]
+foreach mux [list $core_mux $axi_mux] {
+  set pin [$mux findITerm B1]
+  if {[$pin getNet] ne $tck_net} { error "[$mux getName] takes its test clock from [[$pin getNet] getName], not tck" }
+  $pin disconnect
+}
 
 # Clock trees
-# The partitions' views give the insertion behind their clock pins, and the tree brings the
-# top's own registers to the same arrival. The spine's clock wires are estimated on M5.
+# The partitions' views give the insertion behind their clock pins, and the tree clocks
+# the pins that much ahead of the top's own registers. The clock muxes stay single, since
+# copies would lose their test inputs, and no tree is held back for hold between clocks:
+# the AXI clock's turn comes below. Clock wires are estimated on M5.
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -no_tree_balance -no_gate_clones
 
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
@@ -21,26 +134,261 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Partition clock pins
+# Sense inputs run from the die edge straight into the partitions, with no row on the way
+# for a hold cell, so their hold rests on the clock alone: the partitions' clock pins must
+# lead the top's registers by at least the hold time that the views give at the sense
+# pins, at both corners. Where a partition's sense inputs miss, the branch that serves
+# only partition pins is taken up the tree a net at a time. The pins themselves stay
+# behind their own buffer, whose long wire would otherwise load the upper tree.
+proc sense_hold_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -filter "direction == input" [$inst getName]/sns_*] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc serves_only {net pins} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {$iterm in $pins} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    if {![serves_only [[$inst findITerm Y] getNet] $pins]} { return 0 }
+  }
+  return 1
+}
+
+# Input of the first buffer above a partition pin whose own net serves other sinks too
+proc branch_input {pin pins} {
+  set net [$pin getNet]
+  while {1} {
+    set source [driver_of $net]
+    if {$source eq "NULL"} { return NULL }
+    set buffer [$source getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} { return NULL }
+    set input [$buffer findITerm A]
+    if {![serves_only [$input getNet] $pins]} { return $input }
+    set net [$input getNet]
+  }
+}
+
+set partitions [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "ldpc_channel" ? $inst : [continue]}
+}]
+set partition_pins [lmap inst $partitions { $inst findITerm clk }]
+set hand_cells {}
+foreach inst $partitions {
+  set pin [$inst findITerm clk]
+  set moves 0
+  while {[sense_hold_slack $inst] < $hold_margin} {
+    set input [branch_input $pin $partition_pins]
+    if {$input eq "NULL" || ![move_up $input]} break
+    incr moves
+  }
+  # The pin then comes back as late as the sense inputs allow, so that the partition's
+  # outputs reach the spine's registers as late as they can.
+  set delays 0
+  while {1} {
+    set buffer [delay_sink $pin $partition_delay_buffer partition_clock_delay]
+    if {[sense_hold_slack $inst] < $hold_margin} {
+      remove_buffers $buffer
+      estimate_parasitics -placement
+      break
+    }
+    lappend hand_cells $buffer
+    incr delays
+  }
+  puts [format "cts: %s clocked at %.1f ps after %d moves up and %d delay cells, sense inputs' hold slack %.1f ps" \
+    [$inst getName] [arrival $pin] $moves $delays [sense_hold_slack $inst]]
+}
+
+# Forwarded AXI clock
+# The port gets a buffer of its own next to the mux, so that the wire to the west edge
+# doesn't load the AXI clock.
+set phase_port [$block findBTerm axi_phase]
+set phase_buffer [odb::dbInst_create $block [$db findMaster $axi_phase_buffer] axi_phase_buffer]
+set phase_net [odb::dbNet_create $block axi_phase_port]
+[$phase_buffer findITerm A] connect [$phase_port getNet]
+$phase_port disconnect
+$phase_port connect $phase_net
+[$phase_buffer findITerm Y] connect $phase_net
+$phase_buffer setLocation {*}[centre_of $axi_mux]
+$phase_buffer setPlacementStatus PLACED
+
+# AXI clock divider
+# The AXI registers are clocked through the divider, its clock mux and their own tree, so
+# the divider must see clk that much ahead of clk's registers for the two clocks to be in
+# step. The tree builder balances the divider like any other register, so its clock pin
+# moves up its branch until it is early enough, buffers left without loads go, and delay
+# cells make up the rest.
+set path_cells [list $axi_mux]
+set divider [[driver_of [[$axi_mux findITerm A1] getNet]] getInst]
+while {![[$divider getMaster] isSequential]} {
+  set inputs [inputs_of $divider]
+  if {[llength $inputs] != 1} { error "no divider register behind the AXI clock mux" }
+  lappend path_cells $divider
+  set divider [[driver_of [[lindex $inputs 0] getNet]] getInst]
+}
+
+# The divider's output also feeds clk registers (the phase flop and the AXI reset hold),
+# which now capture it late. A buffer takes these loads off the clock network, so that
+# hold repair can pad them.
+foreach cell [concat [list $divider] [lrange $path_cells 1 end]] {
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads [lmap load [[$iterm getNet] getITerms] {
+      expr {[$load isInputSignal] && [$load getInst] ni $path_cells ? [iterm_name $load] : [continue]}
+    }]
+    if {[llength $loads]} {
+      insert_buffer -buffer_cell $divider_data_buffer -load_pins [get_pins $loads] \
+        -buffer_name divider_data -net_name divider_data
+    }
+  }
+}
+estimate_parasitics -placement
+
+set divider_clock [$divider findITerm CLK]
+set clk_mean [mean_register_arrival clk]
+set axi_mean [mean_register_arrival axi_clk]
+set divider_target [expr {$clk_mean - ($axi_mean - [arrival $divider_clock])}]
+puts [format "cts: clk registers at %.1f ps, AXI registers at %.1f ps, divider at %.1f ps, wanted at %.1f ps" \
+  $clk_mean $axi_mean [arrival $divider_clock] $divider_target]
+
+while {[arrival $divider_clock] > $divider_target && [arrival_above $divider_clock] ne ""} {
+  move_up $divider_clock
+}
+lappend hand_cells {*}[delay_to $divider_clock $divider_target $divider_delay_buffer divider_clock_delay]
+puts [format "cts: divider clocked at %.1f ps, AXI registers at %.1f ps" \
+  [arrival $divider_clock] [mean_register_arrival axi_clk]]
+
+# Test clock branch
+# Both muxes take tck from the test clock's tree net whose driver lies nearest them. In
+# scan shift the AXI registers sit fewer cells behind their mux than the core registers
+# behind theirs, so the AXI mux gets its test clock through a chain of buffers that makes
+# up the difference.
+set mux_centre [centre_of $core_mux]
+set branch_net NULL
+set branch_distance 1e12
+set nets [list $tck_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  set all_buffers [expr {[llength $loads] > 0}]
+  foreach inst $loads {
+    if {![string match BUF* [[$inst getMaster] getName]]} { set all_buffers 0; continue }
+    lappend nets [[$inst findITerm Y] getNet]
+  }
+  set source [driver_of $net]
+  if {!$all_buffers || $source eq "NULL"} continue
+  lassign [centre_of [$source getInst]] x y
+  set distance [expr {abs($x - [lindex $mux_centre 0]) + abs($y - [lindex $mux_centre 1])}]
+  if {$distance < $branch_distance} {
+    set branch_net $net
+    set branch_distance $distance
+  }
+}
+if {$branch_net eq "NULL"} { error "no buffered net in the tck tree" }
+
+set branch_buffer [odb::dbInst_create $block [$db findMaster $test_branch_buffer] test_clock_branch]
+set test_net [odb::dbNet_create $block test_clock_branch]
+$test_net setSigType CLOCK
+[$branch_buffer findITerm A] connect $branch_net
+[$branch_buffer findITerm Y] connect $test_net
+$branch_buffer setLocation {*}$mux_centre
+$branch_buffer setPlacementStatus PLACED
+[$core_mux findITerm B1] connect $test_net
+[$axi_mux findITerm B1] connect $test_net
+puts [format "cts: test clock branch from %s, %.1f um from the muxes" [$branch_net getName] [expr {$branch_distance / double($dbu)}]]
+
+set core_depth [expr {$clk_mean - [get_property [get_pins u_clock_reset.u_core_clock_mux.u_cell/Y] arrival_max_rise]}]
+set axi_depth [expr {[mean_register_arrival axi_clk] - [get_property [get_pins u_clock_reset.u_axi_clock_mux.u_cell/Y] arrival_max_rise]}]
+set shift_delay [expr {$core_depth - $axi_depth}]
+set core_b1 [$core_mux findITerm B1]
+set axi_b1 [$axi_mux findITerm B1]
+estimate_parasitics -placement
+set chain [delay_to $axi_b1 [expr {[arrival $core_b1] + $shift_delay}] $test_delay_buffer test_clock_delay]
+lappend hand_cells {*}$chain
+puts [format "cts: in scan shift the core registers sit %.1f ps and the AXI registers %.1f ps behind their muxes; %d buffers add %.1f ps" \
+  $core_depth $axi_depth [llength $chain] [expr {[arrival $axi_b1] - [arrival $core_b1]}]]
+
+# In scan shift the TAP's registers would run that far ahead of every register behind the
+# muxes, and each path from them into the chains or the core would need as much hold
+# padding. Their part of the tree moves behind a chain of buffers instead, which brings
+# them in step with the core registers in shift. In functional mode they meet the core
+# through synchronizers only.
+proc rising_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      lappend sinks $iterm
+    } elseif {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} { lappend sinks {*}[rising_sinks [$output getNet]] }
+      }
+    }
+  }
+  return $sinks
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [arrival $pin]}] }
+  return [expr {$total / [llength $pins]}]
+}
+set tap_pins [lmap iterm [$branch_net getITerms] {
+  expr {[$iterm isInputSignal] && [$iterm getInst] ne $branch_buffer ? $iterm : [continue]}
+}]
+set tap_sinks [rising_sinks $branch_net]
+set mux_delay [expr {[arrival [$core_mux findITerm Y]] - [arrival [$core_mux findITerm A1]]}]
+set tap_target [expr {[arrival $core_b1] + $mux_delay + $core_depth}]
+set tap_chain {}
+while {[mean_arrival $tap_sinks] < $tap_target} {
+  set before [mean_arrival $tap_sinks]
+  set buffer [insert_buffer -buffer_cell $tap_delay_buffer -load_pins [get_pins [lmap pin $tap_pins { iterm_name $pin }]] \
+    -buffer_name tap_clock_delay -net_name tap_clock_delay]
+  estimate_parasitics -placement
+  if {[mean_arrival $tap_sinks] - $tap_target > $tap_target - $before} {
+    remove_buffers $buffer
+    estimate_parasitics -placement
+    break
+  }
+  lappend tap_chain $buffer
+  set tap_pins [list [[$block findInst [get_full_name $buffer]] findITerm A]]
+  if {[llength $tap_chain] > 40} { error "the TAP's clock stays short of the core registers in scan shift" }
+}
+lappend hand_cells {*}$tap_chain
+puts [format "cts: TAP registers at %.1f ps after %d buffers, core registers in scan shift at %.1f ps" \
+  [mean_arrival $tap_sinks] [llength $tap_chain] $tap_target]
+
+# Cells placed by hand stay as they are through repair
+set_dont_touch [concat [get_cells {test_clock_branch axi_phase_buffer}] $hand_cells]
+detailed_placement
+
 # Repair
+estimate_parasitics -placement
 repair_timing -setup -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+
+# Scan shift joins as a second mode, and hold repair pads the paths that only shift times,
+# where tck reaches the TAP, the AXI and the core registers by three branches.
+read_design_modes
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
 estimate_parasitics -placement
 
-# Timing at SS
-set report $::env(TOP_OUT)/cts_timing_$corner.rpt
-report_clock_skew > $report
-report_clock_latency >> $report
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
-report_wns >> $report
-report_tns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_checks -path_delay max -slack_max 0 -group_path_count 10000 -format end >> $report
-report_checks -path_delay min -slack_max 0 -group_path_count 10000 -format end >> $report
-puts "cts: worst setup slack [format %.1f [worst_slack -max]] ps, worst hold slack [format %.1f [worst_slack -min]] ps at $corner"
+# Timing
+report_stage_timing cts
 
 write_db $::env(TOP_OUT)/cts.odb
 write_def $::env(TOP_OUT)/sardoal_ldpc_cts.def

@@ -36,6 +36,13 @@ set bump_pad 16.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
+# Each flavour's rows need its own fillers, as the implant layers differ
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -59,5 +66,17 @@ set sync_first_stage_pattern {(^|\.)meta(\$_[A-Z0-9_]+)?$}
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_max_skew 30
+# Test clock branch to the clock muxes, and the delay cells that keep the AXI registers in
+# step with the core registers in scan shift
+set test_branch_buffer BUFx8_ASAP7_75t_R
+set test_delay_buffer BUFx2_ASAP7_75t_R
+set tap_delay_buffer BUFx4_ASAP7_75t_R
+# Delay cells of the partitions' clock pins and of the AXI clock divider
+set partition_delay_buffer BUFx2_ASAP7_75t_R
+set divider_delay_buffer BUFx2_ASAP7_75t_R
+# Takes the clk registers that read the AXI clock divider off its clock network
+set divider_data_buffer BUFx2_ASAP7_75t_R
+# Drives the forwarded AXI clock port
+set axi_phase_buffer BUFx8_ASAP7_75t_R
 # Hold at SS is repaired with a little in hand for the fast corner
 set hold_margin 10

@@ -8,20 +8,20 @@ TOP_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("des
 TOP_SDC := constraints/sardoal_ldpc.sdc
 TOP_SDCS := $(TOP_SDC) constraints/sardoal_ldpc_shift.sdc
 TOP_NETLIST := $(TOP)/synth/sardoal_ldpc.v
-TOP_FLOW := flow/top/setup.tcl
+TOP_FLOW := flow/top/setup.tcl flow/top/settings.tcl
 ABSTRACT := $(TOP)/abstract
-# The partition database that the abstract is written from: the placed one, or the routed
-# one for sign-off
-CHANNEL_ABSTRACT_DEF ?= $(CHANNEL)/place.def
+# The partition database that the abstract is written from: the routed one once the partition
+# has been routed, else the placed one (as in continuous integration, which routes nothing)
+CHANNEL_ABSTRACT_DEF ?= $(if $(wildcard $(CHANNEL)/final.def),$(CHANNEL)/final.def,$(CHANNEL)/place.def)
 ABSTRACT_CORNERS := SS TT FF
 CHANNEL_VIEWS := $(ABSTRACT_CORNERS:%=$(ABSTRACT)/ldpc_channel_%.lib)
 
 # Every top stage reads the partition's abstract and the design's netlist this way
 TOP_ENV = CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef CHANNEL_LIB=$(ABSTRACT)/ldpc_channel_CORNER.lib \
-	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_OUT=$(TOP)
+	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=constraints/sardoal_ldpc_shift.sdc TOP_OUT=$(TOP)
 
 .PHONY: synth-top abstract-top floorplan-top place-top picture-top route-estimate-top early-top \
-	check-floorplan-top check-floorplan-top-bad signoff-top cts-top top
+	check-floorplan-top check-floorplan-top-bad signoff-top cts-top global-route-top route-top top
 
 # Partition abstract
 # The outline and pins come from the partition's placed database, and each corner's timing
@@ -64,10 +64,21 @@ floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/sardoal_ldpc_placed.def
 
 # Clock tree and repair, timed at SS
-$(TOP)/sardoal_ldpc_cts.def: $(TOP)/sardoal_ldpc_placed.def flow/top/cts.tcl $(TOP_FLOW)
+$(TOP)/sardoal_ldpc_cts.def: $(TOP)/sardoal_ldpc_placed.def flow/top/cts.tcl $(TOP_FLOW) $(TOP_SDCS)
 	$(TOP_ENV) $(call PNR_RUN,flow/top/cts.tcl,$(TOP)/cts.log)
 
 cts-top: $(TOP)/sardoal_ldpc_cts.def
+
+# Global route with repair, then detailed route, repair on extracted wires and fill
+$(TOP)/global_route.odb: $(TOP)/sardoal_ldpc_cts.def flow/top/global_route.tcl $(TOP_FLOW) $(TOP_SDCS)
+	$(TOP_ENV) $(call PNR_RUN,flow/top/global_route.tcl,$(TOP)/global_route.log)
+
+$(TOP)/sardoal_ldpc_final.def $(TOP)/sardoal_ldpc_final.v &: $(TOP)/global_route.odb flow/top/route.tcl \
+    $(wildcard tools/route_repair.tcl) $(TOP_FLOW) $(TOP_SDCS)
+	$(TOP_ENV) $(call PNR_RUN,flow/top/route.tcl,$(TOP)/route.log)
+
+global-route-top: $(TOP)/global_route.odb
+route-top: $(TOP)/sardoal_ldpc_final.def
 
 # Global-route estimate of the spine strips beside the keep-out
 $(TOP)/route_estimate.rpt: $(TOP)/sardoal_ldpc_placed.def flow/top/route_estimate.tcl
