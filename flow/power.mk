@@ -176,11 +176,10 @@ $(POWER_CELL_FLAVOURS): $(POWER_CELL_MODELS) scripts/cell_flavours.py
 $(POWER)/channel/sources.f: $(channel_SOURCES)
 $(POWER)/partitions/sources.f: $(partitions_SOURCES)
 $(POWER)/top/sources.f: $(top_SOURCES)
-# Rewritten only when the list changes, so that the runs behind it are not repeated
-$(POWER)/%/sources.f: FORCE
+# Rewritten whenever a source is newer, so that a new netlist reruns the workload
+$(POWER)/%/sources.f:
 	@mkdir -p $(@D)
-	@printf '%s\n' $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@printf '%s\n' $^ > $@
 
 # Whole workload: it must pass, and its FIGURE lines give the windows
 $(POWER)/%/windows.txt: $(POWER)/%/sources.f scripts/workload_windows.py tools/power.mk
@@ -205,9 +204,11 @@ $(POWER)/%.saif:
 
 # One window's power (stem LEVEL/WINDOW)
 $(foreach level,channel partitions,$(foreach window,$($(level)_WINDOWS),\
-	$(eval $(POWER)/$(level)/$(window).power: $(POWER)/$(level)/$(window).saif $(CHANNEL_SPEF) $(MACRO_LIBS))))
+	$(eval $(POWER)/$(level)/$(window).power: $(POWER)/$(level)/$(window).saif $(CHANNEL_FINAL_V) $(CHANNEL_SPEF) \
+	  $(MACRO_LIBS))))
 $(foreach window,$(top_WINDOWS),\
-	$(eval $(POWER)/top/$(window).power: $(POWER)/top/$(window).saif $(TOP_SPEF) $(CHANNEL_SPEF) $(MACRO_LIBS)))
+	$(eval $(POWER)/top/$(window).power: $(POWER)/top/$(window).saif $(TOP_FINAL_V) $(CHANNEL_FINAL_V) $(TOP_SPEF) \
+	  $(CHANNEL_SPEF) $(MACRO_LIBS)))
 
 $(POWER)/%.power: scripts/power_windows.tcl scripts/saif_activity.tcl scripts/levels.tcl
 	@status=0; LIBERTY="$(LIBERTY_SS)" $($(*D)_POWER) ACTIVITY="$(*F)=$(POWER)/$*.saif" \
