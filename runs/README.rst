@@ -149,6 +149,16 @@ global route could not fit.
      - 0
      - 5,100
      - 55.5%
+   * - `06 <06_core_spans_columns.rst>`_
+     - 006640b
+     - GDS, sign-off
+     - +31.1 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - none reported
+     - 0
+     - 5,119
+     - 55.5%
 
 The gates that stop the flow on faulty constraints were seen to fail once on a
 broken copy of the constraints (`checks <checks_seen_to_fail.rst>`_).

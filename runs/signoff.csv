@@ -7,16 +7,16 @@ ldpc_channel,bench_idle_end_ns,14371
 ldpc_channel,bench_idle_start_ns,12371
 ldpc_channel,bench_iteration_cycles,176
 ldpc_channel,bench_latency_cycles,566
-ldpc_channel,cell_area_um2,5100.27
-ldpc_channel,core_area_um2,11427.1
+ldpc_channel,cell_area_um2,5118.59
+ldpc_channel,core_area_um2,14335.8
 ldpc_channel,die_area_um2,14874.1
 ldpc_channel,excepted_endpoints,8
 ldpc_channel,exceptions,7
-ldpc_channel,hold_slack_ns,0.005515
+ldpc_channel,hold_slack_ns,0.00801
 ldpc_channel,max_delays_ns,1
 ldpc_channel,period_ns,1
-ldpc_channel,power_mw,24.8463
-ldpc_channel,setup_slack_ns,0.027066
+ldpc_channel,power_mw,24.7095
+ldpc_channel,setup_slack_ns,0.031122
 ldpc_channel,synth_cells,26977
 ldpc_channel,timed_endpoints,30240
-ldpc_channel,wire_length_um,242447
+ldpc_channel,wire_length_um,235778
