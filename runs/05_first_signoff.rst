@@ -17,8 +17,8 @@ rails cut back to 40 nm from the pins, both pass. The routing stage's repair on
 extracted wires, which is the router's own command, moved into a hook in tools/:
 without it the routed slack was +1.3 ps, with it +18.0 ps.
 
-Sign-off on the routed DEF and the merged GDS (RTL 006640b, 30 minutes on a
-loaded machine, ``--record``):
+Sign-off on the routed DEF and the merged GDS (the partition's RTL as of ab21715,
+30 minutes on a loaded machine, ``--record``):
 
 .. code-block:: text
 

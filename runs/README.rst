@@ -140,7 +140,7 @@ global route could not fit.
      - 5,100
      - 55.5%
    * - `05 <05_first_signoff.rst>`_
-     - 006640b
+     - ab21715
      - GDS, sign-off
      - +27.1 (sign-off)
      - 0
@@ -150,7 +150,7 @@ global route could not fit.
      - 5,100
      - 55.5%
    * - `06 <06_core_spans_columns.rst>`_
-     - 006640b
+     - ab21715
      - GDS, sign-off
      - +31.1 (sign-off)
      - 0
