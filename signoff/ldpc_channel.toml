@@ -15,8 +15,8 @@ sdc = ["constraints/ldpc_channel.sdc"]
 name = "shift"
 sdc = ["constraints/ldpc_channel_shift.sdc"]
 
-# Port budgets outside the partition: sense ports face the die edge, with 100 ps of
-# the top's 400 ps budget left for its buffer and wire; every other port faces the spine
+# Port budgets outside the partition. Sense ports face the die edge: 400 ps outside
+# the top and 100 ps for the top's buffer and wire. Every other port faces the spine.
 [[timing.port]]
 name = "sns*"
 input_ns = [0.0, 0.5]
