@@ -16,7 +16,6 @@ proc um {value} { return [expr {double($value) / $::dbu}] }
 # Outline from the netlist's area
 set cell_area 0.0
 set macro_area 0.0
-set flop_twin_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
