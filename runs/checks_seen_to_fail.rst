@@ -33,3 +33,10 @@ row pair and memory on its own:
 
    [WARNING PSM-9098] Cut off from the main part of net VDD: 295 part(s) with 30891 cell and 9 block pins. ...
    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The equivalence job was run once on a copy of the placed netlist in which one
+inverter (``_28166_``, INVx1) had been made a buffer:
+
+.. code-block:: text
+
+   [info] [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
