@@ -9,10 +9,11 @@ from dataclasses import dataclass, field
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import ldpc_model  # noqa: E402
 from ldpc_code import COLUMNS, INFO_COLUMNS, K, Encoder  # noqa: E402
 from ldpc_model import (ADDR_ITER_LIMIT, ADDR_MIX, ADDR_OFFSET, ADDR_REF, ADDR_RETRY_LIMIT,  # noqa: E402
-                        ATTEMPTS, DELIVERED, NOTICE, REFERENCES, UNCORRECTABLE, ReadRecord, Settings,
-                        check_case_set, process_read, reset_reference)
+                        ATTEMPTS, CELLS_PER_BEAT, DELIVERED, NOTICE, REFERENCES, STATES, UNCORRECTABLE,
+                        ReadRecord, Settings, check_case_set, process_read, reset_reference)
 from media import Medium  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -212,6 +213,104 @@ def iterlimit_sets():
     return sets
 
 
+# strong channel
+
+# regions of bin 0 at the reset references whose table entries are +-31 (s2 gives 31, 25)
+STRONG_REGIONS = (0, 2, 4, 7)
+
+
+def strong_beats(codeword, rng, wrong):
+    """Every cell deep in its state's region, `wrong` cells deep in another state's region."""
+    states = MEDIUM.cell_states(codeword)
+    regions = np.array([STRONG_REGIONS[s] for s in states])
+    for cell in rng.choice(regions.size, wrong, replace=False):
+        regions[cell] = STRONG_REGIONS[(states[cell] + rng.integers(1, STATES)) % STATES]
+    regions = regions.reshape(COLUMNS, CELLS_PER_BEAT)
+    return [sum(int(regions[column, i]) << (3 * i) for i in range(CELLS_PER_BEAT))
+            for column in range(COLUMNS)]
+
+
+class Saturations:
+    """Counts of saturated values in one decode, and decoding with one saturation left out.
+
+    `leave_out` is "magnitude" (|Q| of 64 and above keeps its low six bits), "positive" or
+    "negative" (sums beyond 127 or below -127 wrap in eight bits), as the hardware would
+    compute without that clamp.
+    """
+
+    def __init__(self, leave_out=None):
+        self.leave_out = leave_out
+        self.large_magnitudes = 0
+        self.positive = 0
+        self.negative = 0
+
+    def sat8(self, values):
+        values = np.asarray(values)
+        self.positive += int((values > 127).sum())
+        self.negative += int((values < -127).sum())
+        wrapped = (values + 128) % 256 - 128
+        if self.leave_out == "positive":
+            values = np.where(values > 127, wrapped, values)
+        elif self.leave_out == "negative":
+            values = np.where(values < -127, wrapped, values)
+        return np.clip(values, -127, 127)
+
+    def magnitude(self, q):
+        absolute = np.abs(q)
+        self.large_magnitudes += int((absolute > 63).sum())
+        if self.leave_out == "magnitude":
+            return np.where(absolute > 63, absolute & 63, absolute)
+        return np.minimum(absolute, 63)
+
+    def process_read(self, settings, beats, drift_bin, attempt):
+        saved = ldpc_model.sat8, ldpc_model.magnitude
+        ldpc_model.sat8, ldpc_model.magnitude = self.sat8, self.magnitude
+        try:
+            return process_read(settings, beats, drift_bin, attempt)
+        finally:
+            ldpc_model.sat8, ldpc_model.magnitude = saved
+
+
+def saturations_visible(settings, read):
+    """True if the read saturates both ways and each saturation changes its result."""
+    counts = Saturations()
+    counts.process_read(settings, read.beats, read.record.drift_bin, read.record.attempt)
+    if not (counts.large_magnitudes and counts.positive and counts.negative):
+        return False
+    expected = (read.record.iterations, read.record.outcome, read.words)
+    for leave_out in ("magnitude", "positive", "negative"):
+        result = Saturations(leave_out).process_read(settings, read.beats, read.record.drift_bin,
+                                                     read.record.attempt)
+        if (result.iterations, result.outcome, result.words) == expected:
+            return False
+    return True
+
+
+def strong_set():
+    """Strong channel LLRs with a few confidently wrong cells, converging after 2 to 4 iterations."""
+    config = SetConfig()
+    settings = config.settings()
+    codewords = []
+    for n, iterations in enumerate((2, 3, 4, 2)):
+        tag = 0x90 + n
+        for seed in range(9000 + 100 * n, 9100 + 100 * n):
+            rng = np.random.default_rng(seed)
+            codeword = ENCODER.encode(rng.integers(0, 2, K))
+            beats = strong_beats(codeword, rng, int(rng.integers(3, 6)))
+            result = process_read(settings, beats, 0, 0)
+            record = ReadRecord(tag, 0, 0, result.iterations, result.outcome, 0)
+            read = Read(record, beats, result.words, result.syndrome_weights)
+            sent = [int(sum(int(b) << j for j, b in enumerate(codeword[32 * w:32 * w + 32])))
+                    for w in range(INFO_COLUMNS)]
+            if (result.outcome == DELIVERED and result.iterations == iterations
+                    and result.words == sent and saturations_visible(settings, read)):
+                codewords.append(Codeword(seed, 0, 0.0, [read]))
+                break
+        else:
+            raise RuntimeError(f"strong: no codeword converging after {iterations} iterations")
+    return config, codewords
+
+
 # files
 
 def hex_file(lines, note):
@@ -267,7 +366,7 @@ def summary_lines(name, config, codewords):
     return lines
 
 
-GROUPS = ("conv", "retry", "worst", "mixed", "iterlimit")
+GROUPS = ("conv", "retry", "worst", "mixed", "iterlimit", "strong")
 
 
 def build_sets(groups):
@@ -285,6 +384,8 @@ def build_sets(groups):
         sets["mixed"] = mixed_set()
     if "iterlimit" in groups:
         sets.update(iterlimit_sets())
+    if "strong" in groups:
+        sets["strong"] = strong_set()
     return sets
 
 

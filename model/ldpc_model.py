@@ -144,6 +144,10 @@ def sat8(values):
     return np.clip(values, -127, 127)
 
 
+def magnitude(q):
+    return np.minimum(np.abs(q), 63)
+
+
 class CheckState:
     """Stored check state of one layer: minima, index, sign product and edge signs."""
 
@@ -179,7 +183,7 @@ def process_layer(posterior, layer, state, first_iteration, offset, shifts=SHIFT
         rot = rotation(shifts[layer][c])
         r_old = np.zeros(Z, dtype=np.int64) if first_iteration else state.message(c, offset)
         q = sat8(posterior[c][rot] - r_old)
-        mag = np.minimum(np.abs(q), 63)
+        mag = magnitude(q)
         lower1 = mag < min1
         lower2 = ~lower1 & (mag < min2)
         min2 = np.where(lower1, min1, np.where(lower2, mag, min2))

@@ -8,7 +8,7 @@ from ldpc_model import DELIVERED, NOTICE, UNCORRECTABLE, check_case_set, load_ca
 
 CASES = gen_cases.CASES
 SETS = ("conv1", "conv2", "conv3", "retry", "retry0", "worst", "mixed",
-        "iterlimit0", "iterlimit2", "iterlimit15")
+        "iterlimit0", "iterlimit2", "iterlimit15", "strong")
 
 
 def reads_of(name):
@@ -66,6 +66,21 @@ class CaseFilesTest(unittest.TestCase):
         self.assertEqual({r.iterations for r in reads_of("iterlimit0")}, {1})
         self.assertEqual(max(r.iterations for r in reads_of("iterlimit2")), 2)
         self.assertEqual(max(r.iterations for r in reads_of("iterlimit15")), 10)
+
+    def test_strong_set_saturates(self):
+        settings, reads, beats, decisions, _ = load_case_set(os.path.join(CASES, "strong"))
+        self.assertEqual({r.iterations for r in reads}, {2, 3, 4})
+        for number, record in enumerate(reads):
+            read = gen_cases.Read(record, beats[36 * number:36 * number + 36],
+                                  decisions[32 * number:32 * number + 32], [])
+            with self.subTest(tag=record.tag):
+                self.assertEqual(record.outcome, DELIVERED)
+                self.assertTrue(gen_cases.saturations_visible(settings, read))
+
+    def test_strong_set_check_fails_without_saturation(self):
+        settings, reads, beats, decisions, _ = load_case_set(os.path.join(CASES, "conv1"))
+        read = gen_cases.Read(reads[0], beats[:36], decisions[:32], [])
+        self.assertFalse(gen_cases.saturations_visible(settings, read))
 
     def test_generator_reproduces_files(self):
         for name, (config, codewords) in gen_cases.build_sets(["conv", "retry"]).items():
