@@ -10,7 +10,8 @@ PNR_RUN = $(PNR_TOOL) -exit $(1) 2>&1 | tee $(2); test $${PIPESTATUS[0]} -eq 0 &
 
 # Equivalence: eqcheck, with a job written by tools/eqcheck_job.tcl
 EQUIV_TOOL := eqcheck
-EQUIV_PREPARE = tclsh tools/eqcheck_job.tcl $(1) $(2) $(3)
+EQUIV_JOB_SCRIPT := tools/eqcheck_job.tcl
+EQUIV_PREPARE = tclsh $(EQUIV_JOB_SCRIPT) $(1) $(2) $(3)
 EQUIV_RUN = cd $(1) && $(EQUIV_TOOL) --config job.yaml
 
 # Reference for the equivalence check, written by the synthesis tool from the RTL
@@ -20,3 +21,9 @@ EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(1) --remove-port scan_out --threads 
 SIM_TOOL := poppy
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version; $(SIM_TOOL) --version
+
+# Every tool of the build must be on PATH before CI starts
+TOOL_COMMANDS := $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) openroad signoff
+
+tool-check:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
