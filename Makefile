@@ -34,11 +34,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE help synth floorplan scan place cts route gds picture eqcheck early check-floorplan \
+.PHONY: FORCE help synth floorplan scan place cts route gds picture equivalence early check-floorplan \
 	check-floorplan-bad ci ci-signoff-channel ci-signoff-top ci-flow signoff signoff-channel model-check channel clean-channel tool-versions
 
 help:
-	@echo "targets: synth floorplan scan place cts route gds picture eqcheck early check-floorplan"
+	@echo "targets: synth floorplan scan place cts route gds picture equivalence early check-floorplan"
 	@echo "         check-floorplan-bad ci signoff clean-channel tool-versions"
 
 tool-versions:
@@ -113,14 +113,14 @@ runs/ldpc_channel_placed.png: $(CHANNEL)/place.def flow/channel/picture.tcl
 picture: runs/ldpc_channel_placed.png
 
 # Equivalence of the placed netlist with the RTL (scan_out removed, scan_en held low)
-$(CHANNEL)/eqcheck/pass: $(CHANNEL)/place.v $(CHANNEL)/synth.v $(CHANNEL_RTL) tools/eqcheck_job.tcl
+$(CHANNEL)/equivalence/pass: $(CHANNEL)/place.v $(CHANNEL)/synth.v $(CHANNEL_RTL) $(EQUIV_JOB_SCRIPT)
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	$(call EQUIV_REFERENCE,ldpc_channel,$(CELL_LIBS) $(MACRO_LIBS),$(@D)/in/ref.v,$(CHANNEL_RTL))
 	$(call EQUIV_PREPARE,$(@D),$(CHANNEL)/place.v,$(CHANNEL)/stages $(CELL_LIBS) $(MACRO_LIBS))
 	$(call EQUIV_RUN,$(@D))
 	touch $@
 
-eqcheck: $(CHANNEL)/eqcheck/pass
+equivalence: $(CHANNEL)/equivalence/pass
 
 # Sign-off's constraint and tap checks on the placed partition
 early: $(CHANNEL)/place.def
@@ -144,7 +144,7 @@ check-floorplan-bad:
 # any failure fails CI.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 CI_TOP_TARGETS ?=
-CI_FLOW_STEPS = place eqcheck early check-floorplan check-floorplan-bad $(CI_TOP_TARGETS)
+CI_FLOW_STEPS = place equivalence early check-floorplan check-floorplan-bad $(CI_TOP_TARGETS)
 
 model-check:
 	$(PYTHON) model/ldpc_code.py --check
@@ -181,7 +181,7 @@ signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF FAIL:$$failed"; exit 1; fi; echo "SIGNOFF PASS"
+	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 
 channel: place picture
 

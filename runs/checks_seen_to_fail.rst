@@ -35,8 +35,5 @@ row pair and memory on its own:
    [ERROR PSM-0069] Check connectivity failed on VDD.
 
 The equivalence job was run once on a copy of the placed netlist in which one
-inverter (``_28166_``, INVx1) had been made a buffer:
-
-.. code-block:: text
-
-   [info] [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+inverter (``_28166_``, INVx1) had been made a buffer. The checker's verdict was
+not equivalent, with exit code 1.
