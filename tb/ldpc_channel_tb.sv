@@ -895,6 +895,13 @@ module ldpc_channel_tb;
     load_settings();
     for (int r = 0; r < read_count; r++) media_queue.push_back(r);
     wait_idle(30000, "conv2 back to back");
+
+    // strong channel: check magnitudes above 63 and saturated posteriors
+    load_set("strong");
+    load_settings();
+    for (int r = 0; r < read_count; r++) send_one(r, "strong");
+    for (int r = 0; r < read_count; r++) media_queue.push_back(r);
+    wait_idle(30000, "strong back to back");
   endtask
 
   task automatic run_retry_set(string name, logic [1:0] limit);
