@@ -1369,6 +1369,16 @@ module sardoal_ldpc_tb;
     if (latency_high[3] > 600) fail($sformatf("latency %0d cycles, above 600", latency_high[3]));
     wait_channels_idle(4, "converge");
     check_counters("converge");
+
+    // strong channel on every channel: check magnitudes above 63 and saturated posteriors
+    use_set("strong");
+    configure(8'hFF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 0; i < firsts.size(); i++) push_read(c, firsts[(c + i) % firsts.size()]);
+    end
+    wait_idle(30000, "strong");
+    wait_channels_idle(4, "strong");
+    check_counters("strong");
   endtask
 
   // Two codewords of the set per channel, every codeword of the set on some channel
