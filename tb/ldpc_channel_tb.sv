@@ -899,7 +899,11 @@ module ldpc_channel_tb;
     // strong channel: check magnitudes above 63 and saturated posteriors
     load_set("strong");
     load_settings();
-    for (int r = 0; r < read_count; r++) send_one(r, "strong");
+    for (int r = 0; r < read_count; r++) begin
+      send_one(r, "strong");
+      wait_not_busy(4, "strong");
+      check_last_status(r, "strong");
+    end
     for (int r = 0; r < read_count; r++) media_queue.push_back(r);
     wait_idle(30000, "strong back to back");
   endtask
