@@ -1373,11 +1373,21 @@ module sardoal_ldpc_tb;
     // strong channel on every channel: check magnitudes above 63 and saturated posteriors
     use_set("strong");
     configure(8'hFF);
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int i = 0; i < firsts.size(); i++) push_read(c, firsts[(c + i) % firsts.size()]);
+    for (int i = 0; i < firsts.size(); i++) begin
+      for (int c = 0; c < CHANNELS; c++) push_read(c, firsts[(c + i) % firsts.size()]);
+      wait_idle(10000, "strong");
+      wait_channels_idle(4, "strong");
+      for (int c = 0; c < CHANNELS; c++) begin
+        int r;
+        logic [31:0] status;
+        r = firsts[(c + i) % firsts.size()];
+        axi_read(chan_address(c, ADDR_STATUS), status);
+        if (status[7:4] != 4'(read_iterations(r))) begin
+          fail($sformatf("strong: channel %0d STATUS %08h after tag %02h, expected %0d iterations", c, status,
+                         read_tag(r), read_iterations(r)));
+        end
+      end
     end
-    wait_idle(30000, "strong");
-    wait_channels_idle(4, "strong");
     check_counters("strong");
   endtask
 
