@@ -906,6 +906,23 @@ module ldpc_channel_tb;
     end
     for (int r = 0; r < read_count; r++) media_queue.push_back(r);
     wait_idle(30000, "strong back to back");
+
+    // mixed set with sense gaps inside the first layer, each codeword's iterations from STATUS
+    load_set("mixed");
+    load_settings();
+    sns_gap_pct = 30;
+    for (int r = 0; r < read_count; r++) begin
+      int final_read;
+      if (read_attempt(r) != 2'd0) continue;
+      send_one(r, "mixed with gaps");
+      final_read = r;
+      for (int a = r + 1; a < read_count; a++) begin
+        if (read_tag(a) == read_tag(r) && read_attempt(a) > read_attempt(final_read)) final_read = a;
+      end
+      wait_not_busy(4, "mixed with gaps");
+      check_last_status(final_read, "mixed with gaps");
+    end
+    sns_gap_pct = 0;
   endtask
 
   task automatic run_retry_set(string name, logic [1:0] limit);
