@@ -311,6 +311,78 @@ def strong_set():
     return config, codewords
 
 
+# corner of the clamp
+
+# check whose inputs the corner set drives to exactly -128
+CORNER_CHECK = 25
+
+
+class CornerInputs:
+    """Records the checks whose input P - R is exactly -128, or takes one check's as +1."""
+
+    def __init__(self, wrong_check=None):
+        self.wrong_check = wrong_check
+        self.checks = set()
+
+    def check_input(self, posterior_word, message):
+        raw = np.asarray(posterior_word - message)
+        self.checks.update(int(r) for r in np.nonzero(raw == -128)[0])
+        q = np.clip(raw, -127, 127)
+        if self.wrong_check is not None and raw[self.wrong_check] == -128:
+            q = q.copy()
+            q[self.wrong_check] = 1
+        return q
+
+    def process_read(self, settings, beats, drift_bin, attempt):
+        saved = ldpc_model.check_input
+        ldpc_model.check_input = self.check_input
+        try:
+            return process_read(settings, beats, drift_bin, attempt)
+        finally:
+            ldpc_model.check_input = saved
+
+
+def rotate_cells(beats, cells):
+    """Every block column rotated by 2 * cells bits, which moves check r to check r + 2 * cells."""
+    bits = 3 * CELLS_PER_BEAT
+    shift = 3 * (cells % CELLS_PER_BEAT)
+    return [((beat << shift) | (beat >> (bits - shift))) & ((1 << bits) - 1) for beat in beats]
+
+
+def corner_visible(settings, read):
+    """True if check CORNER_CHECK sees an input of exactly -128 and a wrong clamp there shows."""
+    corners = CornerInputs()
+    result = corners.process_read(settings, read.beats, 0, 0)
+    if CORNER_CHECK not in corners.checks:
+        return False
+    wrong = CornerInputs(CORNER_CHECK).process_read(settings, read.beats, 0, 0)
+    return (wrong.iterations, wrong.outcome, wrong.words) != (result.iterations, result.outcome,
+                                                              result.words)
+
+
+def corner_set():
+    """A strong read that converges and whose check inputs reach -128, rotated onto CORNER_CHECK."""
+    for seed in range(100460, 100560):
+        rng = np.random.default_rng([93, seed])
+        config = SetConfig(offset=int(rng.integers(0, 4)), retry_limit=0)
+        settings = config.settings()
+        codeword = ENCODER.encode(rng.integers(0, 2, K))
+        beats = strong_beats(codeword, rng, int(rng.integers(6, 16)))
+        corners = CornerInputs()
+        if corners.process_read(settings, beats, 0, 0).outcome != DELIVERED:
+            continue
+        for check in sorted(corners.checks):
+            if (CORNER_CHECK - check) % 2:
+                continue
+            rotated = rotate_cells(beats, (CORNER_CHECK - check) % 32 // 2)
+            result = process_read(settings, rotated, 0, 0)
+            record = ReadRecord(0xA0, 0, 0, result.iterations, result.outcome, 0)
+            read = Read(record, rotated, result.words, result.syndrome_weights)
+            if result.outcome == DELIVERED and corner_visible(settings, read):
+                return config, [Codeword(seed, 0, 0.0, [read])]
+    raise RuntimeError("corner: no read reaches -128 where a wrong clamp shows")
+
+
 # files
 
 def hex_file(lines, note):
@@ -386,6 +458,7 @@ def build_sets(groups):
         sets.update(iterlimit_sets())
     if "strong" in groups:
         sets["strong"] = strong_set()
+        sets["corner"] = corner_set()
     return sets
 
 

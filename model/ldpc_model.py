@@ -148,6 +148,10 @@ def magnitude(q):
     return np.minimum(np.abs(q), 63)
 
 
+def check_input(posterior_word, message):
+    return sat8(posterior_word - message)
+
+
 class CheckState:
     """Stored check state of one layer: minima, index, sign product and edge signs."""
 
@@ -182,7 +186,7 @@ def process_layer(posterior, layer, state, first_iteration, offset, shifts=SHIFT
     for c in columns:
         rot = rotation(shifts[layer][c])
         r_old = np.zeros(Z, dtype=np.int64) if first_iteration else state.message(c, offset)
-        q = sat8(posterior[c][rot] - r_old)
+        q = check_input(posterior[c][rot], r_old)
         mag = magnitude(q)
         lower1 = mag < min1
         lower2 = ~lower1 & (mag < min2)

@@ -8,7 +8,7 @@ from ldpc_model import DELIVERED, NOTICE, UNCORRECTABLE, check_case_set, load_ca
 
 CASES = gen_cases.CASES
 SETS = ("conv1", "conv2", "conv3", "retry", "retry0", "worst", "mixed",
-        "iterlimit0", "iterlimit2", "iterlimit15", "strong")
+        "iterlimit0", "iterlimit2", "iterlimit15", "strong", "corner")
 
 
 def reads_of(name):
@@ -81,6 +81,17 @@ class CaseFilesTest(unittest.TestCase):
         settings, reads, beats, decisions, _ = load_case_set(os.path.join(CASES, "conv1"))
         read = gen_cases.Read(reads[0], beats[:36], decisions[:32], [])
         self.assertFalse(gen_cases.saturations_visible(settings, read))
+
+    def test_corner_set_reaches_minus_128(self):
+        settings, reads, beats, decisions, _ = load_case_set(os.path.join(CASES, "corner"))
+        read = gen_cases.Read(reads[0], beats[:36], decisions[:32], [])
+        self.assertEqual(reads[0].outcome, DELIVERED)
+        self.assertTrue(gen_cases.corner_visible(settings, read))
+
+    def test_corner_check_fails_without_the_corner(self):
+        settings, reads, beats, decisions, _ = load_case_set(os.path.join(CASES, "strong"))
+        read = gen_cases.Read(reads[0], beats[:36], decisions[:32], [])
+        self.assertFalse(gen_cases.corner_visible(settings, read))
 
     def test_generator_reproduces_files(self):
         for name, (config, codewords) in gen_cases.build_sets(["conv", "retry"]).items():
