@@ -1389,6 +1389,22 @@ module sardoal_ldpc_tb;
       end
     end
     check_counters("strong");
+
+    // a check input of exactly -128 on every channel
+    use_set("corner");
+    configure(8'hFF);
+    for (int c = 0; c < CHANNELS; c++) push_read(c, firsts[0]);
+    wait_idle(10000, "corner");
+    wait_channels_idle(4, "corner");
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [31:0] status;
+      axi_read(chan_address(c, ADDR_STATUS), status);
+      if (status[7:4] != 4'(read_iterations(firsts[0])) || status[8] !== 1'b0) begin
+        fail($sformatf("corner: channel %0d STATUS %08h, expected %0d iterations and no failure", c, status,
+                       read_iterations(firsts[0])));
+      end
+    end
+    check_counters("corner");
   endtask
 
   // Two codewords of the set per channel, every codeword of the set on some channel
