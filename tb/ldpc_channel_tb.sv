@@ -923,6 +923,13 @@ module ldpc_channel_tb;
       check_last_status(final_read, "mixed with gaps");
     end
     sns_gap_pct = 0;
+
+    // a check input of exactly -128
+    load_set("corner");
+    load_settings();
+    send_one(0, "corner");
+    wait_not_busy(4, "corner");
+    check_last_status(0, "corner");
   endtask
 
   task automatic run_retry_set(string name, logic [1:0] limit);
