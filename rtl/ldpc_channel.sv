@@ -603,19 +603,19 @@ module ldpc_channel (
     end
   end
 
-  idle_keeps_rams_off: assert property (@(posedge clk) disable iff (!reset_n)
+  idle_keeps_rams_off: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !cfg_busy_next && !mbist_active |-> !regfile_enabled && !(mix_en && !mix_we))
     else $error("RAM enabled while the partition is idle");
 
-  cancelled_iteration_writes_nothing: assert property (@(posedge clk) disable iff (!reset_n)
+  cancelled_iteration_writes_nothing: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     cancel && !mbist_active |-> !regfile_written)
     else $error("RAM written by a cancelled iteration");
 
-  posterior_read_after_write_back: assert property (@(posedge clk) disable iff (!reset_n)
+  posterior_read_after_write_back: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     post_rd_en && !mbist_active && !cancel |-> !post_in_flight[post_rd_addr])
     else $error("posterior column %0d read before its write-back", post_rd_addr);
 
-  one_port_per_address: assert property (@(posedge clk) disable iff (!reset_n || mbist_active)
+  one_port_per_address: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || mbist_active)
     !(post_rd_en && post_wr_en && post_rd_addr == post_wr_addr)
     && !(v2c_rd_en && v2c_wr_en && v2c_rd_addr == v2c_wr_addr)
     && !(chk_rd_en[0] && chk_wr_en[0] && chk_rd_addr[0] == chk_wr_addr[0])
