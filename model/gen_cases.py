@@ -383,6 +383,25 @@ def corner_set():
     raise RuntimeError("corner: no read reaches -128 where a wrong clamp shows")
 
 
+def rotations_set(mixed):
+    """Every cell rotation of the mixed set's tag 0x81 attempt 1, each decoding alike."""
+    config, codewords = mixed
+    settings = config.settings()
+    source = next(read for codeword in codewords for read in codeword.reads
+                  if read.record.tag == 0x81 and read.record.attempt == 1)
+    drift_bin = source.record.drift_bin
+    rotated = []
+    for cells in range(CELLS_PER_BEAT):
+        beats = rotate_cells(source.beats, cells)
+        result = process_read(settings, beats, drift_bin, 1)
+        if (result.iterations, result.outcome) != (source.record.iterations, source.record.outcome):
+            raise RuntimeError(f"rotations: rotation by {cells} cells decodes differently")
+        record = ReadRecord(0xB0 + cells, 1, drift_bin, result.iterations, result.outcome, 0)
+        rotated.append(Codeword(0, drift_bin, 1.0, [Read(record, beats, result.words,
+                                                         result.syndrome_weights)]))
+    return config, rotated
+
+
 # files
 
 def hex_file(lines, note):
@@ -454,6 +473,7 @@ def build_sets(groups):
         sets["worst"] = worst_set()
     if "mixed" in groups:
         sets["mixed"] = mixed_set()
+        sets["rotations"] = rotations_set(sets["mixed"])
     if "iterlimit" in groups:
         sets.update(iterlimit_sets())
     if "strong" in groups:

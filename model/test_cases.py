@@ -8,7 +8,7 @@ from ldpc_model import DELIVERED, NOTICE, UNCORRECTABLE, check_case_set, load_ca
 
 CASES = gen_cases.CASES
 SETS = ("conv1", "conv2", "conv3", "retry", "retry0", "worst", "mixed",
-        "iterlimit0", "iterlimit2", "iterlimit15", "strong", "corner")
+        "iterlimit0", "iterlimit2", "iterlimit15", "strong", "corner", "rotations")
 
 
 def reads_of(name):
@@ -81,6 +81,11 @@ class CaseFilesTest(unittest.TestCase):
         settings, reads, beats, decisions, _ = load_case_set(os.path.join(CASES, "conv1"))
         read = gen_cases.Read(reads[0], beats[:36], decisions[:32], [])
         self.assertFalse(gen_cases.saturations_visible(settings, read))
+
+    def test_rotations_set(self):
+        reads = reads_of("rotations")
+        self.assertEqual(len(reads), 16)
+        self.assertEqual(len({(r.iterations, r.outcome) for r in reads}), 1)
 
     def test_corner_set_reaches_minus_128(self):
         settings, reads, beats, decisions, _ = load_case_set(os.path.join(CASES, "corner"))
