@@ -922,6 +922,13 @@ module ldpc_channel_tb;
       wait_not_busy(4, "mixed with gaps");
       check_last_status(final_read, "mixed with gaps");
     end
+    load_set("rotations");
+    load_settings();
+    for (int r = 0; r < read_count; r++) begin
+      send_one(r, "rotations with gaps");
+      wait_not_busy(4, "rotations with gaps");
+      check_last_status(r, "rotations with gaps");
+    end
     sns_gap_pct = 0;
 
     // a check input of exactly -128
