@@ -31,18 +31,16 @@ set_load 10 [get_ports host_*]
 source /opt/signoff/sdc.tcl
 set test [at_mean_arrival tck]
 
-# axi_phase forwards the test clock in this mode, as it forwards axi_clk in functional mode.
-create_generated_clock -name axi_phase -source [get_pins u_clock_reset.u_axi_clock_mux.u_cell/Y] \
-  -divide_by 1 [get_ports axi_phase]
-
 # Tester ports
 # Every port is driven and sampled by the tester around tck, with a fifth of the period outside.
 set timed_in [get_ports -filter "direction == input" {sns* host_* axi_* rty_* tms tdi scan_en scan_in*}]
 set_input_delay {*}$test -max 2000 $timed_in
 set_input_delay {*}$test -min 0 $timed_in
-set timed_out [get_ports -filter "direction == output" {sns* host_* axi_*ready axi_b* axi_r* rty_* tdo scan_out*}]
-set_output_delay {*}$test -max 2000 $timed_out
-set_output_delay {*}$test -min 0 $timed_out
+set_output_delay {*}$test -max 2000 [all_outputs]
+set_output_delay {*}$test -min 0 [all_outputs]
+# axi_phase forwards the test clock in this mode; the tester takes it as a clock and samples
+# no data on it.
+set_false_path -to [get_ports axi_phase]
 
 # Asynchronous resets
 # The resets assert asynchronously and release through reset synchronizers, so only a bound

@@ -71,10 +71,11 @@ foreach row {{0 1 2 3} {4 5 6 7}} {
 }
 
 # Spine and keep-out
-# The spine is where the top's rows are
+# The spine is where the top's rows between the partition rows are
 set spine_low 1e12
 set spine_high 0
 foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] <= $south_high || [[$row getBBox] yMin] >= $north_low} continue
   set spine_low [expr {min($spine_low, [um [[$row getBBox] yMin]])}]
   set spine_high [expr {max($spine_high, [um [[$row getBBox] yMax]])}]
 }

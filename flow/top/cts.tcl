@@ -135,12 +135,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Partition clock pins
-# Sense inputs run from the die edge straight into the partitions, with no row on the way
-# for a hold cell, so their hold rests on the clock alone: the partitions' clock pins must
-# lead the top's registers by at least the hold time that the views give at the sense
-# pins, at both corners. Where a partition's sense inputs miss, the branch that serves
-# only partition pins is taken up the tree a net at a time. The pins themselves stay
-# behind their own buffer, whose long wire would otherwise load the upper tree.
+# The sense inputs come from ports with a minimum delay of 0, so the partitions' clock pins
+# must lead the top's registers by the hold time that the views give at the sense pins,
+# at both corners, and their outputs want the pins as late as possible. Where a
+# partition's sense inputs miss, the branch that serves only partition pins is taken up
+# the tree a net at a time. The pins themselves stay behind their own buffer, whose long
+# wire would otherwise load the upper tree.
 proc sense_hold_slack {inst} {
   set worst 1e9
   foreach pin [get_pins -filter "direction == input" [$inst getName]/sns_*] {
@@ -183,7 +183,7 @@ set hand_cells {}
 foreach inst $partitions {
   set pin [$inst findITerm clk]
   set moves 0
-  while {[sense_hold_slack $inst] < $hold_margin} {
+  while {[sense_hold_slack $inst] < $sense_hold_margin} {
     set input [branch_input $pin $partition_pins]
     if {$input eq "NULL" || ![move_up $input]} break
     incr moves
@@ -193,7 +193,7 @@ foreach inst $partitions {
   set delays 0
   while {1} {
     set buffer [delay_sink $pin $partition_delay_buffer partition_clock_delay]
-    if {[sense_hold_slack $inst] < $hold_margin} {
+    if {[sense_hold_slack $inst] < $sense_hold_margin} {
       remove_buffers $buffer
       estimate_parasitics -placement
       break
@@ -260,6 +260,14 @@ puts [format "cts: clk registers at %.1f ps, AXI registers at %.1f ps, divider a
 while {[arrival $divider_clock] > $divider_target && [arrival_above $divider_clock] ne ""} {
   move_up $divider_clock
 }
+# A buffer next to the divider keeps the edge at its clock pin sharp, whatever wire the net
+# above it has; its input moves up the branch too while the divider is still late.
+set divider_buffer [delay_sink $divider_clock $divider_delay_buffer divider_clock_delay]
+lappend hand_cells $divider_buffer
+set divider_buffer_input [[$block findInst [get_full_name $divider_buffer]] findITerm A]
+while {[arrival $divider_clock] > $divider_target && [arrival_above $divider_buffer_input] ne ""} {
+  move_up $divider_buffer_input
+}
 lappend hand_cells {*}[delay_to $divider_clock $divider_target $divider_delay_buffer divider_clock_delay]
 puts [format "cts: divider clocked at %.1f ps, AXI registers at %.1f ps" \
   [arrival $divider_clock] [mean_register_arrival axi_clk]]
@@ -297,7 +305,7 @@ while {[llength $nets]} {
 if {$branch_net eq "NULL"} { error "no buffered net in the tck tree" }
 
 set branch_buffer [odb::dbInst_create $block [$db findMaster $test_branch_buffer] test_clock_branch]
-set test_net [odb::dbNet_create $block test_clock_branch]
+set test_net [odb::dbNet_create $block test_clock]
 $test_net setSigType CLOCK
 [$branch_buffer findITerm A] connect $branch_net
 [$branch_buffer findITerm Y] connect $test_net
@@ -375,7 +383,7 @@ detailed_placement
 
 # Repair
 estimate_parasitics -placement
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Scan shift joins as a second mode, and hold repair pads the paths that only shift times,

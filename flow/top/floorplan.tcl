@@ -31,7 +31,7 @@ set first_x [snap_down [expr {($die_width - $array_width) / 2}] $column_step]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $first_x $south_y [expr {$first_x + $array_width}] [expr {$die_height - $south_y}]]
+  -core_area [list $first_x $edge_row_margin [expr {$first_x + $array_width}] [expr {$die_height - $edge_row_margin}]]
 source $platform/openRoad/make_tracks.tcl
 puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, partition [format %.3f $partition_width] x [format %.3f $partition_height] um, channel [format %.3f [expr {$partition_pitch - $partition_width}]] um, spine [format %.3f [expr {$spine_high - $spine_low}]] um"
 
@@ -61,14 +61,18 @@ foreach layer $keepout_layers {
 }
 
 # Rows
-# The top's own cells live in the spine alone, so rows elsewhere are removed, and the
-# rows that cross the keep-out are split around it.
+# The top's own cells live in the spine, except the sense ports' buffers, which sit in the
+# strips between the die edge and the partitions. Rows elsewhere are removed, and the rows
+# that cross the keep-out are split around it.
 set spine_low_dbu [expr {round(($spine_low + $spine_row_margin) * $dbu)}]
 set spine_high_dbu [expr {round(($spine_high - $spine_row_margin) * $dbu)}]
+set south_strip_dbu [expr {round(($south_y - $spine_row_margin) * $dbu)}]
+set north_strip_dbu [expr {round(($north_y + $partition_height + $spine_row_margin) * $dbu)}]
 lassign $keepout_dbu keep_x1 keep_y1 keep_x2 keep_y2
 set site_dbu [expr {round($site_width * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if {[$box yMax] <= $south_strip_dbu || [$box yMin] >= $north_strip_dbu} continue
   if {[$box yMin] < $spine_low_dbu || [$box yMax] > $spine_high_dbu} {
     odb::dbRow_destroy $row
     continue

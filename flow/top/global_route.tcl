@@ -16,8 +16,11 @@ global_route -congestion_iterations 50 -congestion_report_file $congestion
 estimate_parasitics -global_routing
 
 # Repair
-repair_timing -setup -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+# Hold is mended here only where it misses outright, without the padding of ends that meet
+# it narrowly (a margin just under 0): the estimates move every end by a few ps, and the
+# repair on the routed wires brings the ends to the margin.
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
+repair_timing -hold -hold_margin -0.1
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 50 -congestion_report_file $congestion

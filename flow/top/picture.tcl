@@ -1,4 +1,4 @@
-# Small picture of the placed top, for the README
+# Small picture of the top, for the README and the run records
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef

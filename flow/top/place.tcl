@@ -75,13 +75,25 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $scan_flops] flops swapped for scan flops"
 
-# Spine geometry, from the rows of the floorplan
+# Spine geometry, from the rows of the floorplan between the partition rows
+set north_low 1e12
+set south_high 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set south_high [expr {max($south_high, [$box yMax])}]
+  } else {
+    set north_low [expr {min($north_low, [$box yMin])}]
+  }
+}
 set spine_low 1e12
 set spine_high 0
 set spine_west 1e12
 set spine_east 0
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if {[$box yMax] <= $south_high || [$box yMin] >= $north_low} continue
   set spine_low [expr {min($spine_low, [$box yMin])}]
   set spine_high [expr {max($spine_high, [$box yMax])}]
   set spine_west [expr {min($spine_west, [$box xMin])}]
@@ -153,6 +165,10 @@ for {set channel 0} {$channel < 8} {incr channel} {
 set_wire_rc -clock -layer M5
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
+
+# Every switching port meets a buffer of its own first. The sense ports' buffers go to the
+# strips between the die edge and the partitions.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Scan chains
 # Top chain t continues the partition chains that end on scan_out[1] (t even) or scan_out[3]

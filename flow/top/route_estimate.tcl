@@ -20,9 +20,20 @@ set dbu [$block getDefUnits]
 # Strips: the spine's rows above and below the keep-out, cut across at its centre
 set keepout ""
 foreach blockage [$block getBlockages] { set keepout [$blockage getBBox] }
+set north_low 1e12
+set south_high 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[$inst getOrient] eq "MX"} {
+    set south_high [expr {max($south_high, [[$inst getBBox] yMax])}]
+  } else {
+    set north_low [expr {min($north_low, [[$inst getBBox] yMin])}]
+  }
+}
 set spine_low 1e12
 set spine_high 0
 foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] <= $south_high || [[$row getBBox] yMin] >= $north_low} continue
   set spine_low [expr {min($spine_low, [[$row getBBox] yMin])}]
   set spine_high [expr {max($spine_high, [[$row getBBox] yMax])}]
 }

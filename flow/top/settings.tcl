@@ -18,6 +18,9 @@ set column_step 0.432
 set row_step 0.270
 # The spine's rows stop two rows short of the partitions, so that no rail lies on them
 set spine_row_margin 0.540
+# The strips between the die edge and the partitions hold the sense ports' buffers in rows
+# that keep two rows off the die edge.
+set edge_row_margin 0.540
 
 # Monitor keep-out, east of the die's centre on the spine's centre line
 set keepout_size 40.0
@@ -49,6 +52,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Placement
+set port_buffer BUFx4_ASAP7_75t_R
 # Units sit in their regions at 30% density: the west end also takes the 405 west ports and
 # the 256-bit host bus, and at half density it crowded its horizontal tracks to 597%.
 set region_density 0.3
@@ -73,10 +77,15 @@ set test_delay_buffer BUFx2_ASAP7_75t_R
 set tap_delay_buffer BUFx4_ASAP7_75t_R
 # Delay cells of the partitions' clock pins and of the AXI clock divider
 set partition_delay_buffer BUFx2_ASAP7_75t_R
-set divider_delay_buffer BUFx2_ASAP7_75t_R
+set divider_delay_buffer BUFx4_ASAP7_75t_R
 # Takes the clk registers that read the AXI clock divider off its clock network
 set divider_data_buffer BUFx2_ASAP7_75t_R
 # Drives the forwarded AXI clock port
 set axi_phase_buffer BUFx8_ASAP7_75t_R
-# Hold at SS is repaired with a little in hand for the fast corner
+# Hold at SS is repaired with a little in hand for the fast corner, and setup with some in
+# hand for sign-off's own extraction
 set hold_margin 10
+set setup_margin 10
+# Partition clock pins are held back as far as their sense inputs meet hold with this
+# margin; repair pads what routing takes away, in the edge strips.
+set sense_hold_margin 0

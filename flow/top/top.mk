@@ -21,7 +21,7 @@ TOP_ENV = CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef CHANNEL_LIB=$(ABSTRACT)/ldpc_
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=constraints/sardoal_ldpc_shift.sdc TOP_OUT=$(TOP)
 
 .PHONY: synth-top abstract-top floorplan-top place-top picture-top route-estimate-top early-top \
-	check-floorplan-top check-floorplan-top-bad signoff-top cts-top global-route-top route-top top
+	check-floorplan-top check-floorplan-top-bad signoff-top cts-top global-route-top route-top gds-top picture-routed-top top
 
 # Partition abstract
 # The outline and pins come from the partition's placed database, and each corner's timing
@@ -74,11 +74,22 @@ $(TOP)/global_route.odb: $(TOP)/sardoal_ldpc_cts.def flow/top/global_route.tcl $
 	$(TOP_ENV) $(call PNR_RUN,flow/top/global_route.tcl,$(TOP)/global_route.log)
 
 $(TOP)/sardoal_ldpc_final.def $(TOP)/sardoal_ldpc_final.v &: $(TOP)/global_route.odb flow/top/route.tcl \
-    $(wildcard tools/route_repair.tcl) $(TOP_FLOW) $(TOP_SDCS)
+    $(wildcard tools/top_route_repair.tcl) $(TOP_FLOW) $(TOP_SDCS)
 	$(TOP_ENV) $(call PNR_RUN,flow/top/route.tcl,$(TOP)/route.log)
 
 global-route-top: $(TOP)/global_route.odb
 route-top: $(TOP)/sardoal_ldpc_final.def
+
+# One GDS of the routed top, merged by KLayout with the cells' layouts and the partition's
+# own GDS, which holds its memories' drawn abstracts
+$(TOP)/sardoal_ldpc.gds: $(TOP)/sardoal_ldpc_final.def $(CHANNEL)/final.gds flow/top/stream.py
+	$(KLAYOUT_PYTHON) flow/top/stream.py $(PLATFORM)/KLayout/asap7.lyt $< $@ \
+	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(ABSTRACT)/ldpc_channel.lef \
+	  --gds $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --block-gds $(CHANNEL)/final.gds
+
+gds-top: $(TOP)/sardoal_ldpc.gds
 
 # Global-route estimate of the spine strips beside the keep-out
 $(TOP)/route_estimate.rpt: $(TOP)/sardoal_ldpc_placed.def flow/top/route_estimate.tcl
@@ -92,6 +103,13 @@ runs/sardoal_ldpc_placed.png: $(TOP)/sardoal_ldpc_placed.def flow/top/picture.tc
 	  openroad -exit -no_init flow/top/picture.tcl 2>&1 | tee $(TOP)/picture.log
 
 picture-top: runs/sardoal_ldpc_placed.png
+
+# Picture of the routed top
+runs/sardoal_ldpc_routed.png: $(TOP)/sardoal_ldpc_final.def flow/top/picture.tcl
+	CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef TOP_DEF=$< TOP_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/top/picture.tcl 2>&1 | tee $(TOP)/picture_routed.log
+
+picture-routed-top: runs/sardoal_ldpc_routed.png
 
 # Sign-off's constraint checks on the placed top
 early-top: $(TOP)/sardoal_ldpc_placed.def
