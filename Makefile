@@ -192,3 +192,4 @@ FORCE:
 
 -include flow/top/top.mk
 -include flow/checks.mk
+-include flow/power.mk

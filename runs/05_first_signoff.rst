@@ -40,4 +40,4 @@ mutants                23 of 30 caught (26 needed), the control set passes
 The routed netlist has 31,853 standard cells besides taps and fillers: 26,673 RVT,
 3,811 LVT and 1,369 SLVT (4.3%), with 207 clock buffers and 1,820 hold buffers. The
 mutants check fails on the bench's reach, not on the layout, and stands in
-tb/pending. The figures went to runs/signoff.csv, which later runs are held to.
+signoff/pending. The figures went to runs/signoff.csv, which later runs are held to.

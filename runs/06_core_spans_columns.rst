@@ -24,7 +24,7 @@ power (mW)                 24.8                24.7
 
    SIGNOFF OPEN ldpc_channel (not signed off): 27 passed; open: mutants; ...
 
-The one open check is the bench's mutant score, listed in tb/pending. The clock
+The one open check is the bench's mutant score, listed in signoff/pending. The clock
 tree has 24.8 ps of skew and 264 ps of mean latency, the static drop is 0.29%
 against the partition's 0.8%, and the memories draw 16.9 mW of the 24.7 mW. The
 figures replace run 05's in runs/signoff.csv. In the same state CI passed from a
