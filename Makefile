@@ -142,7 +142,7 @@ check-floorplan-bad:
 # Continuous integration: sign-off's source checks of both levels run beside the
 # partition's flow. Every step runs, so that one failure does not hide the next, and
 # any failure fails CI.
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_TOP_TARGETS ?=
 CI_FLOW_STEPS = place equivalence early check-floorplan check-floorplan-bad $(CI_TOP_TARGETS)
 

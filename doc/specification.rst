@@ -11,8 +11,9 @@ controller and the test access port.
 
 This document is the plan of the block, with its floorplan and clocking. What is
 seen at the ports and registers, with every handshake and every collision, is
-given in the interface specification. The RTL is not yet frozen. RTL freeze is
-declared later, and the die outline is fixed then from the synthesized area.
+given in the interface specification. The RTL is frozen at commit 6d92cfe
+(section Area gives the outline that follows from it). A later RTL change needs a
+reason from a report, a review or a failing test.
 
 Design
 ======
@@ -897,11 +898,16 @@ utilization that needs a core of about 13,300 um2, which the 92 x 152 um
 outline (13,984 um2 with its edge margins) gives. The first synthesis of the
 partition gave 29,428 cells in about 4,350 um2, close to the estimated area with
 smaller cells, and the flow derived a core of 93.9 x 155.5 um from it (run
-record "First placement of the channel partition"). So the outline at RTL freeze
-will be a little larger than the estimate. The top's 15,000 cells take
-about 2,550 um2 of the spine's 33,600 um2 (420 x 80), so the spine is set by
-routing and the keep-out, not by area. The outline is fixed at RTL freeze from
-the synthesized area.
+record "First placement of the channel partition").
+
+At RTL freeze the partition synthesizes to 26,988 cells (6,519 flip-flops) in
+6,928.9 um2, of which 2,785.6 um2 are the 11 macros and about 4,143 um2 standard
+cells (run record "Rows between the stacked memories"). A core of 93.15 x 153.9 um
+gives 54% utilization at placement, so the partition's outline is 95.31 x
+156.06 um with its edge margins. With channels of 11.8 um and the 80 um spine, the
+top's outline follows as 432.86 x 400.41 um. The top's own logic synthesizes to
+12,974 cells and takes about 2,855 um2 of the spine's rows after placement, so the
+spine is set by routing and the keep-out, not by area.
 
 Timing
 ------
