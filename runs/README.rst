@@ -159,6 +159,16 @@ global route could not fit.
      - 0
      - 5,119
      - 55.5%
+   * - `07 <07_signoff_at_freeze.rst>`_
+     - 6d92cfe
+     - sign-off at RTL freeze
+     - +31.1 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - none reported
+     - 0
+     - 5,119
+     - 55.5%
 
 The gates that stop the flow on faulty constraints were seen to fail once on a
 broken copy of the constraints (`checks <checks_seen_to_fail.rst>`_).
