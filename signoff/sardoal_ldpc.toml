@@ -5,7 +5,7 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/top/synth/sardoal_ldpc.v"
-def = "build/top/sardoal_ldpc_final.def"
+def = "build/top/sardoal_ldpc_eco.def"
 gds = "build/top/sardoal_ldpc.gds"
 
 [[mode]]

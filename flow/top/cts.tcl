@@ -273,10 +273,7 @@ puts [format "cts: divider clocked at %.1f ps, AXI registers at %.1f ps" \
   [arrival $divider_clock] [mean_register_arrival axi_clk]]
 
 # Test clock branch
-# Both muxes take tck from the test clock's tree net whose driver lies nearest them. In
-# scan shift the AXI registers sit fewer cells behind their mux than the core registers
-# behind theirs, so the AXI mux gets its test clock through a chain of buffers that makes
-# up the difference.
+# Both muxes take tck from the test clock's tree net whose driver lies nearest them.
 set mux_centre [centre_of $core_mux]
 set branch_net NULL
 set branch_distance 1e12
@@ -315,22 +312,26 @@ $branch_buffer setPlacementStatus PLACED
 [$axi_mux findITerm B1] connect $test_net
 puts [format "cts: test clock branch from %s, %.1f um from the muxes" [$branch_net getName] [expr {$branch_distance / double($dbu)}]]
 
-set core_depth [expr {$clk_mean - [get_property [get_pins u_clock_reset.u_core_clock_mux.u_cell/Y] arrival_max_rise]}]
-set axi_depth [expr {[mean_register_arrival axi_clk] - [get_property [get_pins u_clock_reset.u_axi_clock_mux.u_cell/Y] arrival_max_rise]}]
-set shift_delay [expr {$core_depth - $axi_depth}]
-set core_b1 [$core_mux findITerm B1]
-set axi_b1 [$axi_mux findITerm B1]
+# Scan shift
+# In shift tck reaches the TAP by its own tree, and the AXI and the core registers by their
+# muxes, where the AXI registers sit fewer cells behind theirs. Left so, every path from
+# the TAP or the AXI registers into the core (chains included) would need the difference
+# as hold padding. The shift constraints join as a second mode, and chains of buffers bring
+# the AXI mux's test input and the TAP's part of the tree in step with the core registers,
+# judged by the mean clock arrival in shift at SS.
+read_design_modes
 estimate_parasitics -placement
-set chain [delay_to $axi_b1 [expr {[arrival $core_b1] + $shift_delay}] $test_delay_buffer test_clock_delay]
-lappend hand_cells {*}$chain
-puts [format "cts: in scan shift the core registers sit %.1f ps and the AXI registers %.1f ps behind their muxes; %d buffers add %.1f ps" \
-  $core_depth $axi_depth [llength $chain] [expr {[arrival $axi_b1] - [arrival $core_b1]}]]
 
-# In scan shift the TAP's registers would run that far ahead of every register behind the
-# muxes, and each path from them into the chains or the core would need as much hold
-# padding. Their part of the tree moves behind a chain of buffers instead, which brings
-# them in step with the core registers in shift. In functional mode they meet the core
-# through synchronizers only.
+proc shift_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene shift_slow -digits 3 [get_pins [iterm_name $pin]] }
+  if {![regexp {\(tck \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no tck arrival at [iterm_name $pin]" }
+  return [expr {($early + $late) / 2}]
+}
+proc shift_mean {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [shift_arrival $pin]}] }
+  return [expr {$total / [llength $pins]}]
+}
 proc rising_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -347,49 +348,63 @@ proc rising_sinks {net} {
   }
   return $sinks
 }
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins { set total [expr {$total + [arrival $pin]}] }
-  return [expr {$total / [llength $pins]}]
+# Puts buffers in front of the given pins of one net until the group's mean arrival in
+# shift comes closest to the target; returns them.
+proc align_in_shift {pins group target cell name} {
+  set block [ord::get_db_block]
+  set added {}
+  while {[shift_mean $group] < $target} {
+    set before [shift_mean $group]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap pin $pins { iterm_name $pin }]] \
+      -buffer_name $name -net_name $name]
+    estimate_parasitics -placement
+    if {[shift_mean $group] - $target > $target - $before} {
+      remove_buffers $buffer
+      estimate_parasitics -placement
+      break
+    }
+    lappend added $buffer
+    set pins [list [[$block findInst [get_full_name $buffer]] findITerm A]]
+    if {[llength $added] > 40} { error "$name: the group stays short of the core registers in scan shift" }
+  }
+  return $added
 }
+
+# A sample of the core registers: every 16th clk register of the top
+set core_group {}
+set index 0
+foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_macro] || [incr index] % 16} continue
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  lappend core_group [$inst findITerm [get_property $pin lib_pin_name]]
+}
+set axi_group {}
+foreach pin [all_registers -clock axi_clk -rise_clock axi_clk -edge_triggered -clock_pins] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  lappend axi_group [$inst findITerm [get_property $pin lib_pin_name]]
+}
+set core_shift [shift_mean $core_group]
+
+set chain [align_in_shift [list [$axi_mux findITerm B1]] $axi_group $core_shift $test_delay_buffer test_clock_delay]
+lappend hand_cells {*}$chain
+puts [format "cts: in scan shift the core registers at %.1f ps, the AXI registers at %.1f ps after %d buffers" \
+  $core_shift [shift_mean $axi_group] [llength $chain]]
+
 set tap_pins [lmap iterm [$branch_net getITerms] {
   expr {[$iterm isInputSignal] && [$iterm getInst] ne $branch_buffer ? $iterm : [continue]}
 }]
-set tap_sinks [rising_sinks $branch_net]
-set mux_delay [expr {[arrival [$core_mux findITerm Y]] - [arrival [$core_mux findITerm A1]]}]
-set tap_target [expr {[arrival $core_b1] + $mux_delay + $core_depth}]
-set tap_chain {}
-while {[mean_arrival $tap_sinks] < $tap_target} {
-  set before [mean_arrival $tap_sinks]
-  set buffer [insert_buffer -buffer_cell $tap_delay_buffer -load_pins [get_pins [lmap pin $tap_pins { iterm_name $pin }]] \
-    -buffer_name tap_clock_delay -net_name tap_clock_delay]
-  estimate_parasitics -placement
-  if {[mean_arrival $tap_sinks] - $tap_target > $tap_target - $before} {
-    remove_buffers $buffer
-    estimate_parasitics -placement
-    break
-  }
-  lappend tap_chain $buffer
-  set tap_pins [list [[$block findInst [get_full_name $buffer]] findITerm A]]
-  if {[llength $tap_chain] > 40} { error "the TAP's clock stays short of the core registers in scan shift" }
-}
+set tap_group [rising_sinks $branch_net]
+set tap_chain [align_in_shift $tap_pins $tap_group $core_shift $tap_delay_buffer tap_clock_delay]
 lappend hand_cells {*}$tap_chain
-puts [format "cts: TAP registers at %.1f ps after %d buffers, core registers in scan shift at %.1f ps" \
-  [mean_arrival $tap_sinks] [llength $tap_chain] $tap_target]
+puts [format "cts: in scan shift the TAP registers at %.1f ps after %d buffers" [shift_mean $tap_group] [llength $tap_chain]]
 
 # Cells placed by hand stay as they are through repair
 set_dont_touch [concat [get_cells {test_clock_branch axi_phase_buffer}] $hand_cells]
 detailed_placement
 
-# Repair
+# Repair, in both modes
 estimate_parasitics -placement
 repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-# Scan shift joins as a second mode, and hold repair pads the paths that only shift times,
-# where tck reaches the TAP, the AXI and the core registers by three branches.
-read_design_modes
-estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

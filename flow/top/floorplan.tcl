@@ -185,7 +185,19 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -macro -cells ldpc_channel -voltage_domains CORE
 # The ASAP7 spacing rule for V6 asks for cuts 0.34 by 0.08 um apart.
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# The strips' M5 straps stop at their rows: the partitions' sense pins are M5 shapes on
+# the partitions' edges, and straps that ran on to the edge crowded the wires into them.
+set m5 [$tech findLayer M5]
+set north_top [expr {$north_y + $partition_height}]
+set pin_bands {}
+foreach {y1 y2} [list [expr {$south_y - $spine_row_margin + $row_height / 2}] $south_y \
+    $north_top [expr {$north_top + $spine_row_margin - $row_height / 2}]] {
+  lappend pin_bands [odb::dbObstruction_create $block $m5 [expr {round($first_x * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round(($first_x + $array_width) * $dbu)}] [expr {round($y2 * $dbu)}]]
+}
 pdngen
+foreach band $pin_bands { odb::dbObstruction_destroy $band }
 
 # Bumps
 # VDD and VSS bumps alternate on a 50 um grid centred on the die. Each bump becomes a pin

@@ -162,8 +162,22 @@ for {set channel 0} {$channel < 8} {incr channel} {
 }
 
 # Global placement
+# The edge strips are blocked while the spine's cells spread, so that none of them lands
+# there and draws its wires across a partition; the strips then take the port buffers.
+set core [$block getCoreArea]
+set south_low 1e12
+set north_high 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set south_low [expr {min($south_low, [[$inst getBBox] yMin])}]
+  set north_high [expr {max($north_high, [[$inst getBBox] yMax])}]
+}
+set strip_blockages [list \
+  [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $south_low] \
+  [odb::dbBlockage_create $block [$core xMin] $north_high [$core xMax] [$core yMax]]]
 set_wire_rc -clock -layer M5
 global_placement -timing_driven -density $place_density
+foreach blockage $strip_blockages { odb::dbBlockage_destroy $blockage }
 estimate_parasitics -placement
 
 # Every switching port meets a buffer of its own first. The sense ports' buffers go to the

@@ -21,7 +21,7 @@ TOP_ENV = CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef CHANNEL_LIB=$(ABSTRACT)/ldpc_
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=constraints/sardoal_ldpc_shift.sdc TOP_OUT=$(TOP)
 
 .PHONY: synth-top abstract-top floorplan-top place-top picture-top route-estimate-top early-top \
-	check-floorplan-top check-floorplan-top-bad signoff-top cts-top global-route-top route-top gds-top picture-routed-top top
+	check-floorplan-top check-floorplan-top-bad signoff-top cts-top global-route-top route-top eco-top gds-top picture-routed-top top
 
 # Partition abstract
 # The outline and pins come from the partition's placed database, and each corner's timing
@@ -80,9 +80,31 @@ $(TOP)/sardoal_ldpc_final.def $(TOP)/sardoal_ldpc_final.v &: $(TOP)/global_route
 global-route-top: $(TOP)/global_route.odb
 route-top: $(TOP)/sardoal_ldpc_final.def
 
+# ECO: the last misses, repaired in one mode and corner at a time as sign-off times them
+ECO_DEPS := flow/top/eco.tcl $(wildcard tools/top_route_repair.tcl) $(TOP_FLOW) $(TOP_SDCS)
+ECO_RUN = $(TOP_ENV) ECO_MODE=$(1) ECO_CORNER=$(2) ECO_IN=$(3) ECO_OUT=$@ \
+	$(call PNR_RUN,flow/top/eco.tcl,$(@:.odb=.log))
+
+$(TOP)/eco_func_SS.odb: $(TOP)/sardoal_ldpc_final.def $(ECO_DEPS)
+	$(call ECO_RUN,func,SS,$(TOP)/final.odb)
+
+$(TOP)/eco_func_FF.odb: $(TOP)/eco_func_SS.odb $(ECO_DEPS)
+	$(call ECO_RUN,func,FF,$<)
+
+$(TOP)/eco_shift_SS.odb: $(TOP)/eco_func_FF.odb $(ECO_DEPS)
+	$(call ECO_RUN,shift,SS,$<)
+
+$(TOP)/eco_shift_FF.odb: $(TOP)/eco_shift_SS.odb $(ECO_DEPS)
+	$(call ECO_RUN,shift,FF,$<)
+
+$(TOP)/sardoal_ldpc_eco.def $(TOP)/sardoal_ldpc_eco.v &: $(TOP)/eco_shift_FF.odb flow/top/eco_final.tcl $(TOP_FLOW) $(TOP_SDCS)
+	$(TOP_ENV) $(call PNR_RUN,flow/top/eco_final.tcl,$(TOP)/eco_final.log)
+
+eco-top: $(TOP)/sardoal_ldpc_eco.def
+
 # One GDS of the routed top, merged by KLayout with the cells' layouts and the partition's
 # own GDS, which holds its memories' drawn abstracts
-$(TOP)/sardoal_ldpc.gds: $(TOP)/sardoal_ldpc_final.def $(CHANNEL)/final.gds flow/top/stream.py
+$(TOP)/sardoal_ldpc.gds: $(TOP)/sardoal_ldpc_eco.def $(CHANNEL)/final.gds flow/top/stream.py
 	$(KLAYOUT_PYTHON) flow/top/stream.py $(PLATFORM)/KLayout/asap7.lyt $< $@ \
 	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(ABSTRACT)/ldpc_channel.lef \
@@ -105,7 +127,7 @@ runs/sardoal_ldpc_placed.png: $(TOP)/sardoal_ldpc_placed.def flow/top/picture.tc
 picture-top: runs/sardoal_ldpc_placed.png
 
 # Picture of the routed top
-runs/sardoal_ldpc_routed.png: $(TOP)/sardoal_ldpc_final.def flow/top/picture.tcl
+runs/sardoal_ldpc_routed.png: $(TOP)/sardoal_ldpc_eco.def flow/top/picture.tcl
 	CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef TOP_DEF=$< TOP_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/top/picture.tcl 2>&1 | tee $(TOP)/picture_routed.log
 
@@ -137,10 +159,9 @@ top: place-top picture-top check-floorplan-top
 # floorplan check on the good and the broken copy
 CI_TOP_TARGETS := early-top check-floorplan-top check-floorplan-top-bad
 
-# The top's share of make signoff: the placed top on the routed partition's abstract. The top
-# is not routed yet, so the layout checks that need its routes and GDS fail there.
-signoff-top: $(CHANNEL)/final.def
-	$(MAKE) --no-print-directory CHANNEL_ABSTRACT_DEF=$(CHANNEL)/final.def place-top
+# The top's share of make signoff: the routed top on the routed partition's abstract, to GDS
+signoff-top: $(CHANNEL)/final.def $(CHANNEL)/final.gds
+	$(MAKE) --no-print-directory CHANNEL_ABSTRACT_DEF=$(CHANNEL)/final.def gds-top
 	failed=""; signoff run signoff/sardoal_ldpc.toml || failed=1; \
 	  $(MAKE) --no-print-directory CHANNEL_ABSTRACT_DEF=$(CHANNEL)/final.def check-floorplan-top || failed=1; \
 	  test -z "$$failed"

@@ -1,0 +1,34 @@
+# Sardoal-LDPC top ECO: the last timing misses, repaired and routed on extracted wires in
+# one mode and corner at a time
+#
+# Sign-off times each mode and corner in a session of its own, and so counts the port
+# budgets from the register nearest that corner's mean clock arrival. The routing stage
+# times all four at once and counts from one register for both corners, up to 45 ps
+# apart on the test clock. Each pass here loads one mode and corner, as sign-off does.
+
+source [file dirname [info script]]/setup.tcl
+read_design_lefs
+read_corner_liberty $::env(ECO_CORNER)
+read_db $::env(ECO_IN)
+set ::clock_tree_built 1
+read_sdc [expr {$::env(ECO_MODE) eq "shift" ? $::env(TOP_SHIFT_SDC) : $::env(TOP_SDC)}]
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_*}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The fillers make way for the repair's cells and come back after it.
+remove_fillers
+set hold_margin $eco_hold_margin
+set setup_margin $eco_setup_margin
+if {[file exists tools/top_route_repair.tcl]} {
+  source tools/top_route_repair.tcl
+}
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+puts [format "eco: %s at %s, worst setup slack %.1f ps, worst hold slack %.1f ps" $::env(ECO_MODE) $::env(ECO_CORNER) \
+  [worst_slack -max] [worst_slack -min]]
+write_db $::env(ECO_OUT)
