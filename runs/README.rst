@@ -113,8 +113,30 @@ memories (2,785.6 um2 of macros in every run).
      - n/a
      - n/a
      - n/a
+   * - `top 08 <top_08_clock_tree.rst>`_
+     - d4df18f
+     - top, clock tree on the routed partition
+     - +34.4
+     - 0
+     - +15.7 (+10.0 FF)
+     - n/a
+     - n/a
+     - 3,189
+     - n/a
+   * - `top 09 <top_09_routed_top.rst>`_
+     - d4df18f
+     - top, routed, ECO, GDS (sign-off timing)
+     - +23.7
+     - 0
+     - +7.9 (shift, FF)
+     - none
+     - 0
+     - 3,483
+     - n/a
 
-Rows named top are runs of the top level with the partitions as placed blocks. Their
+Rows named top are runs of the top level with the partitions as placed blocks (from top
+08 on, the routed partition's abstract). From top 09 on, slack and hold are sign-off's on
+the routed top, worst over modes and corners. Their
 area is the top's own standard-cell area (synthesis for top 01) and their utilization
 is that of the spine's rows; the overflow of top 03 is the share of gcells that the
 global route could not fit.
