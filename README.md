@@ -24,9 +24,9 @@ from it only in assertions). Run records are in `runs/`, with the runs table in
 
 | target (requirements) | limit | partition `ldpc_channel` | top `sardoal_ldpc` | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, mutants open | whole run not passed; routed and streamed, timing and layout groups run | partition: run 07; top: run top 08 and later |
-| core clock, setup at SS with 30 ps uncertainty and 5% OCV | slack >= 0 | +31.1 ps | +11.6 ps (flow, extracted) | partition: sign-off; top: routing stage |
-| hold at SS and FF with 10 ps uncertainty | slack >= 0 | +8.0 ps | +11.0 ps (flow, extracted) | as above |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, mutants open | no whole run yet; routed and streamed, sign-off's timing, routing, grid and placement groups pass | partition: run 07; top: run top 09 |
+| core clock, setup at SS with 30 ps uncertainty and 5% OCV | slack >= 0 | +31.1 ps | +23.7 ps (sign-off timing group) | sign-off |
+| hold at SS and FF with 10 ps uncertainty | slack >= 0 | +8.0 ps | +7.9 ps (sign-off timing group) | sign-off |
 | flat timing across the levels | slack >= 0 | | setup -8.9 ps, hold -29.5 ps (SS) and -17.1 ps (FF): open | `make check-flat-timing` |
 | port budgets (sense 400, host 550, AXI 900, retry 500 ps) | as SDC | sense 500 ps, others 550 ps outside (the plan's split): sdc check passes | sdc check passes | `signoff run --early`, both levels |
 | iteration length | <= 176 cycles | 176 | 176 | bench `+test=converge` |
