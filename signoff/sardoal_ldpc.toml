@@ -45,6 +45,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties the scan outputs low"
 
+# AXI4-Lite moves whole 32-bit words, so the register block keeps only address bits 15 to 2
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so the two byte-address bits below it select nothing and the register block does not read them"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_axi_n", "trst_n"]

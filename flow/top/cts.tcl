@@ -205,19 +205,6 @@ foreach inst $partitions {
     [$inst getName] [arrival $pin] $moves $delays [sense_hold_slack $inst]]
 }
 
-# Forwarded AXI clock
-# The port gets a buffer of its own next to the mux, so that the wire to the west edge
-# doesn't load the AXI clock.
-set phase_port [$block findBTerm axi_phase]
-set phase_buffer [odb::dbInst_create $block [$db findMaster $axi_phase_buffer] axi_phase_buffer]
-set phase_net [odb::dbNet_create $block axi_phase_port]
-[$phase_buffer findITerm A] connect [$phase_port getNet]
-$phase_port disconnect
-$phase_port connect $phase_net
-[$phase_buffer findITerm Y] connect $phase_net
-$phase_buffer setLocation {*}[centre_of $axi_mux]
-$phase_buffer setPlacementStatus PLACED
-
 # AXI clock divider
 # The AXI registers are clocked through the divider, its clock mux and their own tree, so
 # the divider must see clk that much ahead of clk's registers for the two clocks to be in
@@ -399,7 +386,7 @@ lappend hand_cells {*}$tap_chain
 puts [format "cts: in scan shift the TAP registers at %.1f ps after %d buffers" [shift_mean $tap_group] [llength $tap_chain]]
 
 # Cells placed by hand stay as they are through repair
-set_dont_touch [concat [get_cells {test_clock_branch axi_phase_buffer}] $hand_cells]
+set_dont_touch [concat [get_cells test_clock_branch] $hand_cells]
 detailed_placement
 
 # Repair, in both modes

@@ -80,8 +80,6 @@ set partition_delay_buffer BUFx2_ASAP7_75t_R
 set divider_delay_buffer BUFx4_ASAP7_75t_R
 # Takes the clk registers that read the AXI clock divider off its clock network
 set divider_data_buffer BUFx2_ASAP7_75t_R
-# Drives the forwarded AXI clock port
-set axi_phase_buffer BUFx8_ASAP7_75t_R
 # Hold at SS is repaired with a little in hand for the fast corner, and setup with some in
 # hand for sign-off's own extraction
 set hold_margin 10
