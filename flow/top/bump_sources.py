@@ -3,13 +3,13 @@
     python bump_sources.py DEF
 
 Each bump is a pin on every M9 strap of its net under its pad. A strap takes current over
-the pad's whole height, so each pin gives three feed points along the strap: at the pad's
-centre and 6 um to either side.
+the pad's whole height, so each pin gives a feed point every 2 um along the strap, from
+one edge of the pad to the other.
 """
 import re
 import sys
 
-STEP_UM = 6.0
+STEP_UM = 2.0
 
 text = open(sys.argv[1]).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -24,7 +24,9 @@ for block in re.split(r"\n\s*- ", pins)[1:]:
             r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", block):
         cx = (int(x) + (int(x1) + int(x2)) / 2) / units
         cy = (int(y) + (int(y1) + int(y2)) / 2) / units
-        for offset in (-STEP_UM, 0.0, STEP_UM):
+        half = (int(y2) - int(y1)) / 2 / units
+        steps = int(half / STEP_UM)
+        for offset in [STEP_UM * k for k in range(-steps, steps + 1)]:
             sources.setdefault(net.group(2), []).append((layer, cx, cy + offset))
 
 for net, points in sorted(sources.items()):

@@ -34,6 +34,11 @@ set pin_layers_vertical {M5}
 # Power
 set bump_pitch 50.0
 set bump_pad 16.0
+# M8 and M9 carry every partition's current from the bumps and are thin (0.4 ohm a square
+# on M9): straps at a 10 um pitch left the partitions' centres 2.0% down, against the top's
+# 1.6%. The kit allows them 2 um at most, so they come twice as dense instead.
+set mesh_width 1.6
+set mesh_pitch 5.0
 
 # Routing
 set signal_layers M2-M7
