@@ -133,6 +133,16 @@ memories (2,785.6 um2 of macros in every run).
      - 0
      - 3,483
      - n/a
+   * - `top 10 <top_10_top_signoff.rst>`_
+     - d4df18f
+     - top, whole sign-off (all but gate-level runs pass)
+     - +42.2
+     - 0
+     - +8.0 (shift, FF)
+     - none
+     - 0
+     - 3,538
+     - n/a
 
 Rows named top are runs of the top level with the partitions as placed blocks (from top
 08 on, the routed partition's abstract). From top 09 on, slack and hold are sign-off's on

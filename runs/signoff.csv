@@ -20,3 +20,26 @@ ldpc_channel,setup_slack_ns,0.031122
 ldpc_channel,synth_cells,26977
 ldpc_channel,timed_endpoints,30240
 ldpc_channel,wire_length_um,235778
+sardoal_ldpc,bench_codeword_cycles,1800
+sardoal_ldpc,bench_cycles,21083
+sardoal_ldpc,bench_full_end_ns,13679
+sardoal_ldpc,bench_full_start_ns,8303
+sardoal_ldpc,bench_idle_end_ns,15447
+sardoal_ldpc,bench_idle_start_ns,13947
+sardoal_ldpc,bench_iteration_cycles,176
+sardoal_ldpc,bench_latency_cycles,569
+sardoal_ldpc,bench_two_end_ns,20923
+sardoal_ldpc,bench_two_start_ns,15547
+sardoal_ldpc,cell_area_um2,3538.26
+sardoal_ldpc,core_area_um2,166408
+sardoal_ldpc,die_area_um2,173323
+sardoal_ldpc,excepted_endpoints,105
+sardoal_ldpc,exceptions,13
+sardoal_ldpc,hold_slack_ns,0.007988
+sardoal_ldpc,max_delays_ns,1.8
+sardoal_ldpc,period_ns,1
+sardoal_ldpc,power_mw,200.572
+sardoal_ldpc,setup_slack_ns,0.042229
+sardoal_ldpc,synth_cells,12978
+sardoal_ldpc,timed_endpoints,23844
+sardoal_ldpc,wire_length_um,334677
