@@ -24,7 +24,7 @@ NETLIST_SCRIPTS := scripts/netlist_reader.py scripts/scan_chains.py scripts/netl
 # Absolute paths match none of the flow's rules, so a check takes each netlist as it stands
 # and never starts a layout stage.
 CHANNEL_FINAL := $(abspath $(CHANNEL)/final.v)
-CHECK_TOP_FINAL ?= $(abspath build/top/final.v)
+CHECK_TOP_FINAL ?= $(abspath build/top/sardoal_ldpc_eco.v)
 CHECK_TOP_SYNTH ?= $(abspath build/top/synth/sardoal_ldpc.v)
 CHECK_TOP_LEVEL ?= auto
 ifneq ($(wildcard $(CHECK_TOP_FINAL)),)

@@ -12,8 +12,8 @@ BAD_INPUTS := tests/cases/power_checks/make_bad_inputs.py
 # Final views of each level
 CHANNEL_FINAL_V := $(CHANNEL)/final.v
 CHANNEL_FINAL_DEF := $(CHANNEL)/final.def
-TOP_FINAL_V ?= build/top/sardoal_ldpc_final.v
-TOP_FINAL_DEF ?= build/top/sardoal_ldpc_final.def
+TOP_FINAL_V ?= build/top/sardoal_ldpc_eco.v
+TOP_FINAL_DEF ?= build/top/sardoal_ldpc_eco.def
 CHANNEL_COPIES := u_chan0 u_chan1 u_chan2 u_chan3 u_chan4 u_chan5 u_chan6 u_chan7
 
 # Targets of the specification

@@ -1,14 +1,18 @@
 Runs
 ====
 
+Partition
+---------
+
 Each row is one run of the partition flow at the slow corner (SS, 0.63 V, 100 C)
 with 5% OCV and 30 ps of setup uncertainty. Runs 01 to 03 stopped at placement,
 so their slack, TNS and hold are the placement's own timing with ideal clocks
 (hold is repaired only after the tree), and their overflow is the placer's density
 overflow. Run 04 went on through the clock tree and routing: its slack is on
 extracted wires, its hold at the fast corner, its overflow the global router's and
-its DRC count the detailed router's. Area is the standard-cell area without the
-memories (2,785.6 um2 of macros in every run).
+its DRC count the detailed router's. From run 05 on, slack and hold are sign-off's.
+Area is the standard-cell area without the memories (2,785.6 um2 of macros in every
+run).
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +47,79 @@ memories (2,785.6 um2 of macros in every run).
      - n/a
      - 5,000
      - 53.6%
+   * - `03 <03_placement_5fc4b1e.rst>`_
+     - 5fc4b1e
+     - placement
+     - +15.4
+     - 0
+     - +19.1
+     - 0.099
+     - n/a
+     - 4,857
+     - 53.7%
+   * - `04 <04_mixture_memory_upright.rst>`_
+     - 563d603
+     - routing
+     - +18.0
+     - 0
+     - +7.0 (FF)
+     - none reported
+     - 0
+     - 5,100
+     - 55.5%
+   * - `05 <05_first_signoff.rst>`_
+     - ab21715
+     - GDS, sign-off
+     - +27.1 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - none reported
+     - 0
+     - 5,100
+     - 55.5%
+   * - `06 <06_core_spans_columns.rst>`_
+     - ab21715
+     - GDS, sign-off
+     - +31.1 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - none reported
+     - 0
+     - 5,119
+     - 55.5%
+   * - `07 <07_signoff_at_freeze.rst>`_
+     - 6d92cfe
+     - sign-off at RTL freeze
+     - +31.1 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - none reported
+     - 0
+     - 5,119
+     - 55.5%
+
+Top
+---
+
+Rows of the top level have the partitions as placed blocks (from top 08 on, the
+routed partition's abstract). From top 09 on, slack and hold are sign-off's on the
+routed top, worst over modes and corners. Area is the top's own standard-cell area
+(synthesis for top 01) and utilization is that of the spine's rows. The overflow of
+top 03 is the share of gcells that the global route could not fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - utilization of the spine
    * - `top 01 <top_01_early_constraints.rst>`_
      - 9759e2c
      - top, early sign-off
@@ -144,69 +221,17 @@ memories (2,785.6 um2 of macros in every run).
      - 3,538
      - n/a
 
-Rows named top are runs of the top level with the partitions as placed blocks (from top
-08 on, the routed partition's abstract). From top 09 on, slack and hold are sign-off's on
-the routed top, worst over modes and corners. Their
-area is the top's own standard-cell area (synthesis for top 01) and their utilization
-is that of the spine's rows; the overflow of top 03 is the share of gcells that the
-global route could not fit.
-
-   * - `03 <03_placement_5fc4b1e.rst>`_
-     - 5fc4b1e
-     - placement
-     - +15.4
-     - 0
-     - +19.1
-     - 0.099
-     - n/a
-     - 4,857
-     - 53.7%
-   * - `04 <04_mixture_memory_upright.rst>`_
-     - 563d603
-     - routing
-     - +18.0
-     - 0
-     - +7.0 (FF)
-     - none reported
-     - 0
-     - 5,100
-     - 55.5%
-   * - `05 <05_first_signoff.rst>`_
-     - ab21715
-     - GDS, sign-off
-     - +27.1 (sign-off)
-     - 0
-     - +5.5 (sign-off)
-     - none reported
-     - 0
-     - 5,100
-     - 55.5%
-   * - `06 <06_core_spans_columns.rst>`_
-     - ab21715
-     - GDS, sign-off
-     - +31.1 (sign-off)
-     - 0
-     - +8.0 (sign-off)
-     - none reported
-     - 0
-     - 5,119
-     - 55.5%
-   * - `07 <07_signoff_at_freeze.rst>`_
-     - 6d92cfe
-     - sign-off at RTL freeze
-     - +31.1 (sign-off)
-     - 0
-     - +8.0 (sign-off)
-     - none reported
-     - 0
-     - 5,119
-     - 55.5%
+Own checks
+----------
 
 The gates that stop the flow on faulty constraints were seen to fail once on a
 broken copy of the constraints (`checks <checks_seen_to_fail.rst>`_).
 
-``signoff.csv`` is the sign-off command's own record of the last recorded run
-(``signoff run signoff/ldpc_channel.toml --record``); each later run is held to it.
+Sign-off record
+---------------
+
+``signoff.csv`` is the sign-off command's own record of the recorded runs
+(``signoff run signoff/NAME.toml --record``); each later run is held to it.
 
 Figures that rest on the memories' timing are estimates: the kit gives them a
 typical view only, which the constraints derate by 10%.
