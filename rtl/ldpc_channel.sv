@@ -584,6 +584,8 @@ module ldpc_channel (
   logic [35:0] post_in_flight;
   logic        regfile_enabled;
   logic        regfile_written;
+  logic [3:0]  reset_cycles = '0;
+  logic        checks_on = 1'b0;
 
   assign regfile_enabled = post_rd_en || post_wr_en || v2c_rd_en || v2c_wr_en || chk_rd_en != 2'd0
                         || chk_wr_en != 2'd0;
@@ -603,19 +605,36 @@ module ldpc_channel (
     end
   end
 
-  idle_keeps_rams_off: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // Checks start once reset_n has been low for 8 cycles. From a random start the reset
+  // pipeline can hold a short run of zeros by chance, at most 7 flops long, while the
+  // in-flight marks and the gated registers still hold random values.
+  always_ff @(posedge clk) begin
+    if (reset_n !== 1'b0) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd15) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  idle_keeps_rams_off: assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1)
     !cfg_busy_next && !mbist_active |-> !regfile_enabled && !(mix_en && !mix_we))
     else $error("RAM enabled while the partition is idle");
 
-  cancelled_iteration_writes_nothing: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  cancelled_iteration_writes_nothing: assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1)
     cancel && !mbist_active |-> !regfile_written)
     else $error("RAM written by a cancelled iteration");
 
-  posterior_read_after_write_back: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  posterior_read_after_write_back: assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1)
     post_rd_en && !mbist_active && !cancel |-> !post_in_flight[post_rd_addr])
     else $error("posterior column %0d read before its write-back", post_rd_addr);
 
-  one_port_per_address: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || mbist_active)
+  one_port_per_address: assert property (@(posedge clk) disable iff (!checks_on || reset_n !== 1'b1 || mbist_active)
     !(post_rd_en && post_wr_en && post_rd_addr == post_wr_addr)
     && !(v2c_rd_en && v2c_wr_en && v2c_rd_addr == v2c_wr_addr)
     && !(chk_rd_en[0] && chk_wr_en[0] && chk_rd_addr[0] == chk_wr_addr[0])
