@@ -264,15 +264,18 @@ check-power-bad: $(POWER)/bad/truncated.saif $(POWER)/bad/busy_idle.power $(POWE
 # Flat timing across the levels
 #
 # The top's final netlist with every partition copy's, their parasitics (each copy's under
-# its instance path) and the top's constraints of each mode: setup and hold at SS, hold at
-# FF. Each corner and mode is a session of its own, two at a time.
+# its instance path), the top's constraints of each mode and the partitions' exceptions at
+# their ports: setup and hold at SS, hold at FF. Each corner and mode is a session of its
+# own, two at a time.
 
 FLAT_SDC_func := constraints/sardoal_ldpc.sdc
 FLAT_SDC_shift := constraints/sardoal_ldpc_shift.sdc
+FLAT_EXCEPTIONS := constraints/sardoal_ldpc_flat.sdc
 FLAT_CHECKS_SS := setup hold
 FLAT_CHECKS_FF := hold
 FLAT_RUNS := SS-func SS-shift FF-func FF-shift
-FLAT_INPUTS = $(TOP_FINAL_V) $(CHANNEL_FINAL_V) $(TOP_SPEF) $(CHANNEL_SPEF) $(MACRO_LIBS) $(FLAT_SDC_func) $(FLAT_SDC_shift)
+FLAT_INPUTS = $(TOP_FINAL_V) $(CHANNEL_FINAL_V) $(TOP_SPEF) $(CHANNEL_SPEF) $(MACRO_LIBS) $(FLAT_SDC_func) $(FLAT_SDC_shift) \
+	$(FLAT_EXCEPTIONS)
 
 # Arguments: CORNER MODE LOG [EXTRA_SDC]
 FLAT_RUN = LIBERTY="$(LIBERTY_$(1))" $(TOP_LEVEL) SPEFS="$(TOP_SPEF) $(COPY_SPEFS)" SDC=$(FLAT_SDC_$(2)) \
@@ -281,7 +284,7 @@ FLAT_RUN = LIBERTY="$(LIBERTY_$(1))" $(TOP_LEVEL) SPEFS="$(TOP_SPEF) $(COPY_SPEF
 
 $(FLAT_RUNS:%=$(POWER)/flat/%.pass): $(POWER)/flat/%.pass: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/levels.tcl
 	@rm -f $@ $(POWER)/flat/$*.rpt
-	$(call own_check,$(POWER)/flat/$*.log,$(call FLAT_RUN,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(POWER)/flat/$*.log))
+	$(call own_check,$(POWER)/flat/$*.log,$(call FLAT_RUN,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(POWER)/flat/$*.log,$(FLAT_EXCEPTIONS)))
 	@touch $@
 
 check-flat-timing: $(FLAT_INPUTS)
