@@ -97,6 +97,16 @@ run).
      - 0
      - 5,119
      - 55.5%
+   * - `08 <08_signoff_reset_gated_assertions.rst>`_
+     - db51a32
+     - sign-off after the assertion change (layout of run 06)
+     - +31.1 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - none reported
+     - 0
+     - 5,119
+     - 55.5%
 
 Top
 ---
