@@ -35,7 +35,7 @@ define stamp
 endef
 
 .PHONY: FORCE help synth floorplan scan place cts route gds picture equivalence early check-floorplan \
-	check-floorplan-bad ci ci-signoff-channel ci-signoff-top ci-flow signoff signoff-channel model-check channel clean-channel tool-versions
+	check-floorplan-bad picture-routed ci ci-signoff-channel ci-signoff-top ci-flow signoff signoff-channel model-check channel clean-channel tool-versions
 
 help:
 	@echo "targets: synth floorplan scan place cts route gds picture equivalence early check-floorplan"
@@ -108,9 +108,16 @@ gds: $(CHANNEL)/final.gds
 
 # Picture of the placed partition, kept small for the repository
 runs/ldpc_channel_placed.png: $(CHANNEL)/place.def flow/channel/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/channel/picture.tcl 2>&1 | tee $(CHANNEL)/picture.log
+	PICTURE_DEF=$< PICTURE_KIND=placed PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/channel/picture.tcl 2>&1 | tee $(CHANNEL)/picture.log
+
+runs/ldpc_channel_routed.png: $(CHANNEL)/final.def flow/channel/picture.tcl
+	PICTURE_DEF=$< PICTURE_KIND=routed PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/channel/picture.tcl 2>&1 | tee $(CHANNEL)/picture_routed.log
 
 picture: runs/ldpc_channel_placed.png
+
+picture-routed: runs/ldpc_channel_routed.png
 
 # Equivalence of the placed netlist with the RTL (scan_out removed, scan_en held low)
 $(CHANNEL)/equivalence/pass: $(CHANNEL)/place.v $(CHANNEL)/synth.v $(CHANNEL_RTL) $(EQUIV_JOB_SCRIPT)
@@ -193,3 +200,4 @@ FORCE:
 -include flow/top/top.mk
 -include flow/checks.mk
 -include flow/power.mk
+-include flow/views.mk
