@@ -2,8 +2,8 @@
 Integration notes
 =================
 
-Sardoal-LDPC is delivered as one hard block, ``sardoal_ldpc``, about
-420 x 392 um in ASAP7. It contains eight placements of the channel partition
+Sardoal-LDPC is delivered as one hard block, ``sardoal_ldpc``, 432.86 x
+400.41 um in ASAP7. It contains eight placements of the channel partition
 ``ldpc_channel`` and the shared top logic, 88 SRAM macros in all. These notes
 give what chip integration needs to place, connect, time, test and start the
 block. The ports and registers are specified in the interface specification,
@@ -34,7 +34,18 @@ Views
    * - SPEF
      - parasitics of the top and of each partition, per corner
    * - SDC
-     - functional and shift-mode constraints of both levels
+     - functional and shift-mode constraints of both levels, and the
+       partitions' own exceptions for a flat read of the top
+       (``sardoal_ldpc_flat.sdc``)
+
+``make views`` writes the netlist, GDS, LEF, Liberty, SPEF and SDC of the top to
+``build/views/sardoal_ldpc/`` and those of the partition to
+``build/views/ldpc_channel/``. The top's Liberty views are written from its
+routed layout with extracted wires, one corner in each session. They model the
+ports only and leave out exceptions given with ``-through`` or ``-to``. A flat
+read of the top with the partitions' netlists and parasitics needs the top's SDC
+of the mode and ``sardoal_ldpc_flat.sdc``, which keeps the partitions' reset
+release free of a removal check, as their own constraints do.
 
 The macros are the kit's fakeregfile_64x64, fakeregfile_128x64 and
 fakeram7_256x32, read from the kit's own views. Their Liberty views are
@@ -93,8 +104,8 @@ Power
 =====
 
 The block has one supply, VDD, and its ground, VSS. Power enters from bumps on a
-50 um grid centred on the block, VDD and VSS alternating (8 x 7 bumps at 420 x
-392 um), onto an M8 and M9 mesh with a 10 um pitch. M7 straps join the mesh to
+50 um grid centred on the block, VDD and VSS alternating (8 x 8 bumps), onto an
+M8 and M9 mesh of 1.6 um straps at a 5 um pitch. M7 straps join the mesh to
 each partition's M6 straps. The chip's bump array must line up with the block's
 M9 power pins. The block keeps its static IR drop within 2.4% at full-load power
 (3% at 1.25 times that), 1.6% from the bumps to the partition pins and 0.8%

@@ -882,9 +882,12 @@ east of the die's centre, at (270, 196) um. It carries a placement blockage and
 routing blockages on M1 to M7. With an 80 um spine a 20 um strip stays free on
 each side of it for the concentrator's buses, the clock trunk and the M7
 straps that route around it. The top routes signals on M1 to M7 and joins the
-partitions' M6 straps with M7. Power comes down an M8 and M9 mesh (10 um pitch)
-from bumps on a 50 um grid centred on the die, VDD and VSS alternating, 8 x 7
-bumps at 420 x 392 um.
+partitions' M6 straps with M7. Power comes down an M8 and M9 mesh from bumps on
+a 50 um grid centred on the die, VDD and VSS alternating, 8 x 7 bumps at 420 x
+392 um. The built top is 432.86 x 400.41 um (section Area) and holds 8 x 8 bumps.
+Its mesh has 1.6 um straps at a 5 um pitch, since the first planned pitch of
+10 um dropped 2.1% at the western partitions against the top's 1.6% (run record
+"Top run 10").
 
 Budgets
 =======

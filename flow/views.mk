@@ -40,3 +40,6 @@ $(TOP_VIEWS) &: $(TOP_FINAL_DEF) $(CHANNEL_VIEWS) $(ABSTRACT)/ldpc_channel.lef $
 	done
 
 views: $(VIEW_FILES) $(TOP_VIEWS)
+
+# make signoff writes them after the checks
+SIGNOFF_TOP_TARGETS += views

@@ -230,6 +230,16 @@ top 03 is the share of gcells that the global route could not fit.
      - 0
      - 3,538
      - n/a
+   * - `top 11 <top_11_gate_level_and_flat.rst>`_
+     - f12b7cd
+     - top, whole sign-off (open only on the partition's level)
+     - +42.2
+     - 0
+     - +8.0 (shift, FF)
+     - none
+     - 0
+     - 3,538
+     - n/a
 
 Own checks
 ----------
