@@ -118,6 +118,9 @@ Findings of the design review of the plan
      - The flow and sign-off read the macros through a run-time copy of their
        Liberty with internal and leakage power removed.
      - The partition's power report, which must show 16.6 mW of macro power.
+       Run 08 reads 16.87 mW: the specified 16.6 mW and 0.27 mW of switching
+       on the macros' read-data nets, with no internal or leakage power from
+       the views.
    * - R10
      - With a 60 um spine, the keep-out leaves two 10 um strips, each carrying
        about 270 nets, about 80% of the horizontal tracks.

@@ -42,7 +42,7 @@ records are in `runs/`, with the runs table in `runs/README.rst`.
 | two channels / full load | <= 40% | | 32.9% (26.43 of 80.41 mW) | `make check-power` |
 | no SRAM enable while idle, but AXI table writes | none | RTL assertion holds in every bench and gate-level run | as partition | benches, gate-level runs |
 | static IR drop (3% at 1.25 x full load, split 0.8% partition, 1.6% top) | 0.8% / 1.6% | 0.29% (1.8 mV) | 1.17% VDD, 1.44% VSS | sign-off |
-| power at full load (SS) | | 24.7 mW, memories 16.9 mW | 200.6 mW, of which 197.7 mW in the partitions | sign-off |
+| power at full load (SS) | | 24.7 mW; memories 16.87 mW, which is the specified 16.6 mW (R9) and 0.27 mW of switching on their read-data nets | 200.6 mW, of which 197.7 mW in the partitions | sign-off |
 | cells (plan 26,000 per partition, 15,000 top) | <= 52,000 / 30,000 | 26,988 synthesized | 12,974 synthesized | synthesis |
 | mutants caught (26 of 30, 14 of 20 control) | | 25 of 30 (16 of 20): open | 26 of 30 (17 of 20) | sign-off |
 | coverage, lines and branches | >= 90% | 100% and 99.5% | 99.2% and 98.3% | sign-off |
