@@ -78,6 +78,7 @@ does at this size; the other windows were not run. During this run the partition
 GDS and the merged top GDS were streamed again from the same DEFs by the hand-off
 views' make target, which ended while the DRC was cutting its windows from the top
 GDS. A second stream of the partition compared equal in geometry to the first
-(KLayout's layout diff), so the DRC and LVS read the same layout as a clean run
-would, provided the DRC had loaded the file before it was rewritten, which this
-record cannot show.
+(KLayout's layout diff), and a DRC run of its own on the settled top GDS
+(``signoff run signoff/sardoal_ldpc.toml --only drc -j 8``, 51 minutes) passed in
+the same way: 3 of 3 items, with the same 299,033 markers in the stock rules and
+the same sample of 361 windows.
