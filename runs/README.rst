@@ -250,6 +250,10 @@ broken copy of the constraints (`checks <checks_seen_to_fail.rst>`_).
 Sign-off record
 ---------------
 
+`Rebuild from a clean checkout <rebuild_clean_checkout.rst>`_ is ``make signoff``
+in a fresh clone of 73b5dbf. It rebuilt both layouts byte for byte and passed every
+step, with the record check at both levels.
+
 ``signoff.csv`` is the sign-off command's own record of the recorded runs
 (``signoff run signoff/NAME.toml --record``); each later run is held to it.
 
