@@ -251,8 +251,9 @@ Sign-off record
 ---------------
 
 `Rebuild from a clean checkout <rebuild_clean_checkout.rst>`_ is ``make signoff``
-in a fresh clone of 73b5dbf. It rebuilt both layouts byte for byte and passed every
-step, with the record check at both levels.
+in a fresh clone of 73b5dbf. It rebuilt both layouts byte for byte and gave the
+same verdicts (SIGNOFF OPEN at both levels), with the record check passing at both
+levels and every own check passing.
 
 ``signoff.csv`` is the sign-off command's own record of the recorded runs
 (``signoff run signoff/NAME.toml --record``); each later run is held to it.

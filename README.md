@@ -16,8 +16,8 @@ check (mutants). The top gives SIGNOFF OPEN with 28 checks passing and only the
 levels check open, which waits for the partition's own run to pass. The open
 items are listed below and in `signoff/pending`. Every project check of
 `make signoff` passes on the final layouts. `make signoff` in a clean clone of
-commit 73b5dbf rebuilt both layouts byte for byte and passed every step
-(`runs/rebuild_clean_checkout.rst`).
+commit 73b5dbf rebuilt both layouts byte for byte and gave the same verdicts,
+with every own check passing (`runs/rebuild_clean_checkout.rst`).
 
 ## Targets and results
 
