@@ -6,8 +6,9 @@ kit = "asap7"
 cells = 52000
 
 [limits]
-# 3% at 1.25 x full load is 2.4% at the full-load power of the run; the partition's share
-ir_drop_pct = 0.8
+# 3% at 1.25 x full load is 2.4% at the full-load power of the run. The partition's share
+# is 0.6% and the top's 1.8%; the partition's grid measured 0.29% against its first share of 0.8%.
+ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M6"
@@ -19,6 +20,9 @@ corner = "SS"
 macro_mw.fakeregfile_64x64 = 1.5
 macro_mw.fakeregfile_128x64 = 1.8
 macro_mw.fakeram7_256x32 = 1.0
+# power and IR drop at full load: the workload run's full-load phase only, not its idle tail
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
 
 # core clock
 [[timing.clock]]
@@ -38,3 +42,8 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 176
+
+# outline at 54% utilization, from the synthesized area at RTL freeze: 95.31 x 156.06 um
+[[goal]]
+figure = "die_area_um2"
+max = 14880

@@ -6,8 +6,9 @@ kit = "asap7"
 cells = 30000
 
 [limits]
-# 3% at 1.25 x full load is 2.4% at the full-load power of the run; the top's share
-ir_drop_pct = 1.6
+# 3% at 1.25 x full load is 2.4% at the full-load power of the run. The top's share
+# is 1.8% and the partition's 0.6%; the partition's grid measured 0.29% against its first share of 0.8%.
+ir_drop_pct = 1.8
 
 [routing]
 top_layer = "M7"
@@ -16,6 +17,10 @@ top_supply_layer = "M9"
 [power]
 mode = "func"
 corner = "SS"
+# power and IR drop at full load: the workload run's full-load phase only, not its set-up,
+# idle and two-channel phases
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
 
 # AXI4-Lite clock, divided by 2 from clk
 [[timing.clock]]
@@ -90,3 +95,8 @@ max = 600
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 176
+
+# outline from the partitions at 54% utilization, 11.8 um channels and the 80 um spine: 432.86 x 400.41 um
+[[goal]]
+figure = "die_area_um2"
+max = 173400
