@@ -181,14 +181,22 @@ ci:
 SIGNOFF_TOP_TARGETS ?=
 SIGNOFF_STEPS = signoff-channel $(SIGNOFF_TOP_TARGETS)
 
+# Each level's sign-off output is kept, so that make signoff can end with the verdict line
+# exactly as the command printed it
 signoff-channel: $(CHANNEL)/final.gds
-	signoff run signoff/ldpc_channel.toml
+	signoff run signoff/ldpc_channel.toml | tee $(CHANNEL)/signoff_run.log
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; echo "make signoff: every step passed"
+	echo "== verdicts of the sign-off command"; \
+	for log in $(CHANNEL)/signoff_run.log $(TOP)/signoff_run.log; do \
+	  verdict=$$(grep -E '^SIGNOFF ' $$log 2>/dev/null | tail -n 1 || true); \
+	  echo "$$log: $${verdict:-no verdict line: the run did not finish}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: steps that failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step ran to its end; only a SIGNOFF PASS line above is sign-off"
 
 channel: place picture
 

@@ -156,7 +156,8 @@ signoff-checks:
 	@failed=""; for step in $(SIGNOFF_CHECKS); do \
 	  echo "== $$step"; $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) CHECK_TOP_LEVEL=required $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF CHECKS FAIL:$$failed"; exit 1; fi; echo "SIGNOFF CHECKS PASS"
+	if [ -n "$$failed" ]; then echo "own simulation checks: failed:$$failed"; exit 1; fi; \
+	echo "own simulation checks: all $(words $(SIGNOFF_CHECKS)) steps as expected (the project's checks, not a sign-off verdict)"
 
 # make signoff runs them after the levels' own targets
 SIGNOFF_TOP_TARGETS += signoff-checks

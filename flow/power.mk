@@ -311,6 +311,7 @@ signoff-power-checks:
 	@failed=""; for step in $(SIGNOFF_POWER_CHECKS); do \
 	  echo "== $$step"; $(SUBMAKE) $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF POWER CHECKS FAIL:$$failed"; exit 1; fi; echo "SIGNOFF POWER CHECKS PASS"
+	if [ -n "$$failed" ]; then echo "own power and timing checks: failed:$$failed"; exit 1; fi; \
+	echo "own power and timing checks: all $(words $(SIGNOFF_POWER_CHECKS)) steps as expected (the project's checks, not a sign-off verdict)"
 
 SIGNOFF_TOP_TARGETS += signoff-power-checks
