@@ -209,3 +209,4 @@ FORCE:
 -include flow/checks.mk
 -include flow/power.mk
 -include flow/views.mk
+-include flow/drc.mk
