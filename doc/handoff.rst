@@ -1,0 +1,669 @@
+============================
+Hand-off to chip integration
+============================
+
+Sardoal-LDPC is delivered as one hard block, ``sardoal_ldpc``, in ASAP7 for a
+1.0 GHz core clock at SS (0.63 V, 100 C). It contains eight placements of the
+channel partition ``ldpc_channel``, each with its 11 SRAM macros, and the shared
+top logic in a spine between the two rows of partitions. The ports and registers
+are specified in the interface specification, the design in the specification,
+and the order in which software starts the block in the integration notes.
+
+The block is not signed off. The top's last whole sign-off (run top 11) gave
+SIGNOFF OPEN with 28 checks passing and only the levels check open, which waits
+for the partition. The partition's (run 08) gave SIGNOFF OPEN with the mutants
+check open. Section Known limitations gives the reasons.
+
+The coordinates, pin counts and supply shapes below were read from the routed
+top of run top 10 and its views. Run top 11 kept that layout, and the rebuild
+from a clean checkout of commit 73b5dbf reproduced it byte for byte. Coordinates
+are in um from the block's lower left corner.
+
+Views
+=====
+
+``make views`` writes the views of both levels into ``build/views/`` (``make
+signoff`` also writes them at its end).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - contents
+   * - ``sardoal_ldpc/sardoal_ldpc.gds``
+     - Merged layout of the top with its partitions and memories.
+   * - ``sardoal_ldpc/sardoal_ldpc.lef``
+     - Abstract of the top: outline, 972 signal pins, VDD and VSS pins on M9 at
+       the bump sites, and obstructions over the whole outline on M1 to M9.
+   * - ``sardoal_ldpc/sardoal_ldpc_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models of the top in the functional mode, written from the routed
+       top with extracted wires. The corners are SS (0.63 V, 100 C), TT (0.70 V,
+       25 C) and FF (0.77 V, 0 C).
+   * - ``sardoal_ldpc/sardoal_ldpc.v``
+     - Netlist of the top after its ECO stage, with the scan chains stitched.
+       It instantiates ``ldpc_channel`` eight times.
+   * - ``sardoal_ldpc/sardoal_ldpc.spef``
+     - Parasitics of the top's own nets.
+   * - ``sardoal_ldpc/sardoal_ldpc.sdc``, ``sardoal_ldpc_shift.sdc``
+     - Constraints of the top in the modes ``func`` and ``shift``.
+   * - ``ldpc_channel/ldpc_channel.gds``
+     - Layout of the routed partition with its memories.
+   * - ``ldpc_channel/ldpc_channel.lef``
+     - Abstract of the partition, the one the top was built on.
+   * - ``ldpc_channel/ldpc_channel_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models of the partition at the same corners.
+   * - ``ldpc_channel/ldpc_channel.v``
+     - Netlist of the routed partition, with its four scan chains.
+   * - ``ldpc_channel/ldpc_channel.spef``
+     - Parasitics of the routed partition.
+   * - ``ldpc_channel/ldpc_channel.sdc``, ``ldpc_channel_shift.sdc``
+     - Constraints of the partition in both modes.
+
+The top's folder also holds ``sardoal_ldpc_views.sdc``, the functional
+constraints without ``set_driving_cell`` from which the timing models were
+written, and the log of each corner's session. Each level's SPEF comes from one
+extraction with the kit's only set of RC rules, so one file serves every corner.
+The memories' views are the kit's, with Liberty copies at
+``build/channel/lib/`` from which the placeholder power has been removed.
+
+To time the block flat, read the top's netlist with the partition's, the top's
+SPEF, the partition's SPEF under each instance ``u_chan0`` to ``u_chan7``, the
+top's SDC of the mode and ``constraints/sardoal_ldpc_flat.sdc``. The last file is
+not copied into ``build/views/``. It keeps each partition's reset release free of
+a hold and removal check, as the partition's own constraints do.
+
+Floorplan
+=========
+
+The outline is 432.864 x 400.41 um. The partitions are 95.31 x 156.06 um and
+stand in two rows of four at a pitch of 107.136 um, which leaves plain channels
+of 11.826 um between neighbours. The north row is placed R0 and the south row MX,
+so every partition has its sense pins towards the die edge and its other pins
+towards the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - instances
+     - orientation
+     - lower left corners
+   * - ``u_chan0`` to ``u_chan3``
+     - R0
+     - x = 7.776, 114.912, 222.048, 329.184, y = 240.3
+   * - ``u_chan4`` to ``u_chan7``
+     - MX
+     - same x, y = 4.05
+
+The spine runs from y = 160.11 to 240.3 um and holds the top's own cells. The
+strips between the partitions and the north and south edges hold only the sense
+ports' buffers and hold cells.
+
+The keep-out for the controller's process and thermal monitor is 40 x 40 um, from
+(256.432, 180.205) to (296.432, 220.205), on the spine's centre line 60 um east
+of the block's centre. It carries a placement blockage and routing blockages on
+M1 to M7, and the layout has no cell and no M1 to M7 shape inside it. The block's
+M8 and M9 supply straps pass over it. Note that the LEF obstructs the whole
+outline, the keep-out included, so the monitor must be placed from these
+coordinates.
+
+Pins
+====
+
+Every signal pin lies on the die edge, at least two routing tracks from the
+next. Each sense pin stands straight in front of the partition pin that it
+feeds, on the same layer. On the west and east edges the groups are interleaved,
+so their order should be read from the LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 18 30 34
+
+   * - edge
+     - pins
+     - layers
+     - position
+     - groups
+   * - north
+     - 264
+     - M5
+     - 66 per channel, from x = 19.88 to 39.08 for channel 0 and 107.136 um
+       further for each next channel
+     - sense ports of channels 0 to 3 (``sns<k>_valid``, ``_ready``, ``_cells``,
+       ``_bin``, ``_tag``, ``_attempt``)
+   * - south
+     - 264
+     - M5
+     - as the north edge, channels 4 to 7 below channels 0 to 3
+     - sense ports of channels 4 to 7
+   * - west
+     - 405
+     - M4 (235), M6 (170)
+     - y = 162.13 to 238.24, within the spine
+     - host bus (271 pins), AXI4-Lite (114) and ``axi_phase``, retry requests
+       (16), ``clk``, ``rst_n`` and ``rst_axi_n``
+   * - east
+     - 39
+     - M4 (24), M6 (15)
+     - y = 162.13 to 238.29, within the spine
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``scan_mode``,
+       ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``
+
+Power
+=====
+
+The block has one supply, VDD, and its ground, VSS. Power enters only from bumps
+above the block, 8 x 8 of them on a 50 um grid centred on the outline. Bump (i, j)
+for i, j = 0 to 7 has its centre at x = 41.432 + 50i and y = 25.205 + 50j, and is
+VDD where i + j is even and VSS where it is odd, so the lower left bump is VDD.
+The kit has no bump or redistribution layer, so each 16 x 16 um bump pad is
+represented by the pieces of its net's M9 straps under it. These are the LEF's
+power pins (128 shapes of VDD, 96 of VSS), and the chip's bumps must land on
+them.
+
+The bumps feed a mesh of 1.6 um straps on M9 (vertical) and M8 (horizontal),
+each net at a 5 um pitch, VDD and VSS alternating 2.5 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - layer
+     - VDD strap centres
+     - VSS strap centres
+   * - M9
+     - x = 9.776 + 5n, to x = 419.776
+     - x = 12.276 + 5n, to x = 422.276
+   * - M8
+     - y = 2.54 + 5n, to y = 397.54
+     - y = 5.04 + 5n, to y = 395.04
+
+M7 straps of 0.544 um, each net at a 10.8 um pitch, join the mesh to the
+partitions' M6 supply straps and to the spine's M5 and M6 straps and M1 and M2
+rails. The M8 and M9 straps run to the outline, but the block is meant to be fed
+through its bumps alone. The LEF obstructs M8 and M9 over the whole block, so the
+chip's own mesh stops at the outline. A chip mesh with the same pitch and
+offsets would abut the block's straps in the merged layout, but the LEF has no
+pins there and no such join was checked.
+
+The specification's limit on static drop, 3% per rail at 1.25 times full-load
+power, is 2.4% at full-load power. The locked sign-off limits share it as 1.8%
+from the bumps to the partition pins and 0.6% inside a partition. Sign-off takes
+each bump's M9 shapes as an ideal source, so any drop in the chip up to the
+bumps comes on top of the block's figures.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 12 12 38
+
+   * - clock
+     - source
+     - func
+     - shift
+     - notes
+   * - ``clk``
+     - port ``clk``, west edge
+     - 1.0 ns
+     - 10 ns
+     - Must run while ``rst_n`` is asserted. In shift it reaches only the AXI
+       clock divider.
+   * - ``axi_clk``
+     - ``clk`` divided by 2 inside the block
+     - 2.0 ns
+     - replaced by ``tck``
+     - Synchronous to ``clk``, forwarded on ``axi_phase``. The AXI4-Lite master
+       samples and drives on the rising edge of ``axi_phase``. Both stop while
+       ``rst_n`` and ``rst_axi_n`` are asserted together.
+   * - ``tck``
+     - port ``tck``, east edge
+     - 10 ns
+     - 10 ns
+     - Asynchronous to ``clk``. In shift it clocks every register. It may be
+       parked while the TAP is unused.
+
+Every clock has 30 ps of setup and 10 ps of hold uncertainty, with derates of 5%
+on cells and nets. The crossings between ``tck`` and the core clocks pass through
+two-flop synchronizers, and the constraints bound their spread to one ``clk``
+period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 12 34
+
+   * - mode
+     - constraints
+     - ``scan_mode``
+     - ``scan_en``
+     - use
+   * - func
+     - ``sardoal_ldpc.sdc``
+     - 0
+     - 0
+     - mission mode, with ``scan_mode`` and ``scan_en`` tied to 0
+   * - shift
+     - ``sardoal_ldpc_shift.sdc``
+     - 1
+     - 1
+     - scan shift at up to 100 MHz on ``tck``
+
+Scan capture runs with ``scan_mode`` at 1 and ``scan_en`` at 0, also on ``tck``.
+
+Resets
+======
+
+The three resets are active low. Each asserts asynchronously and is released
+through reset synchronizers inside the block, so the chip need not time the
+release against a clock. The constraints keep only a bound of 800 ps on each
+reset's way from its port to its synchronizers, and the timing models show that
+bound as a setup arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 30 42
+
+   * - reset
+     - domain
+     - minimum length
+     - notes
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles
+     - ``clk`` must run throughout, because the block's registers take the
+       reset on clock edges.
+   * - ``rst_axi_n``
+     - ``axi_clk``
+     - 16 ``clk`` cycles (8 ``axi_clk`` cycles)
+     - May be released with ``rst_n`` or in either order.
+   * - ``trst_n``
+     - ``tck``
+     - 2 ``tck`` cycles (20 ns)
+     - May stay low, with ``tck`` parked, for as long as the TAP is unused.
+
+The specification derives each length (section Minimum reset lengths) and gives
+the power-up order (section Power-up order). What the ports show during each
+reset is given in the interface specification, section Resets at the ports.
+
+Port budgets
+============
+
+The block assumes the delays below outside it. They count from the mean arrival
+of the clock at the block's registers, so the clock tree inside the block is part
+of the timing models' arcs. Every timed port has a minimum delay of 0, and every
+input is driven by a BUFx4_ASAP7_75t_R.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - ports (func)
+     - clock
+     - input delay
+     - output delay
+     - load
+   * - ``sns<k>_valid``, ``_cells``, ``_bin``, ``_tag``, ``_attempt``
+     - ``clk``
+     - 400 ps
+     -
+     -
+   * - ``sns<k>_ready``
+     - ``clk``
+     -
+     - 400 ps
+     - 4 fF
+   * - ``host_ready``
+     - ``clk``
+     - 550 ps
+     -
+     -
+   * - ``host_valid``, ``_data``, ``_chan``, ``_tag``, ``_status``, ``_last``
+     - ``clk``
+     -
+     - 550 ps
+     - 10 fF
+   * - ``rty_ready``
+     - ``clk``
+     - 500 ps
+     -
+     -
+   * - ``rty_valid``, ``_chan``, ``_tag``, ``_attempt``, ``_shift``
+     - ``clk``
+     -
+     - 500 ps
+     - 5 fF
+   * - AXI4-Lite inputs
+     - ``axi_clk``
+     - 900 ps
+     -
+     -
+   * - AXI4-Lite outputs
+     - ``axi_clk``
+     -
+     - 900 ps
+     - 5 fF
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - 2,000 ps
+     -
+     -
+   * - ``tdo``
+     - ``tck``
+     -
+     - 2,000 ps
+     - 5 fF
+   * - ``scan_in[15:0]``
+     - ``clk``
+     - 100 ps
+     -
+     -
+   * - ``scan_out[15:0]``
+     - ``clk``
+     -
+     - 100 ps
+     - 5 fF
+   * - ``rst_n``, ``rst_axi_n``, ``trst_n``
+     - none
+     - 800 ps bound
+     -
+     -
+   * - ``clk``, ``tck``, ``scan_mode``, ``scan_en``
+     - none
+     - driver only
+     -
+     -
+
+In the shift mode the tester drives and samples every port around ``tck``, with
+2,000 ps outside (a fifth of the period) in each direction. ``axi_phase``
+carries ``tck`` then and is not timed as data.
+
+Test
+====
+
+Scan chains
+-----------
+
+The block is full scan, with 16 chains from ``scan_in[k]`` to ``scan_out[k]``.
+Chain k runs through two of the four chains of partition ``u_chan<k/2>`` (its
+chains 0 and 1 for even k, 2 and 3 for odd k) and then through a band of 303 or
+304 of the top's flops. To shift, set ``scan_mode`` and ``scan_en`` to 1 and
+clock ``tck`` at up to 100 MHz. ``tck`` then replaces ``clk`` and ``axi_clk``
+inside the block, and every clock gate is open. The reset synchronizers, the TAP
+and the AXI divider's phase flop are off the chains, so ``rst_n``, ``rst_axi_n``
+and ``trst_n`` must be held high during a scan test. In the table, a chain that
+inverts gives out the complement of the bit shifted in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - chain
+     - partition
+     - flops
+     - inverts
+   * - 0
+     - ``u_chan0``
+     - 3,561
+     - yes
+   * - 1
+     - ``u_chan0``
+     - 3,562
+     - no
+   * - 2
+     - ``u_chan1``
+     - 3,561
+     - yes
+   * - 3
+     - ``u_chan1``
+     - 3,563
+     - yes
+   * - 4
+     - ``u_chan2``
+     - 3,561
+     - yes
+   * - 5
+     - ``u_chan2``
+     - 3,562
+     - no
+   * - 6
+     - ``u_chan3``
+     - 3,561
+     - yes
+   * - 7
+     - ``u_chan3``
+     - 3,563
+     - yes
+   * - 8
+     - ``u_chan4``
+     - 3,562
+     - no
+   * - 9
+     - ``u_chan4``
+     - 3,562
+     - no
+   * - 10
+     - ``u_chan5``
+     - 3,561
+     - yes
+   * - 11
+     - ``u_chan5``
+     - 3,563
+     - yes
+   * - 12
+     - ``u_chan6``
+     - 3,562
+     - no
+   * - 13
+     - ``u_chan6``
+     - 3,562
+     - no
+   * - 14
+     - ``u_chan7``
+     - 3,561
+     - yes
+   * - 15
+     - ``u_chan7``
+     - 3,563
+     - yes
+
+The lengths and inversions are those that the scan shift check traced and shifted
+on the final netlist in run top 11.
+
+MBIST
+-----
+
+The MBIST controller runs March C- on all 88 macros at once, and can be reached
+from AXI4-Lite or from the TAP. The steps of a run, with what software must do
+before and after it, are given in the integration notes (section MBIST), and the
+registers' addresses and fields in the interface specification (sections
+Register map and MBIST control).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - access
+     - start
+     - status and result
+   * - AXI4-Lite
+     - a write of 1 to bit 0 of MBIST_CTRL
+     - MBIST_CTRL (running, done, refused, pass) and MBIST_FAIL (one bit per
+       partition)
+   * - TAP
+     - instruction MBIST_START, then Update-DR with 1
+     - instruction MBIST_STATUS, which captures the same four bits and
+       MBIST_FAIL
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 and has no boundary register. ``tdo`` changes on the
+falling edge of ``tck``. It has no output enable and drives 0 outside the
+Shift-IR and Shift-DR states, so where several TAPs share the chip's test port,
+the block's ``tdo`` is chained or multiplexed, never wired onto a shared line.
+The codes, capture values and register lengths are given in the interface
+specification, section Test access port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - instruction
+     - use at integration
+   * - IDCODE
+     - Selected in Test-Logic-Reset. Identifies the block. Its manufacturer
+       field is 0 in the delivered layout (see Known limitations).
+   * - MBIST_START
+     - Starts an MBIST run.
+   * - MBIST_STATUS
+     - Reads the run's status and the fail bit of each partition.
+   * - BYPASS
+     - Selected by every other code. A one-bit register for a chain of TAPs.
+
+Known limitations
+=================
+
+Open check. The one open row of the pending list is the partition's mutants
+check. The benches catch 25 of the 30 drawn mutants (16 of 20 in control logic),
+and 26 are needed. None of the five survivors can be seen at the partition's
+ports. Each changes something that another part of the logic undoes or that no
+output shows: the writes of a cancelled iteration, which the next pipeline stage
+cancels again, a RAM read enable, a syndrome bit that is flipped an even number
+of times, a busy term that the outstanding-word count already covers, and a bit
+of a comparison with 63 that the upper bits decide. The design is not changed
+for them. The top's levels check stays open
+for as long as the partition's sign-off is.
+
+Memories. The kit gives the memories a typical timing view only, and the same
+view serves at SS and FF. The partition's constraints derate the memories by 10%,
+early and late, in place of the 5% on other cells, and every timing figure that
+passes through a memory is an estimate. The views' power figures are
+placeholders, so power is computed with 1.5 mW per 64 x 64, 1.8 mW per 128 x 64
+and 1.0 mW per 256 x 32 macro. The kit has no layout of the memories either. The
+GDS holds a drawn abstract of each (its pins with their labels and its supply
+rails, cut back 40 nm from the pins of the 256 x 32 memory), and DRC and LVS ran
+on those abstracts.
+
+DRC windows. At the top's size the sign-off command runs the deck on a drawn
+sample of windows. Run top 11 covered 361 of the top's 1,804 windows and found
+no marker outside the rules that a stock block also breaks (299,033 markers in
+those rules). No recorded run has checked the other 1,443 windows, and nothing is
+known of them yet. The partition's records give a sample of 36 of its 160
+windows (run 05) and do not give the number for the present layout.
+
+Power and IR drop. Run top 11 and run 08 predate the present limits, which judge
+power and IR drop over the full-load phase of the workload run alone and set the
+IR shares of section Power. Those runs averaged power over the whole workload
+run, its idle and two-channel phases included, so their power and drop figures
+are below those of full load. They were judged against the earlier shares of
+1.6% at the top and 0.8% in the partition.
+
+Timing models. The Liberty views model the functional mode only, and leave out
+exceptions given with ``-through`` or ``-to``, which can make them tighter than
+the block. They time the AXI4-Lite ports against every rising edge of ``clk``,
+so a chip timer that reads them checks these ports within 1.0 ns unless it is
+told otherwise, where the block gives them 2.0 ns. ``axi_phase`` has no arc from
+``clk``. The AXI4-Lite interface is therefore best timed from the netlists, SPEF
+and SDC. The area in the views is the cells' area, not the outline's (66,319 um2
+at the top and 7,848 um2 in the partition, in the views written during run
+top 11).
+
+Flat read. ``sardoal_ldpc_flat.sdc`` does not carry the partition's 10% derate on
+the memories, so the flat timing of run top 11 took the top's 5% for them. Every
+partition port is registered, so no path between the levels passes a memory, but
+a flat read's figures for paths inside a partition through a memory are less
+pessimistic than the partition's own.
+
+Constraints. Both levels' SDC files source the sign-off command's helper
+(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which counts the port
+budgets from the mean clock arrival at the registers. A tool outside this
+installation needs that helper, or must give the same reference itself.
+
+Scan capture. Sign-off times the shift mode with ``scan_en`` held at 1. Capture
+on ``tck`` (``scan_mode`` 1, ``scan_en`` 0) was timed and repaired only by the
+layout flow, which leaves ``scan_en`` free in that mode.
+
+IDCODE. The manufacturer field of the IDCODE is 0. It is set by a parameter of
+the TAP's RTL, so the chip's own code needs a rebuild of the block or an ECO.
+
+Figures
+=======
+
+Each figure names the run that made it and the commit that the runs table
+(Runs, sections Partition and Top) gives for that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 14 16
+
+   * - figure
+     - value
+     - run
+     - commit
+   * - sign-off, top
+     - SIGNOFF OPEN, 28 checks pass, levels open
+     - top 11
+     - f12b7cd
+   * - sign-off, partition
+     - SIGNOFF OPEN, 27 checks pass, mutants open
+     - 08
+     - db51a32
+   * - setup slack, top (worst mode and corner)
+     - +42.2 ps (func, SS)
+     - top 11
+     - f12b7cd
+   * - hold slack, top
+     - +8.0 ps (shift, FF)
+     - top 11
+     - f12b7cd
+   * - setup and hold slack, partition
+     - +31.1 ps and +8.0 ps
+     - 08
+     - db51a32
+   * - flat timing, setup
+     - +42.2 ps (SS, func)
+     - top 11
+     - f12b7cd
+   * - flat timing, hold
+     - +17.4 ps (SS, func), +43.7 ps (SS, shift), +8.9 ps (FF, func),
+       +15.9 ps (FF, shift)
+     - top 11
+     - f12b7cd
+   * - static IR drop, top
+     - 1.17% (VDD), 1.44% (VSS)
+     - top 11
+     - f12b7cd
+   * - static IR drop, partition
+     - 0.29%
+     - 07
+     - 6d92cfe
+   * - power at SS, top
+     - 200.6 mW, of which 197.7 mW in the partitions
+     - top 11
+     - f12b7cd
+   * - power at SS, partition
+     - 24.7 mW
+     - 08
+     - db51a32
+   * - DRC, top
+     - 361 of 1,804 windows, no marker beyond the stock rules
+     - top 11
+     - f12b7cd
+   * - gate-level runs, top
+     - 20 of 20 pass
+     - top 11
+     - f12b7cd
+   * - scan shift, final netlist of the top
+     - 16 chains of 3,561 to 3,563 flops pass
+     - top 11
+     - f12b7cd
+   * - MBIST, final netlist of the top
+     - 88 macros pass, a planted fault is seen
+     - top 11
+     - f12b7cd
+   * - mutants caught, partition
+     - 25 of 30 (16 of 20 in control)
+     - 08
+     - db51a32
