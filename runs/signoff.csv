@@ -15,7 +15,7 @@ ldpc_channel,exceptions,7
 ldpc_channel,hold_slack_ns,0.00801
 ldpc_channel,max_delays_ns,1
 ldpc_channel,period_ns,1
-ldpc_channel,power_mw,24.7095
+ldpc_channel,power_mw,26.9505
 ldpc_channel,setup_slack_ns,0.031122
 ldpc_channel,synth_cells,26977
 ldpc_channel,timed_endpoints,30240
