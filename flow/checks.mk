@@ -52,7 +52,8 @@ define check_sources
 endef
 
 .PHONY: check-scan check-scan-channel check-scan-top check-scan-bad check-reset-x check-reset-x-channel \
-	check-reset-x-top check-reset-x-bad check-mbist check-mbist-channel check-mbist-top check-mbist-bad \
+	check-reset-x-top check-reset-x-bad check-mbist check-mbist-channel check-mbist-top check-mbist-top-tap \
+	check-mbist-bad \
 	signoff-checks
 
 $(CELL_FLAVOURS): $(CELL_MODELS) scripts/cell_flavours.py
@@ -133,9 +134,16 @@ check-mbist-top: $(CHECK_TOP_NETLIST) $(CHANNEL_FINAL) $(CELL_FLAVOURS) $(MACRO_
 	$(CHECK_RUN) pass $(CHECKS)/mbist_top.log 'MBIST PASS' -- \
 	  $(call CHECK_SIM,$(CHECKS)/mbist_top.list,mbist_top_tb,$(CHECK_BENCHES),)
 
-check-mbist: check-mbist-channel check-mbist-top
+check-mbist-top-tap: $(CHECK_TOP_NETLIST) $(CHANNEL_FINAL) $(CELL_FLAVOURS) $(MACRO_MODELS)
+	@echo "check-mbist: top from its $(CHECK_TOP_KIND) netlist $(CHECK_TOP_NETLIST), started from the TAP"
+	$(call check_sources,$(CHECKS)/mbist_top_tap.list,$(CHECK_TOP_NETLIST) $(CHANNEL_FINAL),$(MACRO_MODELS),mbist_top_tb)
+	$(CHECK_RUN) pass $(CHECKS)/mbist_top_tap.log 'MBIST PASS: .* started from the TAP' -- \
+	  $(call CHECK_SIM,$(CHECKS)/mbist_top_tap.list,mbist_top_tb,$(CHECK_BENCHES),+start=tap)
 
-# Bad input: one cell of u_v2c1 stuck at 0, in the partition alone and in partition 5 of the top
+check-mbist: check-mbist-channel check-mbist-top check-mbist-top-tap
+
+# Bad input: one cell of u_v2c1 stuck at 0, in the partition alone and in partition 5 of the top,
+# started from AXI and from the TAP
 check-mbist-bad: $(CHECK_TOP_NETLIST) $(CHANNEL_FINAL) $(CELL_FLAVOURS) $(FAULTY_MACRO_MODELS)
 	$(call check_sources,$(CHECKS)/mbist_channel_bad.list,$(CHANNEL_FINAL),$(FAULTY_MACRO_MODELS),mbist_channel_tb)
 	$(CHECK_RUN) fail $(CHECKS)/mbist_channel_bad.log 'MBIST FAIL: mbist_fail 1' -- \
@@ -146,6 +154,9 @@ check-mbist-bad: $(CHECK_TOP_NETLIST) $(CHANNEL_FINAL) $(CELL_FLAVOURS) $(FAULTY
 	$(CHECK_RUN) fail $(CHECKS)/mbist_top_bad.log 'MBIST FAIL: partitions failing: $(STUCK_PARTITION)$$' -- \
 	  $(call CHECK_SIM,$(CHECKS)/mbist_top_bad.list,mbist_top_tb,$(CHECK_BENCHES),\
 	    +stuck_macro=u_chan$(STUCK_PARTITION).u_v2c1.u_macro $(STUCK_FAULT) +expect_fail=$(STUCK_PARTITION))
+	$(CHECK_RUN) fail $(CHECKS)/mbist_top_tap_bad.log 'MBIST FAIL: partitions failing: $(STUCK_PARTITION)$$' -- \
+	  $(call CHECK_SIM,$(CHECKS)/mbist_top_bad.list,mbist_top_tb,$(CHECK_BENCHES),\
+	    +stuck_macro=u_chan$(STUCK_PARTITION).u_v2c1.u_macro $(STUCK_FAULT) +expect_fail=$(STUCK_PARTITION) +start=tap)
 
 # Every check and its bad input, the top's final netlist required; every step runs, so that
 # one failure does not hide the next
