@@ -167,7 +167,8 @@ top_HARNESS := power_harness_top
 top_WINDOWS := full idle two
 top_LIMITS := idle=$(IDLE_MAX_PCT) two=$(TWO_CHANNEL_MAX_PCT)
 top_MEMORY_MW := $(partitions_MEMORY_MW)
-top_POWER = $(TOP_LEVEL) SDC=constraints/sardoal_ldpc.sdc SPEFS="$(TOP_SPEF) $(COPY_SPEFS)"
+top_POWER = $(TOP_LEVEL) SDC=constraints/sardoal_ldpc.sdc SPEFS="$(TOP_SPEF) $(COPY_SPEFS)" \
+	PARTITIONS="$(CHANNEL_COPIES)"
 
 $(POWER_CELL_FLAVOURS): $(POWER_CELL_MODELS) scripts/cell_flavours.py
 	@mkdir -p $(@D)

@@ -9,7 +9,9 @@ limit, and the reference, must be in them exactly once.
 import sys
 
 FIELDS = ("ns", "copies", "standard_cells_mw", "sequential_mw", "combinational_mw", "clock_mw",
-          "leakage_mw", "memories_mw", "memory_nets_mw", "annotated_pct")
+          "leakage_mw", "internal_mw", "switching_mw", "memories_mw", "memory_nets_mw", "annotated_pct")
+# written for a level that holds partitions
+PARTITION_FIELDS = ("partitions", "partitions_mw")
 
 
 def fail(message):
@@ -28,11 +30,11 @@ def read_figures(paths):
         if not lines:
             fail(f"{path} is empty")
         for words in lines:
-            if len(words) != 2 + 2 * len(FIELDS) or words[0] != "window":
+            if len(words) % 2 or len(words) < 2 + 2 * len(FIELDS) or words[0] != "window":
                 fail(f"{path}: cannot parse '{' '.join(words)[:80]}'")
             name = words[1]
             values = dict(zip(words[2::2], words[3::2]))
-            if tuple(values) != FIELDS:
+            if tuple(values) not in (FIELDS, FIELDS + PARTITION_FIELDS):
                 fail(f"{path}: window {name} has fields {' '.join(values)}")
             try:
                 values = {key: float(value) for key, value in values.items()}
