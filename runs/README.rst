@@ -107,6 +107,16 @@ run).
      - 0
      - 5,119
      - 55.5%
+   * - `09 <09_full_load_limits.rst>`_
+     - db51a32
+     - sign-off with power and IR drop over the full-load phase (layout of run 06)
+     - +31.1 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - none reported
+     - 0
+     - 5,119
+     - 55.5%
 
 Top
 ---
@@ -238,6 +248,16 @@ top 03 is the share of gcells that the global route could not fit.
      - +8.0 (shift, FF)
      - none
      - 0
+     - 3,538
+     - n/a
+   * - `top 12 <09_full_load_limits.rst>`_
+     - f12b7cd
+     - top, power and IR drop over the full-load phase (layout of top 11)
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
      - 3,538
      - n/a
 
