@@ -118,9 +118,10 @@ Findings of the design review of the plan
      - The flow and sign-off read the macros through a run-time copy of their
        Liberty with internal and leakage power removed.
      - The partition's power report, which must show 16.6 mW of macro power.
-       Run 08 reads 16.87 mW: the specified 16.6 mW and 0.27 mW of switching
-       on the macros' read-data nets, with no internal or leakage power from
-       the views.
+       Run 09, over the full-load phase, reads 16.96 mW: the specified 16.6 mW
+       and 0.36 mW of switching on the macros' read-data nets, with no internal
+       or leakage power from the views. The partition's grid then drops 0.29%
+       against its share of 0.6%, and the top's 1.57% against 1.8% (run top 12).
    * - R10
      - With a 60 um spine, the keep-out leaves two 10 um strips, each carrying
        about 270 nets, about 80% of the horizontal tracks.

@@ -886,8 +886,8 @@ partitions' M6 straps with M7. Power comes down an M8 and M9 mesh from bumps on
 a 50 um grid centred on the die, VDD and VSS alternating, 8 x 7 bumps at 420 x
 392 um. The built top is 432.86 x 400.41 um (section Area) and holds 8 x 8 bumps.
 Its mesh has 1.6 um straps at a 5 um pitch, since the first planned pitch of
-10 um dropped 2.1% at the western partitions against the top's 1.6% (run record
-"Top run 10").
+10 um dropped 2.1% at the western partitions against the top's share of 1.6% at
+the time (run record "Top run 10").
 
 Budgets
 =======
@@ -961,10 +961,28 @@ IR drop
 -------
 
 The limit is 3% per rail at 1.25 times full-load power, which is 2.4% at the
-full-load power that sign-off computes. The drops of the two levels add, so the
-top takes 1.6% (bumps to the partition pins) and each partition 0.8% (its pins
-to its cells). Each partition is judged at its own full-load power, with the
+full-load power that sign-off computes over the workload's full-load phase. The
+drops of the two levels add. The first split gave the top 1.6% (bumps to the
+partition pins) and each partition 0.8% (its pins to its cells). The partition's
+grid measured 0.29%, so the split is now 1.8% for the top and 0.6% for each
+partition. Each partition is judged at its own full-load power, with the
 requirements' macro powers in place of the views' placeholders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured at full load (run 09, run top 12)
+   * - top, bumps to partition pins
+     - 1.8%
+     - 1.27% VDD, 1.57% VSS
+   * - partition, pins to cells
+     - 0.6%
+     - 0.29% VDD, 0.29% VSS
+   * - together
+     - 2.4%
+     - 1.86%
 
 Power
 -----
