@@ -267,6 +267,10 @@ Own checks
 The gates that stop the flow on faulty constraints were seen to fail once on a
 broken copy of the constraints (`checks <checks_seen_to_fail.rst>`_).
 
+The `MBIST netlist simulation <mbist_netlist.rst>`_ runs March C- on the final
+netlists of both levels, started from AXI and from the TAP, and fails a planted
+stuck-at cell from both.
+
 Sign-off record
 ---------------
 
