@@ -262,6 +262,33 @@ check-power-bad: $(POWER)/bad/truncated.saif $(POWER)/bad/busy_idle.power $(POWE
 	  MIN_ANNOTATED_PCT=$(MIN_ANNOTATED_PCT) POWER_REPORT=$(POWER)/bad/truncated.power \
 	  $(STA_RUN) scripts/power_windows.tcl,^FAIL power: .*truncated)
 
+# Power report: the figures tables of doc/power.rst, from the windows' power files and the
+# sign-off command's power checks on the same layouts
+
+POWER_REPORT_OUT := doc/power_figures.inc
+SIGNOFF_POWER_REPORTS ?= build/signoff/ch_fullload/report.json build/signoff/top_fullload/report.json \
+	build/signoff/ldpc_channel/report.json
+POWER_REPORT_RUN = $(PYTHON) scripts/power_report.py $(1) $(POWER) $(CHANNEL_FINAL_DEF) $(TOP_FINAL_DEF) $(2)
+
+.PHONY: power-report power-report-bad
+
+power-report:
+	$(call own_check,$(POWER)/power_report.log,$(call POWER_REPORT_RUN,$(POWER_REPORT_OUT),$(SIGNOFF_POWER_REPORTS)))
+
+# Bad inputs: the top's full-load figures cut short, and a sign-off report that is not there.
+# They are copied from the power files as they stand, without a rule that could rerun them.
+power-report-bad:
+	@rm -rf $(POWER)/bad/report $(POWER)/bad/report.inc
+	@mkdir -p $(POWER)/bad/report/channel $(POWER)/bad/report/top
+	cp $(POWER)/channel/windows.txt $(POWER)/channel/full.power $(POWER)/channel/idle.power $(POWER)/bad/report/channel/
+	cp $(POWER)/top/windows.txt $(POWER)/top/idle.power $(POWER)/top/two.power $(POWER)/bad/report/top/
+	head -c 90 $(POWER)/top/full.power > $(POWER)/bad/report/top/full.power
+	$(call own_check_bad,$(POWER)/power_report_bad_truncated.log,$(PYTHON) scripts/power_report.py \
+	  $(POWER)/bad/report.inc $(POWER)/bad/report $(CHANNEL_FINAL_DEF) $(TOP_FINAL_DEF) $(SIGNOFF_POWER_REPORTS),^FAIL power report: .*full.power: (cannot parse|fields))
+	$(call own_check_bad,$(POWER)/power_report_bad_missing.log,$(call POWER_REPORT_RUN,$(POWER)/bad/report.inc,\
+	  $(SIGNOFF_POWER_REPORTS) build/signoff/missing/report.json),^FAIL power report: cannot read build/signoff/missing/report.json)
+	@test ! -e $(POWER)/bad/report.inc || { echo "CHECK FAIL: a failed report left $(POWER)/bad/report.inc"; exit 1; }
+
 # Flat timing across the levels
 #
 # The top's final netlist with every partition copy's, their parasitics (each copy's under
