@@ -49,7 +49,8 @@
       "+test=tables",
       "+test=iterlimit",
       "+test=resets",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=onecheck"
     ]
   },
   "spec": "doc/specification.rst",

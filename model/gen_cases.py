@@ -10,7 +10,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import ldpc_model  # noqa: E402
-from ldpc_code import COLUMNS, INFO_COLUMNS, K, Encoder  # noqa: E402
+from ldpc_code import COLUMNS, INFO_COLUMNS, LAYERS, SHIFTS, K, Z, Encoder  # noqa: E402
 from ldpc_model import (ADDR_ITER_LIMIT, ADDR_MIX, ADDR_OFFSET, ADDR_REF, ADDR_RETRY_LIMIT,  # noqa: E402
                         ATTEMPTS, CELLS_PER_BEAT, DELIVERED, NOTICE, REFERENCES, STATES, UNCORRECTABLE,
                         ReadRecord, Settings, check_case_set, process_read, reset_reference)
@@ -311,6 +311,58 @@ def strong_set():
     return config, codewords
 
 
+# single unsatisfied checks
+
+def check_visible(settings, read, check):
+    """True if the read decodes otherwise when `check` is left out of the syndrome."""
+    layer, row = divmod(check, Z)
+    full = ldpc_model.syndrome
+
+    def partial(posterior, shifts=SHIFTS):
+        syndrome = full(posterior, shifts)
+        syndrome[layer, row] = 0
+        return syndrome
+
+    ldpc_model.syndrome = partial
+    try:
+        result = process_read(settings, read.beats, read.record.drift_bin, read.record.attempt)
+    finally:
+        ldpc_model.syndrome = full
+    expected = (read.record.iterations, read.record.outcome, read.words)
+    return (result.iterations, result.outcome, result.words) != expected
+
+
+def one_check_set():
+    """For every parity check, a strong read of a word that fails that check alone.
+
+    Parity bits are flipped by H_par^-1 times the check's unit vector, so the information bits
+    start right. Where the first iteration still leaves that check failing alone, the read ends
+    uncorrectable at ITER_LIMIT 2 and would converge after one iteration if that check were
+    missing from the syndrome. Seeds are tried in turn until a codeword does so.
+    """
+    config = SetConfig(iter_limit=2, retry_limit=0)
+    settings = config.settings()
+    codewords = []
+    for check in range(LAYERS * Z):
+        unit = np.zeros(LAYERS * Z, dtype=np.int64)
+        unit[check] = 1
+        flips = ((ENCODER.h_par_inverse @ unit) & 1).astype(np.uint8)
+        for seed in range(100):
+            rng = np.random.default_rng([96, check, seed])
+            codeword = ENCODER.encode(rng.integers(0, 2, K))
+            received = codeword ^ np.concatenate([np.zeros(K, dtype=np.uint8), flips])
+            beats = strong_beats(received, rng, 0)
+            result = process_read(settings, beats, 0, 0)
+            record = ReadRecord(check, 0, 0, result.iterations, result.outcome, 0)
+            read = Read(record, beats, result.words, result.syndrome_weights)
+            if (result.outcome == UNCORRECTABLE and result.syndrome_weights[0] == 1
+                    and check_visible(settings, read, check)):
+                codewords.append(Codeword(seed, 0, 0.0, [read]))
+                break
+        else:
+            raise RuntimeError(f"onecheck: no read fails check {check} alone")
+    return config, codewords
+
 # corner of the clamp
 
 # check whose inputs the corner set drives to exactly -128
@@ -457,7 +509,7 @@ def summary_lines(name, config, codewords):
     return lines
 
 
-GROUPS = ("conv", "retry", "worst", "mixed", "iterlimit", "strong")
+GROUPS = ("conv", "retry", "worst", "mixed", "iterlimit", "strong", "onecheck")
 
 
 def build_sets(groups):
@@ -479,6 +531,8 @@ def build_sets(groups):
     if "strong" in groups:
         sets["strong"] = strong_set()
         sets["corner"] = corner_set()
+    if "onecheck" in groups:
+        sets["onecheck"] = one_check_set()
     return sets
 
 

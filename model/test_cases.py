@@ -8,7 +8,7 @@ from ldpc_model import DELIVERED, NOTICE, UNCORRECTABLE, check_case_set, load_ca
 
 CASES = gen_cases.CASES
 SETS = ("conv1", "conv2", "conv3", "retry", "retry0", "worst", "mixed",
-        "iterlimit0", "iterlimit2", "iterlimit15", "strong", "corner", "rotations")
+        "iterlimit0", "iterlimit2", "iterlimit15", "strong", "corner", "rotations", "onecheck")
 
 
 def reads_of(name):
@@ -97,6 +97,21 @@ class CaseFilesTest(unittest.TestCase):
         settings, reads, beats, decisions, _ = load_case_set(os.path.join(CASES, "strong"))
         read = gen_cases.Read(reads[0], beats[:36], decisions[:32], [])
         self.assertFalse(gen_cases.corner_visible(settings, read))
+
+    def test_one_check_set(self):
+        settings, reads, beats, decisions, _ = load_case_set(os.path.join(CASES, "onecheck"))
+        self.assertEqual([r.tag for r in reads], list(range(128)))
+        for number, record in enumerate(reads):
+            read = gen_cases.Read(record, beats[36 * number:36 * number + 36],
+                                  decisions[32 * number:32 * number + 32], [])
+            with self.subTest(tag=record.tag):
+                self.assertEqual((record.iterations, record.outcome), (2, UNCORRECTABLE))
+                self.assertTrue(gen_cases.check_visible(settings, read, record.tag))
+
+    def test_one_check_fails_for_another_check(self):
+        settings, reads, beats, decisions, _ = load_case_set(os.path.join(CASES, "onecheck"))
+        read = gen_cases.Read(reads[0], beats[:36], decisions[:32], [])
+        self.assertFalse(gen_cases.check_visible(settings, read, 1))
 
     def test_generator_reproduces_files(self):
         for name, (config, codewords) in gen_cases.build_sets(["conv", "retry"]).items():

@@ -1405,6 +1405,17 @@ module ldpc_channel_tb;
     wait_idle(20000, "decoding after MBIST");
   endtask
 
+  // Every parity check failing alone, each read uncorrectable after ITER_LIMIT 2
+  task automatic test_onecheck();
+    load_set("onecheck");
+    load_settings();
+    cfg_enable = 1'b1;
+    for (int r = 0; r < read_count; r++) media_queue.push_back(r);
+    wait_idle(100000, "onecheck");
+    wait_not_busy(4, "onecheck");
+    check_last_status(read_count - 1, "onecheck");
+  endtask
+
   // Watchdog
 
   int watchdog_cycles = 400000;
@@ -1423,7 +1434,7 @@ module ldpc_channel_tb;
 
   initial begin
     wait (test_started);
-    if (!(test_name inside {"workload", "converge", "retry", "backpressure", "tables", "iterlimit", "resets", "mbist"})) begin
+    if (!(test_name inside {"workload", "converge", "retry", "backpressure", "tables", "iterlimit", "resets", "mbist", "onecheck"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1'b1;
     end
@@ -1489,6 +1500,14 @@ module ldpc_channel_tb;
     wait (test_started);
     if (test_name == "mbist") begin
       test_mbist();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "onecheck") begin
+      test_onecheck();
       test_finished = 1'b1;
     end
   end
