@@ -54,7 +54,10 @@ The tables are written by ``make power-report`` from the power files of
 which it was written. The power files come from ``make check-power`` at commit
 75dd8ed. The rows marked sign-off are the sign-off command's power check over
 the full-load window. Every other figure comes from the project's script. All
-figures are in mW.
+figures are in mW. The generator stops without writing on an input that is
+missing or does not parse, or on a sign-off report of another layout, and
+``make power-report-bad`` shows it failing on a truncated power file and on a
+missing sign-off report.
 
 .. include:: power_figures.inc
 
