@@ -38,7 +38,7 @@ sardoal_ldpc,exceptions,13
 sardoal_ldpc,hold_slack_ns,0.007988
 sardoal_ldpc,max_delays_ns,1.8
 sardoal_ldpc,period_ns,1
-sardoal_ldpc,power_mw,200.572
+sardoal_ldpc,power_mw,219.167
 sardoal_ldpc,setup_slack_ns,0.042229
 sardoal_ldpc,synth_cells,12978
 sardoal_ldpc,timed_endpoints,23844
