@@ -80,8 +80,10 @@ testbench's full-load phase, from ``full_start_ns`` to ``full_end_ns``. It runs
 its own simulation of the testbench on the routed design, two-state and without
 cell delays, counts the activity in that window and adds the specified memory
 power. At the top each partition is a macro that counts with the total of the
-partition's own full-load run. The reports used here read the same DEF files as
-the project's figures, which the generator checks by their hashes.
+partition's own full-load run. The reports used here are the power runs of runs
+09 and top 12 and the top's later whole sign-off run, which read the same
+figures. They read the same DEF files as the project's figures, which the
+generator checks by their hashes.
 
 For the partition the two totals differ by 0.64 mW (2.4%), and the clock trees
 agree to 0.01 mW. The gap has two parts:

@@ -267,7 +267,7 @@ check-power-bad: $(POWER)/bad/truncated.saif $(POWER)/bad/busy_idle.power $(POWE
 
 POWER_REPORT_OUT := doc/power_figures.inc
 SIGNOFF_POWER_REPORTS ?= build/signoff/ch_fullload/report.json build/signoff/top_fullload/report.json \
-	build/signoff/ldpc_channel/report.json
+	build/signoff/sardoal_ldpc/report.json
 POWER_REPORT_RUN = $(PYTHON) scripts/power_report.py $(1) $(POWER) $(CHANNEL_FINAL_DEF) $(TOP_FINAL_DEF) $(2)
 
 .PHONY: power-report power-report-bad
