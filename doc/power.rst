@@ -81,7 +81,7 @@ its own simulation of the testbench on the routed design, two-state and without
 cell delays, counts the activity in that window and adds the specified memory
 power. At the top each partition is a macro that counts with the total of the
 partition's own full-load run. The reports used here are the power runs of runs
-09 and top 12 and the top's later whole sign-off run, which read the same
+09 and top 12 and the whole sign-off of run top 13, which read the same
 figures. They read the same DEF files as the project's figures, which the
 generator checks by their hashes.
 
