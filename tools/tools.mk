@@ -27,3 +27,15 @@ TOOL_COMMANDS := $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) openroad si
 
 tool-check:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
+
+# Mutant proofs: the unit's RTL reference against the mutant's netlist, RVT cells only.
+# Arguments: WORK TOP ORIGINAL_FILES MUTANT_FILES MODE; the status is eqcheck's exit code.
+MUTANT_LIBS := $(foreach lib,AO_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz \
+  OA_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib SIMPLE_RVT_SS_nldm_211120.lib.gz,\
+  $(PLATFORM_LIB)/asap7sc7p5t_$(lib))
+MUTANT_EQUIV = mkdir -p $(1)/in \
+  && $(SYNTH_TOOL) ref --top $(2) $(MUTANT_LIBS:%=--lib %) -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 \
+  && $(SYNTH_TOOL) --top $(2) $(MUTANT_LIBS:%=--lib %) --threads 4 --same-polarity -o $(1)/in/net.v $(4) \
+     > $(1)/synth.log 2>&1 \
+  && tclsh tools/mutant_job.tcl $(1) $(2) $(5) $(MUTANT_LIBS) \
+  && cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1
