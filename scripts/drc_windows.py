@@ -3,21 +3,22 @@
 
 The sign-off command cuts the die into a grid of windows of at most 10 um and runs the
 deck on a drawn sample of them, writing each sample as drc/windowN.gds with every shape
-that touches the window and a small margin. A window's square is found from the median
-centre of the shapes in its file, which long wires through the window do not move.
+that touches the window and a small margin. A window's square is found from the centre of the
+box around its file's small shapes (vias, pins and cell geometry), since long wires
+through the window reach far beyond it.
 
 usage: drc_windows.py OUT.txt RUN_FOLDER...
 """
 
 import json
 import math
-import statistics
 import sys
 from pathlib import Path
 
 import klayout.db as db
 
 WINDOW_UM = 10.0
+SMALL_UM = 2.0
 
 
 def fail(message):
@@ -41,17 +42,16 @@ def window_centre(path):
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    xs, ys = [], []
+    small, count = db.DBox(), 0
     for index in layout.layer_indexes():
         for shape in top.each_shape(index):
             box = shape.dbbox()
-            if box.width() > 4 * WINDOW_UM or box.height() > 4 * WINDOW_UM:
-                continue
-            xs.append(box.center().x)
-            ys.append(box.center().y)
-    if len(xs) < 100:
-        fail(f"{path}: only {len(xs)} small shapes, too few to place the window")
-    return top.dbbox(), statistics.median(xs), statistics.median(ys)
+            if box.width() <= SMALL_UM and box.height() <= SMALL_UM:
+                small += box
+                count += 1
+    if count < 100:
+        fail(f"{path}: only {count} small shapes, too few to place the window")
+    return top.dbbox(), small.center().x, small.center().y
 
 
 def main():
