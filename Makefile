@@ -208,5 +208,6 @@ FORCE:
 -include flow/top/top.mk
 -include flow/checks.mk
 -include flow/power.mk
+-include flow/formal.mk
 -include flow/views.mk
 -include flow/drc.mk

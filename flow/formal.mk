@@ -43,3 +43,6 @@ check-mutant-proofs-bad:
 	test -s $(FORMAL)/mutant_0_bad/engine_0/trace.vcd
 	$(call mutant_equiv,25-bad,25,NOT-EQUIVALENT,1)
 	$(call mutant_equiv,28-bad,28,NOT-EQUIVALENT,1)
+
+# make signoff runs the proofs and their failing case after the levels' own targets
+SIGNOFF_TOP_TARGETS += check-mutant-proofs check-mutant-proofs-bad
