@@ -117,6 +117,16 @@ run).
      - 0
      - 5,119
      - 55.5%
+   * - `10 <10_release_partition.rst>`_
+     - db51a32
+     - sign-off at the release bars: SIGNOFF PASS (layout of run 06)
+     - +31.1 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - none reported
+     - 0
+     - 5,119
+     - 55.5%
 
 Top
 ---
