@@ -3,15 +3,18 @@
 
 The sign-off command cuts the die into a grid of windows of at most 10 um and runs the
 deck on a drawn sample of them, writing each sample as drc/windowN.gds with every shape
-that touches the window and a small margin. A window's square is found from the centre of the
-box around its file's small shapes (vias, pins and cell geometry), since long wires
-through the window reach far beyond it.
+that touches the window and a small margin. A window's square is the one whose window,
+widened by that margin, best fits the box around its file's small shapes (vias,
+pins and cell geometry), since long wires through the window reach far beyond it.
+A window that fits no square, or two alike, or a square already taken in its run,
+is listed as not placed and left out of the union, so the union is a lower bound.
 
 usage: drc_windows.py OUT.txt RUN_FOLDER...
 """
 
 import json
 import math
+import statistics
 import sys
 from pathlib import Path
 
@@ -19,6 +22,9 @@ import klayout.db as db
 
 WINDOW_UM = 10.0
 SMALL_UM = 2.0
+AMBIGUOUS_UM = 3.0
+# shapes around a window reach about this far beyond it in the window files
+MARGIN_UM = 2.0
 
 
 def fail(message):
@@ -38,20 +44,50 @@ def sampled_total(run):
     fail(f"{run}: no note on the sampled windows in report.json")
 
 
-def window_centre(path):
+def small_shapes_box(path):
+    """The die, and the box around the file's small shapes without their outer
+    hundredths, which drops the few shapes of the tap cell that the cut adds beside
+    the window."""
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    small, count = db.DBox(), 0
+    lefts, bottoms, rights, tops = [], [], [], []
     for index in layout.layer_indexes():
         for shape in top.each_shape(index):
             box = shape.dbbox()
             if box.width() <= SMALL_UM and box.height() <= SMALL_UM:
-                small += box
-                count += 1
-    if count < 100:
-        fail(f"{path}: only {count} small shapes, too few to place the window")
-    return top.dbbox(), small.center().x, small.center().y
+                lefts.append(box.left)
+                bottoms.append(box.bottom)
+                rights.append(box.right)
+                tops.append(box.top)
+    if len(lefts) < 100:
+        fail(f"{path}: only {len(lefts)} small shapes, too few to place the window")
+    low = [statistics.quantiles(values, n=100)[0] for values in (lefts, bottoms)]
+    high = [statistics.quantiles(values, n=100)[-1] for values in (rights, tops)]
+    return top.dbbox(), db.DBox(low[0], low[1], high[0], high[1])
+
+
+def best_square(low, high, edges, margin):
+    """The square whose window, widened by the margin, holds the shapes' span and fits it
+    best. A square on the die's edge is judged by its inner side alone, since the strip
+    outside the core holds few shapes."""
+    scores = []
+    for index in range(len(edges) - 1):
+        zone_low, zone_high = edges[index] - margin, edges[index + 1] + margin
+        if low < zone_low - SMALL_UM - 1.0 or high > zone_high + SMALL_UM + 1.0:
+            continue
+        inner_low, inner_high = abs(low - zone_low), abs(high - zone_high)
+        if index == 0:
+            score = inner_high
+        elif index == len(edges) - 2:
+            score = inner_low
+        else:
+            score = inner_low + inner_high
+        scores.append((score, index))
+    scores.sort()
+    if not scores or len(scores) > 1 and scores[1][0] - scores[0][0] < AMBIGUOUS_UM:
+        return None
+    return scores[0][1]
 
 
 def main():
@@ -64,9 +100,9 @@ def main():
         files = sorted((run / "drc").glob("window*.gds"), key=lambda path: int(path.stem[6:]))
         if len(files) != sampled:
             fail(f"{run}: {len(files)} window files against {sampled} sampled windows in the report")
-        centres = [window_centre(path) for path in files]
+        boxes = [small_shapes_box(path) for path in files]
         outline = db.DBox()
-        for box, _, _ in centres:
+        for box, _ in boxes:
             outline += box
         columns = math.ceil(round(outline.width(), 3) / WINDOW_UM)
         lines = math.ceil(round(outline.height(), 3) / WINDOW_UM)
@@ -75,24 +111,28 @@ def main():
         if grid and grid != (columns, lines):
             fail(f"{run}: another window grid than the first run's")
         grid = (columns, lines)
-        squares = []
-        for path, (_, x, y) in zip(files, centres):
-            column = int((x - outline.left) / outline.width() * columns)
-            line = int((y - outline.bottom) / outline.height() * lines)
-            if not (0 <= column < columns and 0 <= line < lines):
-                fail(f"{path}: centre ({x:.2f}, {y:.2f}) lies outside the die")
-            squares.append((column, line))
-        if len(set(squares)) != len(squares):
-            fail(f"{run}: two window files map to one square")
-        union |= set(squares)
-        lines_out.append(f"run {run} windows {len(squares)} of {total}")
+        xs = [outline.left + outline.width() * index / columns for index in range(columns + 1)]
+        ys = [outline.bottom + outline.height() * index / lines for index in range(lines + 1)]
+        squares, unplaced = set(), []
+        for path, (_, small) in zip(files, boxes):
+            column = best_square(small.left, small.right, xs, MARGIN_UM)
+            line = best_square(small.bottom, small.top, ys, MARGIN_UM)
+            if column is None or line is None or (column, line) in squares:
+                unplaced.append(path.name)
+                continue
+            squares.add((column, line))
+        union |= squares
+        lines_out.append(f"run {run} windows {len(files)} of {total}, placed {len(squares)}")
         lines_out.append("squares " + " ".join(f"{column},{line}" for column, line in sorted(squares)))
-        print(f"run {run}: {len(squares)} of {total} windows")
+        lines_out.append("not placed " + " ".join(unplaced))
+        print(f"run {run}: {len(files)} of {total} windows, {len(squares)} placed on the grid, "
+              f"{len(unplaced)} not placed and not counted")
     columns, lines = grid
     share = 100.0 * len(union) / (columns * lines)
-    lines_out.append(f"union {len(union)} of {columns * lines} windows ({share:.1f}%)")
+    lines_out.append(f"union {len(union)} of {columns * lines} windows ({share:.1f}%), counting placed windows only")
     out.write_text("\n".join(lines_out) + "\n")
-    print(f"PASS drc windows: the runs together covered {len(union)} of {columns * lines} windows ({share:.1f}%)")
+    print(f"PASS drc windows: the runs together covered at least {len(union)} of {columns * lines} windows "
+          f"({share:.1f}%); windows not placed are not counted")
 
 
 if __name__ == "__main__":
