@@ -271,6 +271,12 @@ top 03 is the share of gcells that the global route could not fit.
      - 3,538
      - n/a
 
+DRC coverage
+------------
+
+`DRC coverage of the top <top_drc_coverage.rst>`_ gives the windows that the
+top's drc check ran on in three draws, and their union.
+
 Own checks
 ----------
 
