@@ -9,10 +9,10 @@ top logic in a spine between the two rows of partitions. The ports and registers
 are specified in the interface specification, the design in the specification,
 and the order in which software starts the block in the integration notes.
 
-The block is not signed off. The top's last whole sign-off (run top 11) gave
-SIGNOFF OPEN with 28 checks passing and only the levels check open, which waits
-for the partition. The partition's (run 08) gave SIGNOFF OPEN with the mutants
-check open. Section Known limitations gives the reasons.
+The partition is signed off: its run at the release bars gave SIGNOFF PASS with
+29 checks (run 10). The top's verdict in the rebuild of release 1.0 and at the
+release bars is given in the release notes and the README. The signoff/pending
+list is empty.
 
 The coordinates, pin counts and supply shapes below were read from the routed
 top of run top 10 and its views. Run top 11 kept that layout, and the rebuild
@@ -525,16 +525,10 @@ specification, section Test access port.
 Known limitations
 =================
 
-Open check. The one open row of the pending list is the partition's mutants
-check. The benches catch 25 of the 30 drawn mutants (16 of 20 in control logic),
-and 26 are needed. None of the five survivors can be seen at the partition's
-ports. Each changes something that another part of the logic undoes or that no
-output shows: the writes of a cancelled iteration, which the next pipeline stage
-cancels again, a RAM read enable, a syndrome bit that is flipped an even number
-of times, a busy term that the outstanding-word count already covers, and a bit
-of a comparison with 63 that the upper bits decide. The design is not changed
-for them. The top's levels check stays open
-for as long as the partition's sign-off is.
+Mutants. The partition's benches catch 26 of its 30 drawn mutants, which meets
+the bar. Of the four survivors, three are proved to change no output
+(``make check-mutant-proofs``). The fourth, a read enable of a check-store memory
+stuck at 1, could show only if MBIST ran during decoding, which the top refuses.
 
 Memories. The kit gives the memories a typical timing view only, and the same
 view serves at SS and FF. The partition's constraints derate the memories by 10%,
@@ -547,18 +541,17 @@ rails, cut back 40 nm from the pins of the 256 x 32 memory), and DRC and LVS ran
 on those abstracts.
 
 DRC windows. At the top's size the sign-off command runs the deck on a drawn
-sample of windows. Run top 11 covered 361 of the top's 1,804 windows and found
-no marker outside the rules that a stock block also breaks (299,033 markers in
-those rules). No recorded run has checked the other 1,443 windows, and nothing is
-known of them yet. The partition's records give a sample of 36 of its 160
-windows (run 05) and do not give the number for the present layout.
+sample of 361 of the top's 1,804 windows. Three draws (run top 13 and seeds 2
+and 3) found no marker outside the rules that a stock block also breaks, and
+together cover at least 701 and at most 765 windows (DRC coverage of the top, in
+the run records). At least 1,039 windows were not run through the deck. The
+partition's drc check samples 36 of its 160 windows (run 10).
 
-Power and IR drop. Run top 11 and run 08 predate the present limits, which judge
-power and IR drop over the full-load phase of the workload run alone and set the
-IR shares of section Power. Those runs averaged power over the whole workload
-run, its idle and two-channel phases included, so their power and drop figures
-are below those of full load. They were judged against the earlier shares of
-1.6% at the top and 0.8% in the partition.
+Power and IR drop. Power and static IR drop are judged over the workload's
+full-load phase. The top drops 1.27% (VDD) and 1.57% (VSS) against its share of
+1.8%, and the partition 0.29% against 0.6% (runs top 12 and 10). Memory power is
+the specified figure in every phase, since the views' own figures are
+placeholders.
 
 Timing models. The Liberty views model the functional mode only, and leave out
 exceptions given with ``-through`` or ``-to``, which can make them tighter than
@@ -570,11 +563,9 @@ and SDC. The area in the views is the cells' area, not the outline's (66,319 um2
 at the top and 7,848 um2 in the partition, in the views written during run
 top 11).
 
-Flat read. ``sardoal_ldpc_flat.sdc`` does not carry the partition's 10% derate on
-the memories, so the flat timing of run top 11 took the top's 5% for them. Every
-partition port is registered, so no path between the levels passes a memory, but
-a flat read's figures for paths inside a partition through a memory are less
-pessimistic than the partition's own.
+Flat read. ``sardoal_ldpc_flat.sdc`` carries the partition's reset exception and
+its 10% derate on the memories (commit 930e668), so a flat read times the
+partitions as their own constraints do.
 
 Constraints. Both levels' SDC files source the sign-off command's helper
 (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which counts the port
@@ -591,8 +582,7 @@ the TAP's RTL, so the chip's own code needs a rebuild of the block or an ECO.
 Figures
 =======
 
-Each figure names the run that made it and the commit that the runs table
-(Runs, sections Partition and Top) gives for that run.
+Each figure names the run that made it and the commit at which it ran.
 
 .. list-table::
    :header-rows: 1
@@ -603,67 +593,66 @@ Each figure names the run that made it and the commit that the runs table
      - run
      - commit
    * - sign-off, top
-     - SIGNOFF OPEN, 28 checks pass, levels open
-     - top 11
-     - f12b7cd
+     - SIGNOFF OPEN, 28 checks pass, levels open (the partition's run 09 was open)
+     - top 13
+     - d0d63af
    * - sign-off, partition
-     - SIGNOFF OPEN, 27 checks pass, mutants open
-     - 08
-     - db51a32
+     - SIGNOFF PASS at the release bars, 29 checks
+     - 10
+     - 5db200d
    * - setup slack, top (worst mode and corner)
      - +42.2 ps (func, SS)
-     - top 11
-     - f12b7cd
+     - top 13
+     - d0d63af
    * - hold slack, top
      - +8.0 ps (shift, FF)
-     - top 11
-     - f12b7cd
+     - top 13
+     - d0d63af
    * - setup and hold slack, partition
      - +31.1 ps and +8.0 ps
-     - 08
-     - db51a32
+     - 10
+     - 5db200d
    * - flat timing, setup
      - +42.2 ps (SS, func)
-     - top 11
-     - f12b7cd
+     - make check-flat-timing
+     - 930e668
    * - flat timing, hold
-     - +17.4 ps (SS, func), +43.7 ps (SS, shift), +8.9 ps (FF, func),
-       +15.9 ps (FF, shift)
-     - top 11
-     - f12b7cd
-   * - static IR drop, top
-     - 1.17% (VDD), 1.44% (VSS)
-     - top 11
-     - f12b7cd
-   * - static IR drop, partition
+     - +17.7 ps (SS, func), +43.7 ps (SS, shift), +8.9 ps (FF, func), +15.9 ps (FF, shift)
+     - make check-flat-timing
+     - 930e668
+   * - static IR drop at full load, top
+     - 1.27% (VDD), 1.57% (VSS)
+     - top 12
+     - e9f193c
+   * - static IR drop at full load, partition
      - 0.29%
-     - 07
-     - 6d92cfe
-   * - power at SS, top
-     - 200.6 mW, of which 197.7 mW in the partitions
-     - top 11
-     - f12b7cd
-   * - power at SS, partition
-     - 24.7 mW
-     - 08
-     - db51a32
+     - 10
+     - 5db200d
+   * - power at full load, SS, top
+     - 219.2 mW, each partition counted at 26.95 mW
+     - top 13
+     - d0d63af
+   * - power at full load, SS, partition
+     - 26.95 mW, of which 16.96 mW in the memories
+     - 10
+     - 5db200d
    * - DRC, top
-     - 361 of 1,804 windows, no marker beyond the stock rules
-     - top 11
-     - f12b7cd
+     - three draws of 361 windows, no marker beyond the stock rules, at least 701 of 1,804 windows covered
+     - top 13, DRC coverage
+     - c1e6d0b
    * - gate-level runs, top
      - 20 of 20 pass
-     - top 11
-     - f12b7cd
+     - top 13
+     - d0d63af
    * - scan shift, final netlist of the top
      - 16 chains of 3,561 to 3,563 flops pass
      - top 11
      - f12b7cd
-   * - MBIST, final netlist of the top
-     - 88 macros pass, a planted fault is seen
-     - top 11
-     - f12b7cd
+   * - MBIST, final netlists
+     - 11 and 88 macros pass from AXI and from the TAP, a planted fault is seen from both
+     - MBIST netlist simulation
+     - d0d63af
    * - mutants caught, partition
-     - 25 of 30 (16 of 20 in control)
-     - 08
-     - db51a32
+     - 26 of 30 (16 of 20 in control)
+     - 10
+     - 5db200d
