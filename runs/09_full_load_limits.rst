@@ -13,7 +13,7 @@ Partition
 ---------
 
 Whole sign-off, ``signoff run signoff/ldpc_channel.toml -j 8 --record`` on commit
-28824b2 (21 minutes), and a first ``--only power,ir,goals`` run in
+bb95623 (21 minutes), and a first ``--only power,ir,goals`` run in
 ``build/signoff/ch_fullload`` (whose goals check could not run, since neither the
 bench nor the placement check ran with it):
 
@@ -31,7 +31,7 @@ Top
 
 ``signoff run signoff/sardoal_ldpc.toml --only bench,placement,power,ir,goals
 --out build/signoff/top_fullload -j 8``, after the partition's run above, whose
-full-load power each partition instance takes (25 minutes):
+full-load power each partition instance takes, on commit e9f193c (25 minutes):
 
 .. code-block:: text
 
