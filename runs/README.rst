@@ -270,6 +270,26 @@ top 03 is the share of gcells that the global route could not fit.
      - n/a
      - 3,538
      - n/a
+   * - top 13
+     - d0d63af
+     - top, whole sign-off with the new limits: OPEN on levels only (record in runs/signoff.csv, 5db200d)
+     - +42.2
+     - 0
+     - +8.0 (shift, FF)
+     - none
+     - 0
+     - 3,538
+     - n/a
+   * - `top 14 <top_14_release.rst>`_
+     - 0bb2168
+     - top, sign-off at the release bars: SIGNOFF PASS
+     - +42.2
+     - 0
+     - +8.0 (shift, FF)
+     - none
+     - 0
+     - 3,538
+     - n/a
 
 DRC coverage
 ------------
