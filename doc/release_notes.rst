@@ -1,0 +1,94 @@
+==========================
+Release notes, version 1.0
+==========================
+
+Release 1.0 of Sardoal-LDPC is commit 0bb2168, tagged ``v1.0``. It holds the
+RTL, the reference model and its vectors, the testbenches, the constraints of
+both modes, the layout flow of the partition and the top, the sign-off
+configuration and the project's own checks. ``make signoff`` rebuilds from it
+the routed partition and top, their GDS and the hand-off views. Later commits
+add only records and documents.
+
+Contents
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - where
+   * - RTL of the partition ``ldpc_channel`` and the top ``sardoal_ldpc``
+     - ``rtl/``, frozen at commit 6d92cfe; commit db51a32 changed only
+       simulation assertions
+   * - reference model, encoder, media channel and vector generator
+     - ``model/``, with the vectors in ``tests/cases/``
+   * - self-checking testbenches of both levels
+     - ``tb/``
+   * - constraints in the modes ``func`` and ``shift``
+     - ``constraints/``
+   * - synthesis, scan, floorplan, power grid, placement, clock tree, routing,
+       ECO and GDS scripts
+     - ``flow/``, with the tool command lines in ``tools/``
+   * - sign-off configuration and the specification's limits
+     - ``signoff/``
+   * - power for the three workloads
+     - power report
+   * - MBIST on every macro, on the final netlists
+     - run record of the MBIST netlist simulation (``runs/mbist_netlist.rst``)
+   * - views for chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist,
+       SPEF, SDC)
+     - ``make views``, described in the hand-off notes
+
+Sign-off
+========
+
+The sign-off command judges each level against the specification's limits.
+Only its SIGNOFF PASS is sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - whole run in the rebuild of the release
+     - run at the release bars (``--release``)
+   * - ``ldpc_channel``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks (run 10)
+   * - ``sardoal_ldpc``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks (run top 14)
+
+The project's own checks (scan shift, four-state reset, MBIST, SLVT share, gated
+flops, power ratios, flat timing, the mutant proofs and the floorplan checks) run
+in ``make signoff`` after the sign-off command, each with the bad input that it
+must fail on. The README's targets table gives every figure with its run.
+
+How to rebuild
+==============
+
+On a machine with the tools that ``tools/README.rst`` lists and the
+specification's locked limits beside the checkout, a clean clone runs
+``make signoff``. It synthesizes and lays out the partition and the top, runs
+the sign-off command on each level, then the project's own checks and the mutant
+proofs, and writes the views to ``build/views/``. Its last lines give each
+level's verdict as the sign-off command printed it. The rebuild of the release
+commit is recorded in ``runs/release_1_0.rst``.
+
+Open
+====
+
+No row stands in the pending list. These limits of the release remain, and the
+hand-off notes give each in full:
+
+- The top's DRC runs the deck on a drawn sample of 361 of its 1,804 windows.
+  Three draws cover at least 701 windows; at least 1,039 were not run through
+  the deck (DRC coverage of the top, in the run records).
+- The memories have a typical timing view only, derated by 10% at every corner,
+  and placeholder power, replaced by the specified figures. Timing through a
+  memory and the power and IR figures are estimates to that extent.
+- Mutant 15 of the partition's draw survives without a proof. It could show
+  only if MBIST ran during decoding, which the top refuses.
+- The Liberty views model the functional mode only, and the SDC files need the
+  sign-off installation's helper for the port budgets.

@@ -11,16 +11,18 @@ manager, the concentrator onto a 256-bit host bus, the MBIST controller for the
 
 ![The top level, placed and routed, with the eight partitions as blocks and the monitor keep-out in the spine](runs/sardoal_ldpc_routed.png)
 
-The partition `ldpc_channel` is signed off: `signoff run --release` gives
-SIGNOFF PASS with 29 checks passing (run 10). The top `sardoal_ldpc` gave
-SIGNOFF OPEN in its last whole run (run top 13), with 28 checks passing and only
-the levels check open, because the partition's own run was still open then. The
-signoff/pending list is empty. Release 1.0 and its rebuild from a clean checkout
-are described in the release notes (`doc/release_notes.rst`).
+Both levels are signed off. Release 1.0 is commit 0bb2168, tagged `v1.0`.
+`make signoff` in a clean clone of it rebuilt both layouts and gave SIGNOFF PASS
+for the partition `ldpc_channel` (29 checks) and the top `sardoal_ldpc` (30
+checks), and `signoff run --release` gave SIGNOFF PASS at both levels (runs 10
+and top 14). The signoff/pending list is empty. The release notes
+(`doc/release_notes.rst`) say what the release holds and what remains limited,
+and the hand-off notes (`doc/handoff.rst`) are written for chip integration.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The RTL was frozen at
+Figures come from the runs named in the last column; the clean rebuild of
+release 1.0 gave the same sign-off figures (`runs/release_1_0.rst`). The RTL was frozen at
 commit 6d92cfe; later changes touched simulation-only assertions (db51a32). The
 layouts are those of run 06 (partition) and run top 11 (top). Power and IR drop
 are judged over the workload's full-load phase. Run records are in `runs/`, with
@@ -28,7 +30,7 @@ the runs table in `runs/README.rst`.
 
 | target (requirements) | limit | partition `ldpc_channel` | top `sardoal_ldpc` | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks pass | SIGNOFF OPEN: 28 checks pass, levels open (the partition's run was open) | run 10, run top 13 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, also at the release bars | SIGNOFF PASS, 30 checks pass, also at the release bars | clean rebuild of 0bb2168, runs 10 and top 14 |
 | core clock, setup at SS with 30 ps uncertainty and 5% OCV | slack >= 0 | +31.1 ps | +42.2 ps | sign-off |
 | hold at SS and FF with 10 ps uncertainty | slack >= 0 | +8.0 ps | +8.0 ps (shift, FF) | sign-off |
 | flat timing across the levels, both modes | slack >= 0 | | setup +42.2 ps (SS); hold +17.7 ps (SS), +8.9 ps (FF) | `make check-flat-timing` at 930e668 |
@@ -44,7 +46,7 @@ the runs table in `runs/README.rst`.
 | two channels / full load | <= 40% | | 32.9% (26.43 of 80.41 mW) | `make check-power`, power report |
 | no SRAM enable while idle, but AXI table writes | none | RTL assertion holds in every bench and gate-level run | as partition | benches, gate-level runs |
 | static IR drop at full load (3% at 1.25 x full load, split 0.6% partition, 1.8% top) | 0.6% / 1.8% | 0.29% (1.85 mV) | 1.27% VDD, 1.57% VSS | sign-off, runs 10 and top 12 |
-| power at full load (SS) | | 26.95 mW; memories 16.96 mW, which is the specified 16.6 mW (R9) and 0.36 mW of switching on their read-data nets | 219.2 mW, each partition counted at 26.95 mW | sign-off, runs 10 and top 13 |
+| power at full load (SS) | | 26.95 mW; memories 16.96 mW, which is the specified 16.6 mW (R9) and 0.36 mW of switching on their read-data nets | 219.2 mW, each partition counted at 26.95 mW | sign-off, runs 10 and top 14 |
 | cells (plan 26,000 per partition, 15,000 top) | <= 52,000 / 30,000 | 26,977 synthesized | 12,978 synthesized | sign-off size check |
 | mutants caught (26 of 30, 14 of 20 control) | | 26 of 30 (16 of 20); three of the four survivors proved to change no output | 26 of 30 (17 of 20) | sign-off, `make check-mutant-proofs` |
 | coverage, lines and branches | >= 90% | 100% and 99.5% | 99.2% and 98.3% | sign-off |
@@ -60,8 +62,6 @@ for each workload phase, with its parts, is in the power report
 
 ## Open
 
-- The top's whole sign-off at the release bars (run top 14) runs on the
-  partition's passing report; its verdict is given in the release notes.
 - The top's DRC judges the windows that the sign-off command drew. Three draws
   cover at least 701 of the 1,804 windows; at least 1,039 were not run through
   the deck.
