@@ -9,10 +9,10 @@ top logic in a spine between the two rows of partitions. The ports and registers
 are specified in the interface specification, the design in the specification,
 and the order in which software starts the block in the integration notes.
 
-The partition is signed off: its run at the release bars gave SIGNOFF PASS with
-29 checks (run 10). The top's verdict in the rebuild of release 1.0 and at the
-release bars is given in the release notes and the README. The signoff/pending
-list is empty.
+Both levels are signed off. At the release bars the partition gave SIGNOFF PASS
+with 29 checks (run 10) and the top with 30 checks (run top 14), and the clean
+rebuild of release 1.0 gave the same verdicts. The signoff/pending list is
+empty.
 
 The coordinates, pin counts and supply shapes below were read from the routed
 top of run top 10 and its views. Run top 11 kept that layout, and the rebuild
@@ -593,9 +593,9 @@ Each figure names the run that made it and the commit at which it ran.
      - run
      - commit
    * - sign-off, top
-     - SIGNOFF OPEN, 28 checks pass, levels open (the partition's run 09 was open)
-     - top 13
-     - d0d63af
+     - SIGNOFF PASS at the release bars, 30 checks
+     - top 14
+     - 0bb2168
    * - sign-off, partition
      - SIGNOFF PASS at the release bars, 29 checks
      - 10

@@ -102,6 +102,6 @@ changes.
 | `flow/` | the layout stages of the partition and the top, and the make rules of the own checks |
 | `scripts/`, `tests/signoff/` | the project's own checks: scan shift, four-state reset, MBIST netlist simulation, power ratios, SLVT share, gated flops, flat timing, floorplan, DRC window coverage |
 | `formal/` | the proofs of the partition's surviving mutants |
-| `signoff/` | the sign-off configurations, the specification's locked limits and the pending list |
+| `signoff/` | the sign-off configurations and the specification's locked limits |
 | `runs/` | the runs table, a record of each run that decided something, layout pictures and the sign-off record |
 | `tools/` | tool-specific command lines, the synthesis scripts and hooks |
