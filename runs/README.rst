@@ -310,6 +310,10 @@ stuck-at cell from both.
 Sign-off record
 ---------------
 
+`Release 1.0 <release_1_0.rst>`_ is ``make signoff`` in a fresh clone of the
+release commit 0bb2168: SIGNOFF PASS at both levels, the same layouts and
+figures as the working build, every own check as expected, in 121 minutes.
+
 `Rebuild from a clean checkout <rebuild_clean_checkout.rst>`_ is ``make signoff``
 in a fresh clone of 73b5dbf. It rebuilt both layouts byte for byte and gave the
 same verdicts (SIGNOFF OPEN at both levels), with the record check passing at both
