@@ -31,10 +31,10 @@ modes = ["func"]
 period_ns = 1.0
 uncertainty_ns = [0.010, 0.030]
 
-# scan shift at 100 MHz
+# scan shift and scan capture, both at 100 MHz
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 

@@ -39,14 +39,14 @@ uncertainty_ns = [0.010, 0.030]
 # test clock
 [[timing.clock]]
 name = "tck"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
-# scan shift at 100 MHz
+# scan shift and scan capture, both at 100 MHz
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
