@@ -143,6 +143,8 @@ module ldpc_channel_tb;
         $display("BENCH PASS");
       end else begin
         $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+        // a failing run also ends with a non-zero exit status, which Verilator gives at once here
+        $error("test %s failed", test_name);
       end
       $finish;
     end
@@ -576,6 +578,92 @@ module ldpc_channel_tb;
       end
       if (cycle >= quiet_since + 4 && cfg_busy !== 1'b0) fail("cfg_busy high with the partition idle");
     end
+  end
+
+  // Macro enables and root clock gate while the partition is idle
+
+  // A wake-up input presented after edge n opens the root gate for edge n + 3. After the edge that
+  // ends the work, the gate passes at most 2 more edges, and the macro enables are 0 by the last
+  // (specification, section Clock gating). In the bench's histories, sampled late in each cycle,
+  // that makes 3 and 4 samples.
+  localparam int GATE_OPEN_CYCLES = 3;
+  localparam int GATE_CLOSE_CYCLES = 4;
+
+  // Bit i of a history is set when its activity was seen i samples ago
+  longint unsigned work_history = 0;
+  longint unsigned access_history = 0;
+  longint unsigned mix_write_history = 0;
+  longint unsigned reset_history = '1;
+  bit              reset_fell = 1'b0;
+  bit              watch_ready = 1'b0;
+  int unsigned     edges_seen [macro_watch_pkg::MACROS];
+
+  string macro_names [macro_watch_pkg::MACROS] = '{"u_post0", "u_post1", "u_post2", "u_post3", "u_v2c0",
+    "u_v2c1", "u_v2c2", "u_v2c3", "u_chk0", "u_chk1", "u_mix"};
+
+  function automatic bit seen_within(longint unsigned history, int from, int to);
+    for (int i = from; i <= to; i++) begin
+      if (history[i]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  always @(negedge rst_n) reset_fell = 1'b1;
+
+  // Every macro model must report its pins, or the checks below would see nothing
+  task automatic check_macro_watch();
+    for (int m = 0; m < macro_watch_pkg::MACROS; m++) begin
+      if (macro_watch_pkg::models[0][m] != 1) begin
+        fail($sformatf("%0d macro models report as %s", macro_watch_pkg::models[0][m], macro_names[m]));
+      end
+    end
+    if (macro_watch_pkg::unplaced != 0) begin
+      fail($sformatf("%0d macro models report under no known instance", macro_watch_pkg::unplaced));
+    end
+  endtask
+
+  always begin : idle_watch
+    bit work;
+    bit access;
+    bit reset;
+    bit clocked;
+    bit enabled;
+    @(posedge clk);
+    #(period_ns * 0.4);
+
+    work = sns_valid || media_busy || pending.size() != 0 || word_count != 0 || mbist_en;
+    access = cfg_req || cfg_outstanding;
+    work_history = {work_history[62:0], work};
+    access_history = {access_history[62:0], access};
+    mix_write_history = {mix_write_history[62:0], access && cfg_we && cfg_addr[9:8] == 2'b01};
+    reset_history = {reset_history[62:0], reset_fell || rst_n !== 1'b1 || in_reset || !checks_on};
+    reset_fell = 1'b0;
+
+    reset = seen_within(reset_history, 0, GATE_CLOSE_CYCLES);
+    clocked = reset || seen_within(work_history | access_history, GATE_OPEN_CYCLES, GATE_CLOSE_CYCLES);
+    enabled = reset || seen_within(work_history, 0, GATE_CLOSE_CYCLES - 1);
+    if (checks_on && !watch_ready) check_macro_watch();
+
+    for (int m = 0; m < macro_watch_pkg::MACROS; m++) begin
+      int unsigned edges;
+      edges = macro_watch_pkg::clock_edges[0][m] - edges_seen[m];
+      edges_seen[m] = macro_watch_pkg::clock_edges[0][m];
+      if (!watch_ready) continue;
+      if (edges != 0 && !clocked) begin
+        fail($sformatf("%s clocked while the partition is idle: root clock gate open", macro_names[m]));
+      end
+      if (!enabled && macro_watch_pkg::read_enable[0][m] !== 1'b0) begin
+        fail($sformatf("%s read enable %b while the partition is idle", macro_names[m],
+                       macro_watch_pkg::read_enable[0][m]));
+      end
+      // a MIX write is the one enable that an idle partition may show
+      if (!enabled && macro_watch_pkg::write_enable[0][m] !== 1'b0
+          && !(m == macro_watch_pkg::MIX && seen_within(mix_write_history, 0, GATE_CLOSE_CYCLES - 1))) begin
+        fail($sformatf("%s write enable %b while the partition is idle", macro_names[m],
+                       macro_watch_pkg::write_enable[0][m]));
+      end
+    end
+    if (checks_on) watch_ready = 1'b1;
   end
 
   // Settings bus

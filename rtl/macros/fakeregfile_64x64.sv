@@ -1,4 +1,10 @@
 // Behavioural model of the 64x64 register file macro
+`ifndef SYNTHESIS
+`ifndef FORMAL
+`include "tb/macro_watch_pkg.sv"
+`endif
+`endif
+
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -27,5 +33,33 @@ module fakeregfile_64x64 (
       rdata_out <= 'x;
     end
   end
+
+`ifndef SYNTHESIS
+`ifndef FORMAL
+  // Pin levels and clock edges for the testbenches
+  int channel;
+  int macro;
+  bit placed = 1'b0;
+
+  initial begin
+    placed = macro_watch_pkg::place($sformatf("%m"), channel, macro);
+    if (placed) begin
+      macro_watch_pkg::read_enable[channel][macro] = ren_in;
+      macro_watch_pkg::write_enable[channel][macro] = wen_in;
+    end
+  end
+
+  always @(ren_in or wen_in) begin
+    if (placed) begin
+      macro_watch_pkg::read_enable[channel][macro] = ren_in;
+      macro_watch_pkg::write_enable[channel][macro] = wen_in;
+    end
+  end
+
+  always @(posedge rclk) if (placed) macro_watch_pkg::clock_edges[channel][macro]++;
+
+  always @(posedge wclk) if (placed) macro_watch_pkg::clock_edges[channel][macro]++;
+`endif
+`endif
 
 endmodule
