@@ -16,18 +16,43 @@ CHANNEL_ABSTRACT_DEF ?= $(if $(wildcard $(CHANNEL)/final.def),$(CHANNEL)/final.d
 ABSTRACT_CORNERS := SS TT FF
 CHANNEL_VIEWS := $(ABSTRACT_CORNERS:%=$(ABSTRACT)/ldpc_channel_%.lib)
 
+# A stage reruns only when the content of its inputs changes, as in the partition's flow. The
+# top's stamps also run under make -n, so that a dry run lists only the stages whose inputs
+# changed. Such a dry run records the new content as a real run would, and the stage then
+# reruns at the next make even if the change is taken back.
+define top_stamp
+	+@mkdir -p $(@D)
+	+@sha256sum $(filter-out FORCE,$^) > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Arguments: stamp, the stage's output, its inputs. adopt-top-stamps writes a stamp that is not
+# there yet from the inputs as they stand, dated like the stage's output, so that a build made
+# before the stage had a stamp stays up to date. Run it only on a build made from these inputs.
+define top_stage_stamp
+$(TOP)/$(1).stamp: $(3) FORCE
+	$$(top_stamp)
+
+adopt-top-stamps: adopt-$(1)
+adopt-$(1):
+	@if [ -e $(2) ] && [ ! -e $(TOP)/$(1).stamp ]; then \
+	  sha256sum $(3) > $(TOP)/$(1).stamp.new && touch -r $(2) $(TOP)/$(1).stamp.new \
+	  && mv $(TOP)/$(1).stamp.new $(TOP)/$(1).stamp && echo "adopted $(TOP)/$(1).stamp, dated like $(2)"; fi
+.PHONY: adopt-$(1)
+endef
+
 # Every top stage reads the partition's abstract and the design's netlist this way
 TOP_ENV = CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef CHANNEL_LIB=$(ABSTRACT)/ldpc_channel_CORNER.lib \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=constraints/sardoal_ldpc_shift.sdc TOP_OUT=$(TOP)
 
-.PHONY: synth-top abstract-top floorplan-top place-top picture-top route-estimate-top early-top \
+.PHONY: adopt-top-stamps synth-top abstract-top floorplan-top place-top picture-top route-estimate-top early-top \
 	check-floorplan-top check-floorplan-top-bad signoff-top cts-top global-route-top route-top eco-top gds-top picture-routed-top top
 
 # Partition abstract
 # The outline and pins come from the partition's placed database, and each corner's timing
 # view is written in a session of its own.
 $(ABSTRACT)/abstract.stamp: $(CHANNEL_ABSTRACT_DEF) constraints/ldpc_channel.sdc flow/top/abstract.tcl $(MACRO_LIBS) FORCE
-	$(stamp)
+	$(top_stamp)
 
 $(ABSTRACT)/ldpc_channel.lef $(CHANNEL_VIEWS) &: $(ABSTRACT)/abstract.stamp
 	@mkdir -p $(ABSTRACT)
@@ -40,7 +65,7 @@ abstract-top: $(ABSTRACT)/ldpc_channel.lef $(CHANNEL_VIEWS)
 
 # Synthesis of the top's own logic, the partitions as boxes with their slow view
 $(TOP)/synth/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(ABSTRACT)/ldpc_channel_SS.lib tools/synth_top.tcl tools/top.mk FORCE
-	$(stamp)
+	$(top_stamp)
 
 $(TOP_NETLIST): $(TOP)/synth/synth.stamp
 	$(call TOP_SYNTH_RUN,$(TOP)/synth,$(TOP_SDC),$(ABSTRACT)/ldpc_channel_SS.lib,$(TOP_RTL)) 2>&1 | tee $(TOP)/synth/synth.log
@@ -49,13 +74,13 @@ synth-top: $(TOP_NETLIST)
 
 # Floorplan and global placement
 $(TOP)/floorplan.stamp: $(TOP_NETLIST) $(ABSTRACT)/ldpc_channel.lef flow/top/floorplan.tcl $(TOP_FLOW) $(TOP_SDCS) FORCE
-	$(stamp)
+	$(top_stamp)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(TOP_ENV) $(call PNR_RUN,flow/top/floorplan.tcl,$(TOP)/floorplan.log)
 
 $(TOP)/place.stamp: $(TOP)/floorplan.odb $(CHANNEL_VIEWS) flow/top/place.tcl $(TOP_FLOW) FORCE
-	$(stamp)
+	$(top_stamp)
 
 $(TOP)/sardoal_ldpc_placed.def: $(TOP)/place.stamp
 	$(TOP_ENV) $(call PNR_RUN,flow/top/place.tcl,$(TOP)/place.log)
@@ -64,48 +89,66 @@ floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/sardoal_ldpc_placed.def
 
 # Clock tree and repair, timed at SS
-$(TOP)/sardoal_ldpc_cts.def: $(TOP)/sardoal_ldpc_placed.def flow/top/cts.tcl $(TOP_FLOW) $(TOP_SDCS)
+$(eval $(call top_stage_stamp,cts,$(TOP)/sardoal_ldpc_cts.def,\
+  $(TOP)/sardoal_ldpc_placed.def flow/top/cts.tcl $(TOP_FLOW) $(TOP_SDCS)))
+
+$(TOP)/sardoal_ldpc_cts.def: $(TOP)/cts.stamp
 	$(TOP_ENV) $(call PNR_RUN,flow/top/cts.tcl,$(TOP)/cts.log)
 
 cts-top: $(TOP)/sardoal_ldpc_cts.def
 
 # Global route with repair, then detailed route, repair on extracted wires and fill
-$(TOP)/global_route.odb: $(TOP)/sardoal_ldpc_cts.def flow/top/global_route.tcl $(TOP_FLOW) $(TOP_SDCS)
+$(eval $(call top_stage_stamp,global_route,$(TOP)/global_route.odb,\
+  $(TOP)/sardoal_ldpc_cts.def flow/top/global_route.tcl $(TOP_FLOW) $(TOP_SDCS)))
+
+$(TOP)/global_route.odb: $(TOP)/global_route.stamp
 	$(TOP_ENV) $(call PNR_RUN,flow/top/global_route.tcl,$(TOP)/global_route.log)
 
-$(TOP)/sardoal_ldpc_final.def $(TOP)/sardoal_ldpc_final.v &: $(TOP)/global_route.odb flow/top/route.tcl \
-    $(wildcard tools/top_route_repair.tcl) $(TOP_FLOW) $(TOP_SDCS)
+$(eval $(call top_stage_stamp,route,$(TOP)/sardoal_ldpc_final.def,\
+  $(TOP)/global_route.odb flow/top/route.tcl $(wildcard tools/top_route_repair.tcl) $(TOP_FLOW) $(TOP_SDCS)))
+
+$(TOP)/sardoal_ldpc_final.def $(TOP)/sardoal_ldpc_final.v &: $(TOP)/route.stamp
 	$(TOP_ENV) $(call PNR_RUN,flow/top/route.tcl,$(TOP)/route.log)
 
 global-route-top: $(TOP)/global_route.odb
 route-top: $(TOP)/sardoal_ldpc_final.def
 
-# ECO: the last misses, repaired in one mode and corner at a time as sign-off times them
-ECO_DEPS := flow/top/eco.tcl $(wildcard tools/top_route_repair.tcl) $(TOP_FLOW) $(TOP_SDCS)
+# ECO: the last misses, repaired in one mode and corner at a time as sign-off times them. Each
+# pass reads the constraints of its own mode only.
+ECO_DEPS := flow/top/eco.tcl $(wildcard tools/top_route_repair.tcl) $(TOP_FLOW)
+ECO_SDC_func := $(TOP_SDC)
+ECO_SDC_shift := constraints/sardoal_ldpc_shift.sdc
 ECO_RUN = $(TOP_ENV) ECO_MODE=$(1) ECO_CORNER=$(2) ECO_IN=$(3) ECO_OUT=$@ \
 	$(call PNR_RUN,flow/top/eco.tcl,$(@:.odb=.log))
 
-$(TOP)/eco_func_SS.odb: $(TOP)/sardoal_ldpc_final.def $(ECO_DEPS)
-	$(call ECO_RUN,func,SS,$(TOP)/final.odb)
+# Arguments: mode, corner, the database that the pass starts from, the file that stands for it
+define eco_pass
+$(call top_stage_stamp,eco_$(1)_$(2),$(TOP)/eco_$(1)_$(2).odb,$(4) $(ECO_DEPS) $(ECO_SDC_$(1)))
 
-$(TOP)/eco_func_FF.odb: $(TOP)/eco_func_SS.odb $(ECO_DEPS)
-	$(call ECO_RUN,func,FF,$<)
+$(TOP)/eco_$(1)_$(2).odb: $(TOP)/eco_$(1)_$(2).stamp
+	$$(call ECO_RUN,$(1),$(2),$(3))
+endef
 
-$(TOP)/eco_shift_SS.odb: $(TOP)/eco_func_FF.odb $(ECO_DEPS)
-	$(call ECO_RUN,shift,SS,$<)
+$(eval $(call eco_pass,func,SS,$(TOP)/final.odb,$(TOP)/sardoal_ldpc_final.def))
+$(eval $(call eco_pass,func,FF,$(TOP)/eco_func_SS.odb,$(TOP)/eco_func_SS.odb))
+$(eval $(call eco_pass,shift,SS,$(TOP)/eco_func_FF.odb,$(TOP)/eco_func_FF.odb))
+$(eval $(call eco_pass,shift,FF,$(TOP)/eco_shift_SS.odb,$(TOP)/eco_shift_SS.odb))
 
-$(TOP)/eco_shift_FF.odb: $(TOP)/eco_shift_SS.odb $(ECO_DEPS)
-	$(call ECO_RUN,shift,FF,$<)
+$(eval $(call top_stage_stamp,eco_final,$(TOP)/sardoal_ldpc_eco.def,\
+  $(TOP)/eco_shift_FF.odb flow/top/eco_final.tcl $(TOP_FLOW) $(TOP_SDCS)))
 
-$(TOP)/sardoal_ldpc_eco.def $(TOP)/sardoal_ldpc_eco.v &: $(TOP)/eco_shift_FF.odb flow/top/eco_final.tcl $(TOP_FLOW) $(TOP_SDCS)
+$(TOP)/sardoal_ldpc_eco.def $(TOP)/sardoal_ldpc_eco.v &: $(TOP)/eco_final.stamp
 	$(TOP_ENV) $(call PNR_RUN,flow/top/eco_final.tcl,$(TOP)/eco_final.log)
 
 eco-top: $(TOP)/sardoal_ldpc_eco.def
 
 # One GDS of the routed top, merged by KLayout with the cells' layouts and the partition's
 # own GDS, which holds its memories' drawn abstracts
-$(TOP)/sardoal_ldpc.gds: $(TOP)/sardoal_ldpc_eco.def $(CHANNEL)/final.gds flow/top/stream.py
-	$(KLAYOUT_PYTHON) flow/top/stream.py $(PLATFORM)/KLayout/asap7.lyt $< $@ \
+$(eval $(call top_stage_stamp,gds,$(TOP)/sardoal_ldpc.gds,\
+  $(TOP)/sardoal_ldpc_eco.def $(CHANNEL)/final.gds flow/top/stream.py))
+
+$(TOP)/sardoal_ldpc.gds: $(TOP)/gds.stamp
+	$(KLAYOUT_PYTHON) flow/top/stream.py $(PLATFORM)/KLayout/asap7.lyt $(TOP)/sardoal_ldpc_eco.def $@ \
 	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(ABSTRACT)/ldpc_channel.lef \
 	  --gds $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
