@@ -597,6 +597,9 @@ module ldpc_channel_tb;
   bit              reset_fell = 1'b0;
   bit              watch_ready = 1'b0;
   int unsigned     edges_seen [macro_watch_pkg::MACROS];
+  // Each fault is reported once, so that a gate left open does not end the run at once
+  bit              clock_reported = 1'b0;
+  bit [macro_watch_pkg::MACROS-1:0] enable_reported = '0;
 
   string macro_names [macro_watch_pkg::MACROS] = '{"u_post0", "u_post1", "u_post2", "u_post3", "u_v2c0",
     "u_v2c1", "u_v2c2", "u_v2c3", "u_chk0", "u_chk1", "u_mix"};
@@ -646,21 +649,23 @@ module ldpc_channel_tb;
 
     for (int m = 0; m < macro_watch_pkg::MACROS; m++) begin
       int unsigned edges;
+      bit read_on;
+      bit write_on;
       edges = macro_watch_pkg::clock_edges[0][m] - edges_seen[m];
       edges_seen[m] = macro_watch_pkg::clock_edges[0][m];
-      if (!watch_ready) continue;
-      if (edges != 0 && !clocked) begin
-        fail($sformatf("%s clocked while the partition is idle: root clock gate open", macro_names[m]));
-      end
-      if (!enabled && macro_watch_pkg::read_enable[0][m] !== 1'b0) begin
-        fail($sformatf("%s read enable %b while the partition is idle", macro_names[m],
-                       macro_watch_pkg::read_enable[0][m]));
-      end
+      read_on = macro_watch_pkg::read_enable[0][m] !== 1'b0;
       // a MIX write is the one enable that an idle partition may show
-      if (!enabled && macro_watch_pkg::write_enable[0][m] !== 1'b0
-          && !(m == macro_watch_pkg::MIX && seen_within(mix_write_history, 0, GATE_CLOSE_CYCLES - 1))) begin
-        fail($sformatf("%s write enable %b while the partition is idle", macro_names[m],
-                       macro_watch_pkg::write_enable[0][m]));
+      write_on = macro_watch_pkg::write_enable[0][m] !== 1'b0
+                 && !(m == macro_watch_pkg::MIX && seen_within(mix_write_history, 0, GATE_CLOSE_CYCLES - 1));
+      if (!watch_ready) continue;
+      if (edges != 0 && !clocked && !clock_reported) begin
+        fail($sformatf("%s clocked while the partition is idle: root clock gate open", macro_names[m]));
+        clock_reported = 1'b1;
+      end
+      if (!enabled && (read_on || write_on) && !enable_reported[m]) begin
+        fail($sformatf("%s enabled while the partition is idle: read enable %b, write enable %b", macro_names[m],
+                       macro_watch_pkg::read_enable[0][m], macro_watch_pkg::write_enable[0][m]));
+        enable_reported[m] = 1'b1;
       end
     end
     if (checks_on) watch_ready = 1'b1;

@@ -21,6 +21,9 @@ module sardoal_ldpc_tb;
   localparam int AXI_SEES_CORE_RESET = 8;
   localparam real TCK_PERIOD = 10.013;
   localparam int AXI_TIMEOUT = 64;
+  // A start request has set MBIST_CTRL's running bit by this many cycles after its Update-DR or
+  // write response (synchronizer, wait for a channel access, 8-cycle check)
+  localparam int MBIST_START_CYCLES = 32;
 
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_CHAN_ENABLE = 16'h0004;
@@ -240,6 +243,8 @@ module sardoal_ldpc_tb;
         $display("BENCH PASS");
       end else begin
         $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+        // a failing run also ends with a non-zero exit status, which Verilator gives at once here
+        $error("test %s failed", test_name);
       end
       $finish;
     end
@@ -445,6 +450,9 @@ module sardoal_ldpc_tb;
   bit    answer_retries = 1'b1;
   bit    core_in_reset = 1'b1;
   bit    core_watch = 1'b0;
+  // An MBIST run may be in progress from a start request until MBIST_CTRL reads not running
+  bit    mbist_requested = 1'b0;
+  longint mbist_request_cycle = 0;
   bit    axi_watch = 1'b0;
   int    delivered_count = 0;
   int    notice_count = 0;
@@ -873,6 +881,7 @@ module sardoal_ldpc_tb;
                             output logic [31:0] rdata, output bit lost);
     while (axi_owned) step();
     axi_owned = 1'b1;
+    if (write && waddr == REG_MBIST_CTRL && wdata[0]) mbist_requested = 1'b1;
     axi_call_write = write;
     axi_call_waddr = waddr;
     axi_call_wdata = wdata;
@@ -885,6 +894,11 @@ module sardoal_ldpc_tb;
     rresp = axi_call_rresp;
     rdata = axi_call_rdata;
     lost = axi_call_lost;
+    if (write && waddr == REG_MBIST_CTRL && wdata[0]) mbist_request_cycle = cycle;
+    if (read && raddr == REG_MBIST_CTRL && !lost && rresp === OKAY && rdata[0] === 1'b0
+        && cycle >= mbist_request_cycle + MBIST_START_CYCLES) begin
+      mbist_requested = 1'b0;
+    end
     axi_owned = 1'b0;
   endtask
 
@@ -1131,10 +1145,120 @@ module sardoal_ldpc_tb;
 
   task automatic tap_mbist_start();
     logic [31:0] value;
+    mbist_requested = 1'b1;
     tap_instruction(4'b0010);
     tap_shift(1'b0, 1, 32'h1, value);
+    mbist_request_cycle = cycle;
     if (value[0] !== 1'b0) fail("MBIST_START register did not capture 0");
   endtask
+
+  // Macro enables and root clock gates while a partition is idle
+
+  // A wake-up input presented after edge n opens a partition's root gate for edge n + 3. After the
+  // edge that ends the work, the gate passes at most 2 more edges, and the macro enables are 0 by
+  // the last (specification, section Clock gating). In the bench's histories, sampled late in each
+  // cycle, that makes 3 and 4 samples. The top's ports see the end of the work later than the
+  // partition's own (host beats and retry requests leave through the spine, settings answers come
+  // back through it), so the same counts hold here with room to spare.
+  localparam int GATE_OPEN_CYCLES = 3;
+  localparam int GATE_CLOSE_CYCLES = 4;
+  // A partition leaves a core reset at most 8 cycles after the rise at the top's pin
+  localparam int RESET_GATE_CYCLES = CORE_RESET_EDGES + GATE_CLOSE_CYCLES;
+
+  // Bit i of a history is set when its activity was seen i samples ago
+  longint unsigned work_history [CHANNELS] = '{default: 0};
+  longint unsigned access_history [CHANNELS] = '{default: 0};
+  longint unsigned mix_write_history [CHANNELS] = '{default: 0};
+  longint unsigned reset_history = '1;
+  bit              reset_fell = 1'b0;
+  bit              watch_ready = 1'b0;
+  int unsigned     edges_seen [CHANNELS][macro_watch_pkg::MACROS];
+  // Each fault is reported once, so that a gate left open does not end the run at once
+  bit              clock_reported [CHANNELS] = '{default: 0};
+  bit [macro_watch_pkg::MACROS-1:0] enable_reported [CHANNELS] = '{default: 0};
+
+  string macro_names [macro_watch_pkg::MACROS] = '{"u_post0", "u_post1", "u_post2", "u_post3", "u_v2c0",
+    "u_v2c1", "u_v2c2", "u_v2c3", "u_chk0", "u_chk1", "u_mix"};
+
+  function automatic bit seen_within(longint unsigned history, int from, int to);
+    for (int i = from; i <= to; i++) begin
+      if (history[i]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit settings_of(logic [15:0] address, int c);
+    return address[15] && int'(address[14:12]) == c;
+  endfunction
+
+  always @(negedge rst_n or negedge rst_axi_n) reset_fell = 1'b1;
+
+  // Every macro model must report its pins, or the checks below would see nothing
+  task automatic check_macro_watch();
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int m = 0; m < macro_watch_pkg::MACROS; m++) begin
+        if (macro_watch_pkg::models[c][m] != 1) begin
+          fail($sformatf("%0d macro models report as u_chan%0d.%s", macro_watch_pkg::models[c][m], c,
+                         macro_names[m]));
+        end
+      end
+    end
+    if (macro_watch_pkg::unplaced != 0) begin
+      fail($sformatf("%0d macro models report under no known instance", macro_watch_pkg::unplaced));
+    end
+  endtask
+
+  always begin : idle_watch
+    bit reset;
+    @(posedge clk);
+    #(period_ns * 0.4);
+
+    reset_history = {reset_history[62:0], reset_fell || rst_n !== 1'b1 || rst_axi_n !== 1'b1 || core_in_reset
+                                          || !checks_on};
+    reset_fell = 1'b0;
+    reset = seen_within(reset_history, 0, RESET_GATE_CYCLES);
+    if (checks_on && !watch_ready) check_macro_watch();
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      bit work;
+      bit access;
+      bit clocked;
+      bit enabled;
+      work = sns_valid[c] || media_busy[c] || pending[c].size() != 0 || mbist_requested
+             || (host_beat != 0 && host_cur_chan == c);
+      access = axi_call && ((axi_call_write && settings_of(axi_call_waddr, c))
+                            || (axi_call_read && settings_of(axi_call_raddr, c)));
+      work_history[c] = {work_history[c][62:0], work};
+      access_history[c] = {access_history[c][62:0], access};
+      mix_write_history[c] = {mix_write_history[c][62:0], access && axi_call_write && axi_call_waddr[11:10] == 2'b01};
+      clocked = reset || seen_within(work_history[c] | access_history[c], GATE_OPEN_CYCLES, GATE_CLOSE_CYCLES);
+      enabled = reset || seen_within(work_history[c], 0, GATE_CLOSE_CYCLES - 1);
+
+      for (int m = 0; m < macro_watch_pkg::MACROS; m++) begin
+        int unsigned edges;
+        bit read_on;
+        bit write_on;
+        edges = macro_watch_pkg::clock_edges[c][m] - edges_seen[c][m];
+        edges_seen[c][m] = macro_watch_pkg::clock_edges[c][m];
+        read_on = macro_watch_pkg::read_enable[c][m] !== 1'b0;
+        // a MIX write is the one enable that an idle partition may show
+        write_on = macro_watch_pkg::write_enable[c][m] !== 1'b0
+                   && !(m == macro_watch_pkg::MIX && seen_within(mix_write_history[c], 0, GATE_CLOSE_CYCLES - 1));
+        if (!watch_ready) continue;
+        if (edges != 0 && !clocked && !clock_reported[c]) begin
+          fail($sformatf("u_chan%0d.%s clocked while the partition is idle: root clock gate open", c,
+                         macro_names[m]));
+          clock_reported[c] = 1'b1;
+        end
+        if (!enabled && (read_on || write_on) && !enable_reported[c][m]) begin
+          fail($sformatf("u_chan%0d.%s enabled while the partition is idle: read enable %b, write enable %b", c,
+                         macro_names[m], macro_watch_pkg::read_enable[c][m], macro_watch_pkg::write_enable[c][m]));
+          enable_reported[c][m] = 1'b1;
+        end
+      end
+    end
+    if (checks_on) watch_ready = 1'b1;
+  end
 
   // Resets, each asserted at a random point of a cycle and released exactly its length later
 
