@@ -640,9 +640,40 @@ is asynchronous to both, and every crossing from it goes through ``sync_2ff``.
 Modes
 -----
 
-In func mode ``scan_mode`` and ``scan_en`` are 0. In shift mode both are 1,
-``tck`` replaces ``clk`` and ``axi_clk`` at the top's clock muxes, and each
-partition sees ``tck`` on its ``clk`` pin. Capture is timed in func mode.
+The design has three timing modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 62
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` at 1.0 ns, ``axi_clk`` divided from it, ``tck`` at 10 ns for the TAP
+   * - shift
+     - 1
+     - 1
+     - ``tck`` at 10 ns on every register, ``clk`` at 10 ns on the divider alone
+   * - capture
+     - 1
+     - 0
+     - as in shift, with the scan muxes passing functional data
+
+In shift and capture ``tck`` replaces ``clk`` and ``axi_clk`` at the top's clock
+muxes, and each partition sees ``tck`` on its ``clk`` pin. Capture cannot be
+read from func at the top, because the AXI tree then carries ``tck`` without the
+divider, and the TAP's registers share the clock of the logic that they feed.
+Capture therefore has constraints of its own at both levels. The tester drives
+and samples the ports around ``tck``, with 2 ns outside, as in shift. The
+divider flop stays on ``clk`` and off the chains, so no capture pattern loads
+it, and its output reaches the phase register and the AXI reset hold register
+as an asynchronous input, bounded to one core period with no hold check. The
+partition's capture timing equals its func timing in hold, because its logic
+does not read ``scan_mode``.
 
 Resets
 ------
@@ -787,6 +818,15 @@ while the reset is asserted, while a wake-up input is seen, while a codeword, a
 table build, a settings access or an MBIST run is in progress, and while an
 output handshake is pending. Behind it, synthesis infers a gate for every
 register group that has an enable, and the reset opens those too.
+
+The enable register adds a cycle each way. A wake-up input presented after
+rising edge n is taken by its pin register at edge n + 1 and by the enable
+register at edge n + 2, so the first gated edge is n + 3. When the work ends,
+the gate passes at most 2 more edges after the edge that takes the last
+decision word or failure notice, the edge that raises ``cfg_ack``, or the edge
+at which the pin register takes ``mbist_en`` at 0, and the macro enables are
+at 0 by the last of them. While the gate is closed no macro pin sees a clock
+edge.
 
 The top has one root gate on ``clk`` and one on ``axi_clk``, each with its own
 enable register, opened by the domain's reset or by activity. Its ungated

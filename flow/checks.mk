@@ -158,9 +158,36 @@ check-mbist-bad: $(CHECK_TOP_NETLIST) $(CHANNEL_FINAL) $(CELL_FLAVOURS) $(FAULTY
 	  $(call CHECK_SIM,$(CHECKS)/mbist_top_bad.list,mbist_top_tb,$(CHECK_BENCHES),\
 	    +stuck_macro=u_chan$(STUCK_PARTITION).u_v2c1.u_macro $(STUCK_FAULT) +expect_fail=$(STUCK_PARTITION) +start=tap)
 
+# Bad input of the benches' idle watch: the partition's RTL with the check-store read enables
+# tied high (sign-off's mutant 15) and with the root gate's SE tied high, each run once
+IDLE_BAD_TEST := mbist
+IDLE_BAD_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/ldpc_channel.json"))["files"]))')
+IDLE_BAD_CELLS := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+$(CHECKS)/idle_bad/ram_1r1w_128x64.sv: rtl/ram_1r1w_128x64.sv
+	@mkdir -p $(@D)
+	sed 's/\.ren_in *(rd_en)/.ren_in   (1'"'"'b1)/' $< > $@
+	! cmp -s $< $@
+
+$(CHECKS)/idle_bad/clock_gate.sv: rtl/clock_gate.sv
+	@mkdir -p $(@D)
+	sed 's/\.SE *(test_en)/.SE  (1'"'"'b1)/' $< > $@
+	! cmp -s $< $@
+
+.PHONY: check-idle-bad
+check-idle-bad: $(CHECKS)/idle_bad/ram_1r1w_128x64.sv $(CHECKS)/idle_bad/clock_gate.sv $(MACRO_MODELS)
+	printf '%s\n' $(IDLE_BAD_CELLS) $(MACRO_MODELS) $(subst rtl/ram_1r1w_128x64.sv,$(CHECKS)/idle_bad/ram_1r1w_128x64.sv,$(IDLE_BAD_RTL)) \
+	  tb/ldpc_channel_tb.sv > $(CHECKS)/idle_bad_read.list
+	$(CHECK_RUN) fail $(CHECKS)/idle_bad_read.log 'u_chk0 enabled while the partition is idle: read enable 1' -- \
+	  $(call CHECK_SIM,$(CHECKS)/idle_bad_read.list,ldpc_channel_tb,$(CHECK_BENCHES),+test=$(IDLE_BAD_TEST))
+	printf '%s\n' $(IDLE_BAD_CELLS) $(MACRO_MODELS) $(subst rtl/clock_gate.sv,$(CHECKS)/idle_bad/clock_gate.sv,$(IDLE_BAD_RTL)) \
+	  tb/ldpc_channel_tb.sv > $(CHECKS)/idle_bad_gate.list
+	$(CHECK_RUN) fail $(CHECKS)/idle_bad_gate.log 'clocked while the partition is idle: root clock gate open' -- \
+	  $(call CHECK_SIM,$(CHECKS)/idle_bad_gate.list,ldpc_channel_tb,$(CHECK_BENCHES),+test=$(IDLE_BAD_TEST))
+
 # Every check and its bad input, the top's final netlist required; every step runs, so that
 # one failure does not hide the next
-SIGNOFF_CHECKS := check-scan check-scan-bad check-reset-x check-reset-x-bad check-mbist check-mbist-bad
+SIGNOFF_CHECKS := check-scan check-scan-bad check-reset-x check-reset-x-bad check-mbist check-mbist-bad check-idle-bad
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 signoff-checks:
