@@ -1,5 +1,5 @@
 # Sardoal-LDPC top read flat with its partitions: the partitions' own exceptions at their
-# ports, which the flat read would otherwise lose (both modes)
+# ports, which the flat read would otherwise lose (every mode)
 
 # Partition core reset
 # Each partition's rst_n asserts asynchronously and releases through the partition's own

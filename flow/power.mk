@@ -292,18 +292,19 @@ power-report-bad:
 # Flat timing across the levels
 #
 # The top's final netlist with every partition copy's, their parasitics (each copy's under
-# its instance path), the top's constraints of each mode and the partitions' exceptions at
-# their ports: setup and hold at SS, hold at FF. Each corner and mode is a session of its
-# own, two at a time.
+# its instance path), the top's constraints of each mode (func, shift and capture) and the
+# partitions' exceptions at their ports: setup and hold at SS, hold at FF. Each corner and
+# mode is a session of its own, two at a time.
 
 FLAT_SDC_func := constraints/sardoal_ldpc.sdc
 FLAT_SDC_shift := constraints/sardoal_ldpc_shift.sdc
+FLAT_SDC_capture := constraints/sardoal_ldpc_capture.sdc
 FLAT_EXCEPTIONS := constraints/sardoal_ldpc_flat.sdc
 FLAT_CHECKS_SS := setup hold
 FLAT_CHECKS_FF := hold
-FLAT_RUNS := SS-func SS-shift FF-func FF-shift
+FLAT_RUNS := SS-func SS-shift SS-capture FF-func FF-shift FF-capture
 FLAT_INPUTS = $(TOP_FINAL_V) $(CHANNEL_FINAL_V) $(TOP_SPEF) $(CHANNEL_SPEF) $(MACRO_LIBS) $(FLAT_SDC_func) $(FLAT_SDC_shift) \
-	$(FLAT_EXCEPTIONS)
+	$(FLAT_SDC_capture) $(FLAT_EXCEPTIONS)
 
 # Arguments: CORNER MODE LOG [EXTRA_SDC]
 FLAT_RUN = LIBERTY="$(LIBERTY_$(1))" $(TOP_LEVEL) SPEFS="$(TOP_SPEF) $(COPY_SPEFS)" SDC=$(FLAT_SDC_$(2)) \

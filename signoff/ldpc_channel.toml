@@ -15,6 +15,10 @@ sdc = ["constraints/ldpc_channel.sdc"]
 name = "shift"
 sdc = ["constraints/ldpc_channel_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/ldpc_channel_capture.sdc"]
+
 # Port budgets outside the partition. Sense ports face the die edge: 400 ps outside
 # the top and 100 ps for the top's buffer and wire. Every other port faces the spine.
 [[timing.port]]
@@ -72,3 +76,9 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "the same reset in scan shift, where the synchronizer's flops stay off the chains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "the same reset in scan capture, where the synchronizer's flops stay off the chains"
