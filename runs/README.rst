@@ -127,6 +127,16 @@ run).
      - 0
      - 5,119
      - 55.5%
+   * - `11 <11_capture_timing.rst>`_
+     - db51a32
+     - timing of the 1.0 layout in the new capture mode (all checks of the timing group pass)
+     - +31.1 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - none reported
+     - 0
+     - 5,119
+     - 55.5%
 
 Top
 ---
@@ -286,6 +296,16 @@ top 03 is the share of gcells that the global route could not fit.
      - +42.2
      - 0
      - +8.0 (shift, FF)
+     - none
+     - 0
+     - 3,538
+     - n/a
+   * - `top 15 <11_capture_timing.rst>`_
+     - 0bb2168
+     - top, timing of the 1.0 layout in the new capture mode (all checks of the timing group pass)
+     - +42.2
+     - 0
+     - +8.0 (FF)
      - none
      - 0
      - 3,538
