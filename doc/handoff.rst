@@ -40,13 +40,17 @@ signoff`` also writes them at its end).
      - Timing models of the top in the functional mode, written from the routed
        top with extracted wires. The corners are SS (0.63 V, 100 C), TT (0.70 V,
        25 C) and FF (0.77 V, 0 C).
+   * - ``sardoal_ldpc/sardoal_ldpc_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models of the top in scan shift, for the chip's test-mode timing.
+       The data ports, the scan ports among them, are timed against ``tck``.
    * - ``sardoal_ldpc/sardoal_ldpc.v``
      - Netlist of the top after its ECO stage, with the scan chains stitched.
        It instantiates ``ldpc_channel`` eight times.
    * - ``sardoal_ldpc/sardoal_ldpc.spef``
      - Parasitics of the top's own nets.
-   * - ``sardoal_ldpc/sardoal_ldpc.sdc``, ``sardoal_ldpc_shift.sdc``
-     - Constraints of the top in the modes ``func`` and ``shift``.
+   * - ``sardoal_ldpc/sardoal_ldpc.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - Constraints of the top in the modes ``func``, ``shift`` and ``capture``,
+       as sign-off times them.
    * - ``ldpc_channel/ldpc_channel.gds``
      - Layout of the routed partition with its memories.
    * - ``ldpc_channel/ldpc_channel.lef``
@@ -57,15 +61,38 @@ signoff`` also writes them at its end).
      - Netlist of the routed partition, with its four scan chains.
    * - ``ldpc_channel/ldpc_channel.spef``
      - Parasitics of the routed partition.
-   * - ``ldpc_channel/ldpc_channel.sdc``, ``ldpc_channel_shift.sdc``
-     - Constraints of the partition in both modes.
+   * - ``ldpc_channel/ldpc_channel.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - Constraints of the partition in the same three modes.
 
-The top's folder also holds ``sardoal_ldpc_views.sdc``, the functional
-constraints without ``set_driving_cell`` from which the timing models were
-written, and the log of each corner's session. Each level's SPEF comes from one
-extraction with the kit's only set of RC rules, so one file serves every corner.
+The top's folder also holds ``sardoal_ldpc_views.sdc`` and
+``sardoal_ldpc_shift_views.sdc``, the constraints without ``set_driving_cell``
+from which the timing models were written, and the log of each mode's and
+corner's session. The shift models are written with ``scan_en`` free, as the
+layout flow times the shift mode, so that their arcs cover shift and capture
+under ``tck`` and ``scan_en`` keeps its own setup and hold arcs. Each level's
+SPEF comes from one extraction with the kit's only set of RC rules, so one file
+serves every corner.
 The memories' views are the kit's, with Liberty copies at
 ``build/channel/lib/`` from which the placeholder power has been removed.
+
+The SDC files stand alone. The project's own constraints source the sign-off
+installation's port-budget helper, which counts each budget from the register
+clock pin nearest the mean clock arrival of the routed layout. In the hand-off
+files each budget is written out as that helper gave it, for example
+``set_input_delay -clock clk -reference_pin [get_pins
+{u_spine0.skid_word[18]$_DFFE_PP_/CLK}] -max 400 $sense_in``, and the case
+analysis that sign-off applies in each mode (``scan_en`` and ``scan_mode``) is
+written without its condition. Every exception keeps its reason. The reference
+pins were chosen at SS, on the routed layout with sign-off's own parasitics, and
+they are the pins that sign-off uses at SS. At FF sign-off picks the pin nearest
+the FF mean, which can be another register (in the top's functional mode,
+``u_concentrator.beat_data[310]$_DFFE_PP_/CLK`` for ``clk``). The chip's timer
+will then count the budgets from the SS pin at every corner.
+
+``make check-views-sdc`` times each level and mode at SS once with the project's
+constraints and once with the hand-off file, and fails unless the worst setup and
+hold slacks agree to 0.1 ps. The figures are in the run record of the hand-off
+constraints.
 
 To time the block flat, read the top's netlist with the partition's, the top's
 SPEF, the partition's SPEF under each instance ``u_chan0`` to ``u_chan7``, the
