@@ -47,8 +47,9 @@ same layout, parasitics and Liberty, and compares the worst setup and hold slack
 The figures below are from ``make views``, ``make check-views-sdc`` and ``make
 check-views-sdc-bad`` at ca607a5 on the 1.0 build, with the partition's outputs
 held by ``-o`` so that no partition rule could run. The capture SDC files were
-not yet committed. Their SHA-256 began with ``e81537ac`` (partition) and
-``aef5dd54`` (top), and they were the same at the end of the run.
+not yet committed then. They were the same from the start of the run to its end,
+and they are the files that f29fc58 committed (SHA-256 ``e81537ac...`` for the
+partition and ``aef5dd54...`` for the top).
 
 ============  ========  ================  ================  ================  ================
 level         mode      setup, own (ps)   setup, hand-off   hold, own (ps)    hold, hand-off
