@@ -28,10 +28,11 @@ CELL_LIBS := $(foreach vt,RVT LVT SLVT,\
 
 # A stage reruns only when the content of its inputs changes: each stamp holds their
 # hashes and is rewritten only when these differ, since CI starts from an empty build/.
+# Stamps also run under make -n, so that a dry run lists only the stages whose inputs changed.
 define stamp
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@mkdir -p $(@D)
+	+@sha256sum $(filter-out FORCE,$^) > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 .PHONY: FORCE help synth floorplan scan place cts route gds picture equivalence early check-floorplan \
@@ -93,8 +94,11 @@ $(CHANNEL)/final.def $(CHANNEL)/final.v &: $(CHANNEL)/route.stamp
 # memories' drawn abstracts
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
-$(CHANNEL)/final.gds: $(CHANNEL)/final.def flow/channel/stream.py
-	$(KLAYOUT_PYTHON) flow/channel/stream.py $(PLATFORM)/KLayout/asap7.lyt $< $@ \
+$(CHANNEL)/gds.stamp: $(CHANNEL)/final.def flow/channel/stream.py FORCE
+	$(stamp)
+
+$(CHANNEL)/final.gds: $(CHANNEL)/gds.stamp
+	$(KLAYOUT_PYTHON) flow/channel/stream.py $(PLATFORM)/KLayout/asap7.lyt $(CHANNEL)/final.def $@ \
 	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  --gds $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --macro-lef $(MACROS:%=$(PLATFORM)/lef/%.lef) --macro-dir $(CHANNEL)/lib

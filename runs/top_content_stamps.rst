@@ -83,9 +83,20 @@ stamp has hashed both SDCs since release 1.0. Narrowing it would rerun the
 floorplan, and with it the whole top, in every existing build, so it was left as
 it is. No file under ``/var/cache/sardoal/build/top`` changed in either dry run.
 
+Partition follow-up
+-------------------
+
+Commit after 17ca634: the Makefile's ``stamp`` macro runs under ``make -n`` as
+the top's does, and the partition's GDS stream has a content stamp
+(``build/channel/gds.stamp``, first written from the inputs as they stand and
+dated like ``final.def``), so a fresh checkout no longer rewrites the partition's
+GDS and with it the top's merge. On the shared build, ``make -n gds place eco-top
+gds-top`` then printed only hash checks, and no tool command. The memories'
+Liberty copies still follow their script by date. Their content does not change,
+so the stamps behind them see no change either.
+
 Open
 ----
 
-No layout stage was run for real. The partition's stamps would need the same
-``+`` prefix in the Makefile's ``stamp`` macro for a dry run to show what a real
-run does, and its memory Liberty and GDS rules still go by date.
+No layout stage was run for real. The dry run after the partition follow-up was
+made on the working tree, not in a fresh clone.
