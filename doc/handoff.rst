@@ -552,10 +552,15 @@ specification, section Test access port.
 Known limitations
 =================
 
-Mutants. The partition's benches catch 26 of its 30 drawn mutants, which meets
-the bar. Of the four survivors, three are proved to change no output
-(``make check-mutant-proofs``). The fourth, a read enable of a check-store memory
-stuck at 1, could show only if MBIST ran during decoding, which the top refuses.
+Mutants. The partition's benches catch 27 of its 30 drawn mutants, which meets
+the bar, and the three survivors are proved to change no output
+(``make check-mutant-proofs``). Release 1.0 listed a fourth survivor here, a read
+enable of a check-store memory stuck at 1, which could show at the ports only
+if MBIST ran during decoding. It is closed in 1.1: the testbenches watch every
+macro's enable pins and the root clock gates while a partition is idle, on the
+RTL and on the netlists, and every partition run catches it. The count can vary
+by one with the machine's load, because the sign-off command's own proof of
+mutant 25 sometimes finishes within its time limit.
 
 Memories. The kit gives the memories a typical timing view only, and the same
 view serves at SS and FF. The partition's constraints derate the memories by 10%,
@@ -680,6 +685,6 @@ Each figure names the run that made it and the commit at which it ran.
      - MBIST netlist simulation
      - d0d63af
    * - mutants caught, partition
-     - 26 of 30 (16 of 20 in control)
-     - 10
-     - 5db200d
+     - 27 of 30 (17 of 20 in control)
+     - v_ch (design, bench, coverage and mutants)
+     - c6d6d7d

@@ -89,6 +89,8 @@ hand-off notes give each in full:
   and placeholder power, replaced by the specified figures. Timing through a
   memory and the power and IR figures are estimates to that extent.
 - Mutant 15 of the partition's draw survives without a proof. It could show
-  only if MBIST ran during decoding, which the top refuses.
+  only if MBIST ran during decoding, which the top refuses. Release 1.1 closes
+  it: the testbenches watch the macros' enable pins and the root clock gates
+  while a partition is idle, and every partition run catches it.
 - The Liberty views model the functional mode only, and the SDC files need the
   sign-off installation's helper for the port budgets.
