@@ -687,4 +687,4 @@ Each figure names the run that made it and the commit at which it ran.
    * - mutants caught, partition
      - 27 of 30 (17 of 20 in control)
      - v_ch (design, bench, coverage and mutants)
-     - c6d6d7d
+     - f29fc58
