@@ -241,3 +241,70 @@ Second review
        clears TABLES_VALID, and a channel cannot be enabled while its
        TABLES_VALID bit is 0.
      - ``+test=mbist`` in the top bench.
+
+Review of release 1.0
+=====================
+
+Release 1.0 was read again as a receiving team would read it. Each gap below
+passed the 1.0 sign-off unseen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A
+     - At the top, ``scan_mode`` puts ``tck`` on the trees of ``clk`` and
+       ``axi_clk`` without the divider, and on the TAP as well, so hold in
+       scan capture is not the hold of func mode. Sign-off timed shift with
+       ``scan_en`` at 1 only, so the functional paths under ``tck`` were
+       timed only inside the layout flow.
+     - medium
+     - A mode ``capture`` with its own constraints at both levels
+       (``scan_mode`` 1, ``scan_en`` 0, every register on ``tck`` at 10 ns,
+       5% OCV). The 1.0 layouts meet it, so no ECO was made.
+     - Sign-off's timing of the capture mode at both levels, and the flat
+       timing check in capture at SS and FF.
+   * - B
+     - The rule that no RAM enable is asserted while a partition is idle
+       was checked only ahead of the MBIST multiplexers, by an RTL
+       assertion that synthesis leaves out. A check-store read enable
+       stuck at 1 at the macro pin passed every bench run and every
+       netlist run.
+     - medium
+     - The benches watch the enable pins of all 11 macros of every
+       partition while it is idle, on the RTL and on every netlist.
+     - Every run of both benches, sign-off's gate-level runs, the mutants
+       check (the partition's mutant 15 is caught), and
+       ``make check-idle-bad``.
+   * - C
+     - A partition's root clock gate held open (its test enable stuck at 1)
+       keeps the partition's clock running while idle, against the idle
+       power budget, and no bench run saw it.
+     - medium
+     - The benches count clock edges at the macros' clock pins, behind the
+       root gate, while a partition is idle, and the specification gives the
+       gate's latency.
+     - Every run of both benches, sign-off's gate-level runs, the top's
+       mutants check (the survivor at partition 7's root gate is caught), and
+       ``make check-idle-bad``.
+   * - D
+     - The hand-off SDC sourced the sign-off installation's port-budget
+       helper, so a chip team's timer could not read it.
+     - low
+     - ``make views`` writes each level's SDC of every mode with the budgets
+       as plain commands, and the final layouts are timed with both.
+     - ``make check-views-sdc`` in ``make signoff``, which times every level
+       and mode at SS with both files (run record "Hand-off SDC without the
+       sign-off helper").
+   * - E
+     - The top's layout stages after placement were rebuilt by file date, so
+       a fresh checkout over an existing build could rerun them.
+     - low
+     - Content stamps on every top stage, as on the partition's.
+     - Dry runs over an existing build and after a constraint change (run
+       record "Top stages rerun by content").
