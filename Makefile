@@ -155,7 +155,7 @@ check-floorplan-bad:
 # any failure fails CI.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_TOP_TARGETS ?=
-CI_FLOW_STEPS = place equivalence early check-floorplan check-floorplan-bad $(CI_TOP_TARGETS)
+CI_FLOW_STEPS = place equivalence early check-floorplan check-floorplan-bad check-idle-bad $(CI_TOP_TARGETS)
 
 model-check:
 	$(PYTHON) model/ldpc_code.py --check

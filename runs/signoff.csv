@@ -10,15 +10,15 @@ ldpc_channel,bench_latency_cycles,566
 ldpc_channel,cell_area_um2,5118.59
 ldpc_channel,core_area_um2,14335.8
 ldpc_channel,die_area_um2,14874.1
-ldpc_channel,excepted_endpoints,8
-ldpc_channel,exceptions,7
+ldpc_channel,excepted_endpoints,12
+ldpc_channel,exceptions,11
 ldpc_channel,hold_slack_ns,0.00801
 ldpc_channel,max_delays_ns,1
 ldpc_channel,period_ns,1
 ldpc_channel,power_mw,26.9505
 ldpc_channel,setup_slack_ns,0.031122
 ldpc_channel,synth_cells,26977
-ldpc_channel,timed_endpoints,30240
+ldpc_channel,timed_endpoints,45360
 ldpc_channel,wire_length_um,235778
 sardoal_ldpc,bench_codeword_cycles,1800
 sardoal_ldpc,bench_cycles,21083
@@ -33,13 +33,13 @@ sardoal_ldpc,bench_two_start_ns,15547
 sardoal_ldpc,cell_area_um2,3538.26
 sardoal_ldpc,core_area_um2,166408
 sardoal_ldpc,die_area_um2,173323
-sardoal_ldpc,excepted_endpoints,105
-sardoal_ldpc,exceptions,13
+sardoal_ldpc,excepted_endpoints,132
+sardoal_ldpc,exceptions,20
 sardoal_ldpc,hold_slack_ns,0.007988
-sardoal_ldpc,max_delays_ns,1.8
+sardoal_ldpc,max_delays_ns,11.8
 sardoal_ldpc,period_ns,1
 sardoal_ldpc,power_mw,219.167
 sardoal_ldpc,setup_slack_ns,0.042229
 sardoal_ldpc,synth_cells,12978
-sardoal_ldpc,timed_endpoints,23844
+sardoal_ldpc,timed_endpoints,35766
 sardoal_ldpc,wire_length_um,334677
