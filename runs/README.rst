@@ -317,6 +317,14 @@ DRC coverage
 `DRC coverage of the top <top_drc_coverage.rst>`_ gives the windows that the
 top's drc check ran on in three draws, and their union.
 
+Hand-off and build
+------------------
+
+`Hand-off SDC without the sign-off helper <views_sdc.rst>`_ gives the slack of
+every level and mode at SS with the project's constraints and with the written
+hand-off files, which agree. `Top stages rerun by content <top_content_stamps.rst>`_
+shows the dry runs of the layout stages' content stamps over an existing build.
+
 Own checks
 ----------
 

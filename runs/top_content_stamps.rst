@@ -86,7 +86,7 @@ it is. No file under ``/var/cache/sardoal/build/top`` changed in either dry run.
 Partition follow-up
 -------------------
 
-Commit after 17ca634: the Makefile's ``stamp`` macro runs under ``make -n`` as
+Commit 4124638: the Makefile's ``stamp`` macro runs under ``make -n`` as
 the top's does, and the partition's GDS stream has a content stamp
 (``build/channel/gds.stamp``, first written from the inputs as they stand and
 dated like ``final.def``), so a fresh checkout no longer rewrites the partition's
