@@ -72,7 +72,11 @@ proc name_map {} {
     dict set map $key [list net $net]
   }
   set ::signal_pins {}
+  set ::macro_instances [dict create]
   foreach inst [sta::network_leaf_instances] {
+    if {[cell_flavour [get_property $inst liberty_cell]] eq ""} {
+      dict set ::macro_instances [string map {\\ {}} [get_full_name $inst]] 1
+    }
     foreach pin [get_pins -of_objects $inst] {
       if {[$pin is_hierarchical]} continue
       if {[get_property $pin direction] ni {input output bidirect}} continue
@@ -90,10 +94,17 @@ proc apply_saif {path scope map} {
   set saif [read_saif_entries $path $scope]
   set seconds [dict get $saif duration_s]
   set unmatched {}
+  set model_state 0
   array unset ::saif_annotated
   dict for {name value} [dict get $saif entries] {
     lassign $value duty toggles
     if {![dict exists $map $name]} {
+      # A memory's behavioural model keeps variables of its own below the macro's pins,
+      # which the netlist does not have. Anything else that matches nothing fails.
+      if {[dict exists $::macro_instances [file dirname $name]]} {
+        incr model_state
+        continue
+      }
       lappend unmatched $name
       continue
     }
@@ -115,6 +126,9 @@ proc apply_saif {path scope map} {
   set annotated 0
   foreach pin $::signal_pins {
     if {[info exists ::saif_annotated($pin)]} { incr annotated }
+  }
+  if {$model_state} {
+    puts "note: $path: $model_state entries inside the memories' models left out"
   }
   return [list $annotated [llength $::signal_pins] $unmatched $seconds]
 }
