@@ -1,7 +1,7 @@
 # DRC coverage of the top: the sign-off command's drc check runs the deck on a drawn
 # fifth of the die's windows, and other seeds draw others
 
-DRC_SEEDS ?= 2 3
+DRC_SEEDS ?= 2 3 4 5
 DRC_SEED_RUNS := $(DRC_SEEDS:%=build/signoff/top_drc_seed%)
 DRC_RUNS ?= build/signoff/sardoal_ldpc $(DRC_SEED_RUNS)
 DRC_WINDOWS := build/drc_windows

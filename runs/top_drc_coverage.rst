@@ -36,5 +36,43 @@ seed 3                      361       339     22
 Together the placed windows cover 701 of the 1,804 windows (38.9%). The 64 files
 that were not placed could add at most 64 more, so the deck has seen between 701
 and 765 windows. The other windows, at least 1,039, were not run through the deck.
+
+Two more seeds
+--------------
+
+For release 1.1 the drc check ran with seeds 4 and 5 on the same GDS (the top's
+layout is that of 1.0), at commit 341b577 and later, on a machine shared with
+other runs:
+
+.. code-block:: text
+
+   signoff run signoff/sardoal_ldpc.toml --only drc --seed 4 --out build/signoff/top_drc_seed4 -j 4
+   PASS  drc          3 of 3 items passed, 5820 s
+   signoff run signoff/sardoal_ldpc.toml --only drc --seed 5 --out build/signoff/top_drc_seed5 -j 3
+   PASS  drc          3 of 3 items passed, 7923 s
+           note: 301614 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Neither found a violation outside the stock rules. ``make drc-windows`` (commit
+8121c72) then took the default draw from the whole sign-off run of the clean
+rebuild of 0349352, whose GDS differs from the working build's only in its date
+fields, and the four seeds:
+
+==========================  ========  ======  ==========
+run                         windows   placed  not placed
+==========================  ========  ======  ==========
+default draw                361       343     18
+seed 2                      361       337     24
+seed 3                      361       339     22
+seed 4                      361       344     17
+seed 5                      361       338     23
+==========================  ========  ======  ==========
+
+.. code-block:: text
+
+   PASS drc windows: the runs together covered at least 949 of 1804 windows (52.6%); windows not placed are not counted
+
+The 104 files that were not placed could add at most 104 more, so the deck has
+seen between 949 and 1,053 of the 1,804 windows. The other windows, at least 751,
+were not run through the deck.
 ``build/drc_windows/windows.txt`` lists each run's squares. A run folder whose first
 window file is empty fails the script (``make drc-windows-bad``).
