@@ -9,10 +9,12 @@ top logic in a spine between the two rows of partitions. The ports and registers
 are specified in the interface specification, the design in the specification,
 and the order in which software starts the block in the integration notes.
 
-Both levels are signed off. At the release bars the partition gave SIGNOFF PASS
-with 29 checks (run 10) and the top with 30 checks (run top 14), and the clean
-rebuild of release 1.0 gave the same verdicts. The signoff/pending list is
-empty.
+Both levels are signed off in release 1.1 (commit 8121c72). At the release bars
+the partition gave SIGNOFF PASS with 29 checks (run 12) and the top with
+30 checks (run top 16), and the clean rebuild of release 1.1 gave the same
+verdicts. Release 1.1 keeps the layouts of release 1.0 and adds the scan capture
+mode to sign-off, the idle watch at the macros' pins, the stand-alone SDC files
+and the top's Liberty in scan shift. The signoff/pending list is empty.
 
 The coordinates, pin counts and supply shapes below were read from the routed
 top of run top 10 and its views. Run top 11 kept that layout, and the rebuild
@@ -573,11 +575,11 @@ rails, cut back 40 nm from the pins of the 256 x 32 memory), and DRC and LVS ran
 on those abstracts.
 
 DRC windows. At the top's size the sign-off command runs the deck on a drawn
-sample of 361 of the top's 1,804 windows. Three draws (run top 13 and seeds 2
-and 3) found no marker outside the rules that a stock block also breaks, and
-together cover at least 701 and at most 765 windows (DRC coverage of the top, in
-the run records). At least 1,039 windows were not run through the deck. The
-partition's drc check samples 36 of its 160 windows (run 10).
+sample of 361 of the top's 1,804 windows. Five draws (the default draw and seeds
+2 to 5) found no marker outside the rules that a stock block also breaks, and
+together cover at least 949 and at most 1,053 windows (DRC coverage of the top,
+in the run records). At least 751 windows were not run through the deck. The
+partition's drc check samples 36 of its 160 windows (run 12).
 
 Power and IR drop. Power and static IR drop are judged over the workload's
 full-load phase. The top drops 1.27% (VDD) and 1.57% (VSS) against its share of
@@ -625,13 +627,17 @@ Each figure names the run that made it and the commit at which it ran.
      - run
      - commit
    * - sign-off, top
-     - SIGNOFF PASS at the release bars, 30 checks
-     - top 14
-     - 0bb2168
+     - SIGNOFF PASS at the release bars, 30 checks, modes func, shift and capture
+     - top 16
+     - 0349352
    * - sign-off, partition
-     - SIGNOFF PASS at the release bars, 29 checks
-     - 10
-     - 5db200d
+     - SIGNOFF PASS at the release bars, 29 checks, modes func, shift and capture
+     - 12
+     - 0349352
+   * - scan capture, both levels
+     - hold +8.0 ps at FF, setup limited by the reset bounds
+     - 11 and top 15
+     - f29fc58
    * - setup slack, top (worst mode and corner)
      - +42.2 ps (func, SS)
      - top 13
@@ -652,6 +658,10 @@ Each figure names the run that made it and the commit at which it ran.
      - +17.7 ps (SS, func), +43.7 ps (SS, shift), +8.9 ps (FF, func), +15.9 ps (FF, shift)
      - make check-flat-timing
      - 930e668
+   * - flat timing, capture
+     - setup +460.0 ps (SS), hold +1.8 ps (SS) and +2.7 ps (FF)
+     - make check-flat-timing
+     - f29fc58
    * - static IR drop at full load, top
      - 1.27% (VDD), 1.57% (VSS)
      - top 12
@@ -669,13 +679,13 @@ Each figure names the run that made it and the commit at which it ran.
      - 10
      - 5db200d
    * - DRC, top
-     - three draws of 361 windows, no marker beyond the stock rules, at least 701 of 1,804 windows covered
-     - top 13, DRC coverage
-     - c1e6d0b
+     - five draws of 361 windows, no marker beyond the stock rules, at least 949 of 1,804 windows covered
+     - top 16, DRC coverage
+     - 5d01a5c
    * - gate-level runs, top
      - 20 of 20 pass
-     - top 13
-     - d0d63af
+     - top 16
+     - 0349352
    * - scan shift, final netlist of the top
      - 16 chains of 3,561 to 3,563 flops pass
      - top 11
@@ -686,5 +696,9 @@ Each figure names the run that made it and the commit at which it ran.
      - d0d63af
    * - mutants caught, partition
      - 27 of 30 (17 of 20 in control)
-     - v_ch (design, bench, coverage and mutants)
-     - f29fc58
+     - 12
+     - 0349352
+   * - mutants caught, top
+     - 27 of 30 (17 of 20 in control)
+     - top 16
+     - 0349352

@@ -1,6 +1,77 @@
-==========================
-Release notes, version 1.0
-==========================
+=============
+Release notes
+=============
+
+Version 1.1
+===========
+
+Release 1.1 is commit 8121c72, tagged ``v1.1``. It keeps the RTL, the layouts
+and the GDS of release 1.0, and closes four gaps that a read of 1.0 found.
+Release 1.0 still builds from its own commit.
+
+What changed
+------------
+
+- Scan capture is a timing mode of its own at both levels (``scan_mode`` 1,
+  ``scan_en`` 0, every register on ``tck`` at 10 ns, 5% OCV). At the top it
+  differs from func mode, because ``tck`` then drives the trees of ``clk`` and
+  ``axi_clk`` without the divider. The 1.0 layouts meet it (hold +8.0 ps at FF
+  at both levels), so no ECO was made. The flat timing check runs it too.
+- The benches watch every macro's enable pins and each partition's root clock
+  gate while the partition is idle, on the RTL and on every netlist that they
+  run on. The partition's mutant 15 (a check-store read enable stuck at 1),
+  which survived in 1.0, is caught, and so is the top's survivor that held
+  partition 7's root gate open. ``make check-idle-bad`` shows both faults
+  failing the bench.
+- ``make views`` writes an SDC of each level and mode (func, shift, capture) in
+  which every port budget is a plain command, so that a chip team's timer can
+  read it without the sign-off installation, and ``make check-views-sdc`` shows
+  that it times the layouts as the project's own constraints do. The top's
+  Liberty is written in scan shift as well as func.
+- Every layout stage of the top, and the partition's GDS, reruns by the content
+  of its inputs, so a fresh checkout over an existing build reruns nothing.
+- The top's drc check ran with two more seeds, and the DRC coverage record
+  counts the windows of five draws.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - whole run in the rebuild of the release
+     - run at the release bars (``--release``)
+   * - ``ldpc_channel``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks (run 12)
+   * - ``sardoal_ldpc``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks (run top 16)
+
+The rebuild is recorded in ``runs/release_1_1.rst``.
+
+Open
+----
+
+No row stands in the pending list. These limits remain:
+
+- The top's DRC runs the deck on a drawn sample of 361 of its 1,804 windows.
+  Five draws cover at least 949 windows; at least 751 were not run
+  through the deck.
+- The memories have a typical timing view only, derated by 10% at every corner,
+  and placeholder power, replaced by the specified figures. Timing through a
+  memory and the power and IR figures are estimates to that extent.
+- The idle watch judges only the cycles in which the bench takes a partition to
+  be idle from the traffic that it drives, and errs towards busy. A write enable
+  of the mixture memory is accepted during any MIX write.
+- The hand-off SDC counts each budget from the register picked at SS. Sign-off
+  picks its pin at each corner, so at FF the two can differ by that pin's
+  distance from the mean.
+
+Version 1.0
+===========
 
 Release 1.0 of Sardoal-LDPC is commit 0bb2168, tagged ``v1.0``. It holds the
 RTL, the reference model and its vectors, the testbenches, the constraints of
@@ -10,7 +81,7 @@ the routed partition and top, their GDS and the hand-off views. Later commits
 add only records and documents.
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +112,7 @@ Contents
      - ``make views``, described in the hand-off notes
 
 Sign-off
-========
+--------
 
 The sign-off command judges each level against the specification's limits.
 Only its SIGNOFF PASS is sign-off.
@@ -66,7 +137,7 @@ in ``make signoff`` after the sign-off command, each with the bad input that it
 must fail on. The README's targets table gives every figure with its run.
 
 How to rebuild
-==============
+--------------
 
 On a machine with the tools that ``tools/README.rst`` lists and the
 specification's locked limits beside the checkout, a clean clone runs
@@ -77,7 +148,7 @@ level's verdict as the sign-off command printed it. The rebuild of the release
 commit is recorded in ``runs/release_1_0.rst``.
 
 Open
-====
+----
 
 No row stands in the pending list. These limits of the release remain, and the
 hand-off notes give each in full:
@@ -93,4 +164,5 @@ hand-off notes give each in full:
   it: the testbenches watch the macros' enable pins and the root clock gates
   while a partition is idle, and every partition run catches it.
 - The Liberty views model the functional mode only, and the SDC files need the
-  sign-off installation's helper for the port budgets.
+  sign-off installation's helper for the port budgets. Release 1.1 adds the
+  top's Liberty in scan shift and SDC files that stand alone.

@@ -137,6 +137,16 @@ run).
      - 0
      - 5,119
      - 55.5%
+   * - `12 <release_1_1.rst>`_
+     - db51a32
+     - sign-off at the release bars with the capture mode: SIGNOFF PASS (layout of run 06)
+     - +31.1 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - none reported
+     - 0
+     - 5,119
+     - 55.5%
 
 Top
 ---
@@ -310,6 +320,16 @@ top 03 is the share of gcells that the global route could not fit.
      - 0
      - 3,538
      - n/a
+   * - `top 16 <release_1_1.rst>`_
+     - 0349352
+     - top, sign-off at the release bars with the capture mode: SIGNOFF PASS
+     - +42.2
+     - 0
+     - +8.0 (shift and capture, FF)
+     - none
+     - 0
+     - 3,538
+     - n/a
 
 DRC coverage
 ------------
@@ -337,6 +357,10 @@ stuck-at cell from both.
 
 Sign-off record
 ---------------
+
+`Release 1.1 <release_1_1.rst>`_ holds runs 12 and top 16 at the release bars
+and ``make signoff`` in fresh clones of 0349352 and of the release commit
+8121c72.
 
 `Release 1.0 <release_1_0.rst>`_ is ``make signoff`` in a fresh clone of the
 release commit 0bb2168: SIGNOFF PASS at both levels, the same layouts and
