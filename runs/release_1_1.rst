@@ -101,4 +101,26 @@ MBIST from AXI and the TAP, the idle watch's planted faults), idle 6.0% at the
 partition, idle 6.8% and two channels 32.9% at the top, and flat timing in every
 mode as in the rebuild of 0349352.
 
-@TAIL@
+The run ended at 04:16 (138 minutes) with every step as expected:
+
+.. code-block:: text
+
+   own simulation checks: all 7 steps as expected (the project's checks, not a sign-off verdict)
+   own power and timing checks: all 8 steps as expected (the project's checks, not a sign-off verdict)
+   mutant 25: EQUIVALENT (exit 0)
+   mutant 28: EQUIVALENT (exit 0)
+   CHECK PASS hand-off SDC: 6 levels and modes agree with the project's SDC at SS
+   == verdicts of the sign-off command
+   build/channel/signoff_run.log: SIGNOFF PASS ldpc_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   build/top/signoff_run.log: SIGNOFF PASS sardoal_ldpc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   make signoff: every step ran to its end; only a SIGNOFF PASS line above is sign-off
+
+Mutant 0's proof and the failing cases of all three proofs gave PASS, FAIL and
+NOT-EQUIVALENT as they must, and the views of both levels were written.
+
+CI (``.ci/run`` with an empty HOME) on clean clones ended with ``CI PASS`` at
+0349352 (84 minutes, on the loaded machine) and at 5d01a5c (17 minutes).
+
+Not run in the rebuild: the drc check with other seeds (DRC coverage of the top)
+and ``make power-report``, which rewrites a committed document; the power figures
+that it reads are unchanged.
