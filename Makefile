@@ -11,12 +11,25 @@ PYTHON ?= python3
 
 include tools/tools.mk
 
-CHANNEL := build/channel
+# Speed grade: empty for the 2,000 MT/s grade (core clock 1.0 GHz), 2133 for the 2,133 MT/s
+# grade (1,066.7 MHz). Each grade has its own constraints, sign-off configurations and build
+# folders (build/channel and build/top, or build/channel_2133 and build/top_2133), so the
+# targets below build the grade that GRADE selects and leave the other one as it is.
+GRADE ?=
+ifneq ($(filter-out 2133,$(GRADE)),)
+$(error GRADE must be empty (2,000 MT/s) or 2133)
+endif
+G := $(if $(GRADE),_$(GRADE))
+export SARDOAL_GRADE := $(GRADE)
+
+CHANNEL := build/channel$(G)
+CHANNEL_CONFIG := signoff/ldpc_channel$(G).toml
 CHANNEL_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/ldpc_channel.json"))["files"]))')
 MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32
 MACRO_LIBS := $(MACROS:%=$(CHANNEL)/lib/%.lib)
 CHANNEL_FLOW := flow/channel/settings.tcl
-CHANNEL_SDC := constraints/ldpc_channel.sdc constraints/ldpc_channel_shift.sdc
+CHANNEL_SDC_FUNC := constraints/ldpc_channel$(G).sdc
+CHANNEL_SDC := $(CHANNEL_SDC_FUNC) constraints/ldpc_channel$(G)_shift.sdc
 
 # Slow-corner Liberty of every flavour, as the layout stages read them
 CELL_LIBS := $(foreach vt,RVT LVT SLVT,\
@@ -54,13 +67,21 @@ $(CHANNEL)/synth.stamp: $(CHANNEL_RTL) $(CHANNEL_SDC) $(MACRO_LIBS) tools/synth.
 	$(stamp)
 
 $(CHANNEL)/synth.v: $(CHANNEL)/synth.stamp
-	$(call SYNTH_RUN,$(CHANNEL),constraints/ldpc_channel.sdc,$(CHANNEL_RTL)) 2>&1 | tee $(CHANNEL)/synth.log
+	$(call SYNTH_RUN,$(CHANNEL),$(CHANNEL_SDC_FUNC),$(CHANNEL_RTL)) 2>&1 | tee $(CHANNEL)/synth.log
 
 synth: $(CHANNEL)/synth.v
 
-# Floorplan, scan and placement
-$(CHANNEL)/floorplan.stamp: $(CHANNEL)/synth.v flow/channel/floorplan.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) FORCE
+# Floorplan, scan and placement. A faster grade takes its outline and pins from the floorplan
+# of the 2,000 MT/s grade, which is built first.
+RELEASED_FLOORPLAN := $(if $(GRADE),build/channel/floorplan.def build/channel/floorplan.rpt)
+
+$(CHANNEL)/floorplan.stamp: $(CHANNEL)/synth.v flow/channel/floorplan.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) $(RELEASED_FLOORPLAN) FORCE
 	$(stamp)
+
+ifneq ($(GRADE),)
+$(RELEASED_FLOORPLAN) &: FORCE
+	$(MAKE) --no-print-directory GRADE= floorplan
+endif
 
 $(CHANNEL)/floorplan.odb: $(CHANNEL)/floorplan.stamp
 	$(call PNR_RUN,flow/channel/floorplan.tcl,$(CHANNEL)/floorplan.log)
@@ -111,17 +132,17 @@ route: $(CHANNEL)/final.def
 gds: $(CHANNEL)/final.gds
 
 # Picture of the placed partition, kept small for the repository
-runs/ldpc_channel_placed.png: $(CHANNEL)/place.def flow/channel/picture.tcl
+runs/ldpc_channel$(G)_placed.png: $(CHANNEL)/place.def flow/channel/picture.tcl
 	PICTURE_DEF=$< PICTURE_KIND=placed PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/channel/picture.tcl 2>&1 | tee $(CHANNEL)/picture.log
 
-runs/ldpc_channel_routed.png: $(CHANNEL)/final.def flow/channel/picture.tcl
+runs/ldpc_channel$(G)_routed.png: $(CHANNEL)/final.def flow/channel/picture.tcl
 	PICTURE_DEF=$< PICTURE_KIND=routed PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/channel/picture.tcl 2>&1 | tee $(CHANNEL)/picture_routed.log
 
-picture: runs/ldpc_channel_placed.png
+picture: runs/ldpc_channel$(G)_placed.png
 
-picture-routed: runs/ldpc_channel_routed.png
+picture-routed: runs/ldpc_channel$(G)_routed.png
 
 # Equivalence of the placed netlist with the RTL (scan_out removed, scan_en held low)
 $(CHANNEL)/equivalence/pass: $(CHANNEL)/place.v $(CHANNEL)/synth.v $(CHANNEL_RTL) $(EQUIV_JOB_SCRIPT)
@@ -135,7 +156,7 @@ equivalence: $(CHANNEL)/equivalence/pass
 
 # Sign-off's constraint and tap checks on the placed partition
 early: $(CHANNEL)/place.def
-	signoff run signoff/ldpc_channel.toml --early $(CHANNEL)/place.def
+	signoff run $(CHANNEL_CONFIG) --early $(CHANNEL)/place.def
 
 # Floorplan and scan targets held against the placed partition
 check-floorplan: $(CHANNEL)/place.def
@@ -162,11 +183,11 @@ model-check:
 	if ls model/test_*.py >/dev/null 2>&1; then $(PYTHON) -m unittest discover -s model -p 'test_*.py'; fi
 
 ci-signoff-channel:
-	signoff run signoff/ldpc_channel.toml --only $(SIGNOFF_CI_CHECKS) > $(CHANNEL)/ci_signoff_channel.log 2>&1 \
+	signoff run $(CHANNEL_CONFIG) --only $(SIGNOFF_CI_CHECKS) > $(CHANNEL)/ci_signoff_channel.log 2>&1 \
 	  || { cat $(CHANNEL)/ci_signoff_channel.log; exit 1; }; cat $(CHANNEL)/ci_signoff_channel.log
 
 ci-signoff-top:
-	signoff run signoff/sardoal_ldpc.toml --only $(SIGNOFF_CI_CHECKS) > $(CHANNEL)/ci_signoff_top.log 2>&1 \
+	signoff run $(TOP_CONFIG) --only $(SIGNOFF_CI_CHECKS) > $(CHANNEL)/ci_signoff_top.log 2>&1 \
 	  || { cat $(CHANNEL)/ci_signoff_top.log; exit 1; }; cat $(CHANNEL)/ci_signoff_top.log
 
 ci-flow:
@@ -188,7 +209,7 @@ SIGNOFF_STEPS = signoff-channel $(SIGNOFF_TOP_TARGETS)
 # Each level's sign-off output is kept, so that make signoff can end with the verdict line
 # exactly as the command printed it
 signoff-channel: $(CHANNEL)/final.gds
-	signoff run signoff/ldpc_channel.toml | tee $(CHANNEL)/signoff_run.log
+	signoff run $(CHANNEL_CONFIG) | tee $(CHANNEL)/signoff_run.log
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \

@@ -6,7 +6,7 @@ foreach lib $liberty_files { read_liberty -corner slow $lib }
 foreach lib $liberty_files_fast { read_liberty -corner fast $lib }
 set_dont_use $dont_use_cells
 read_db $build/place.odb
-read_sdc constraints/ldpc_channel.sdc
+read_sdc $sdc_func
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 # Port budgets count from the mean arrival at the registers once the tree stands,
 # so the constraints are read again
 set ::clock_tree_built 1
-read_sdc constraints/ldpc_channel.sdc
+read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement

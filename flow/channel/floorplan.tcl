@@ -6,7 +6,7 @@ foreach lib $liberty_files { read_liberty $lib }
 set_dont_use $dont_use_cells
 read_verilog $build/synth.v
 link_design $design
-read_sdc constraints/ldpc_channel.sdc
+read_sdc $sdc_func
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]
@@ -69,6 +69,18 @@ if {$core_height < $least_height} {
 set core_width [expr {max($core_width, $least_width)}]
 set rows [expr {2 * int(ceil($core_height / $row_height / 2))}]
 set sites [expr {int(ceil($core_width / $site_width))}]
+# A faster grade drops into the outline of the 2,000 MT/s grade: its core is read from
+# that grade's floorplan record, and the memories then stand where they stand there
+if {$grade ne ""} {
+  set outline [dict create]
+  set record [open $released_floorplan/floorplan.rpt r]
+  foreach line [split [read $record] \n] {
+    if {[llength $line] == 2} { dict set outline {*}$line }
+  }
+  close $record
+  set rows [expr {int(round([dict get $outline core_height_um] / $row_height))}]
+  set sites [expr {int(round([dict get $outline core_width_um] / $site_width))}]
+}
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -123,9 +135,37 @@ foreach port [get_ports *] {
   if {$name ni $sense} { lappend spine $name }
 }
 set spine_end [expr {$spine_pin_share * $die_width}]
-set_io_pin_constraint -pin_names $sense -region top:*
-set_io_pin_constraint -pin_names $spine -region bottom:0-$spine_end
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$grade eq ""} {
+  set_io_pin_constraint -pin_names $sense -region top:*
+  set_io_pin_constraint -pin_names $spine -region bottom:0-$spine_end
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+  # A faster grade keeps every signal pin where the 2,000 MT/s grade has it, with the same
+  # layer and shape, so that the top's wiring to the partitions stays as it is
+  set source [open $released_floorplan/floorplan.def r]
+  set text [read $source]
+  close $source
+  if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> pins_text]} { error "no PINS in $released_floorplan/floorplan.def" }
+  set copied 0
+  foreach entry [regexp -all -inline {\- [^;]*?;} $pins_text] {
+    if {![regexp {^- (\S+) \+ NET \S+ .*?\+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;$} \
+          $entry -> name layer_name x1 y1 x2 y2 x y]} {
+      if {[string match "*USE SIGNAL*" $entry]} { error "pin entry not read: $entry" }
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pin $name of the 2,000 MT/s grade is not a port here" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    set layer [[$block getTech] findLayer $layer_name]
+    odb::dbBox_create $bpin $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  set signal_ports [llength [concat $sense $spine]]
+  if {$copied != $signal_ports} { error "$copied pins copied from the 2,000 MT/s grade, $signal_ports ports here" }
+  puts "pins: $copied signal pins at the positions of the 2,000 MT/s grade"
+}
 
 # Power grid: rails on M1 and M2, straps on M5 and M6, supply pins on the M6 straps
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power

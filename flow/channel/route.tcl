@@ -7,7 +7,7 @@ foreach lib $liberty_files_fast { read_liberty -corner fast $lib }
 set_dont_use $dont_use_cells
 read_db $build/cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/ldpc_channel.sdc
+read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

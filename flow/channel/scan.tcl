@@ -4,7 +4,7 @@ source flow/channel/settings.tcl
 foreach lib $liberty_files { read_liberty $lib }
 set_dont_use $dont_use_cells
 read_db $build/floorplan.odb
-read_sdc constraints/ldpc_channel.sdc
+read_sdc $sdc_func
 source $platform/setRC.tcl
 
 set db [ord::get_db]

@@ -3,7 +3,14 @@
 # Design and places
 set design ldpc_channel
 set platform $::env(FLOW_HOME)/platforms/asap7
-set build build/channel
+# Speed grade (the environment's SARDOAL_GRADE, set by make's GRADE): empty for 2,000 MT/s,
+# 2133 for 2,133 MT/s. Each grade has its own build folder and constraints.
+set grade [expr {[info exists ::env(SARDOAL_GRADE)] ? $::env(SARDOAL_GRADE) : ""}]
+set grade_suffix [expr {$grade eq "" ? "" : "_$grade"}]
+set build build/channel$grade_suffix
+set sdc_func constraints/ldpc_channel$grade_suffix.sdc
+# The 2,000 MT/s grade's floorplan, whose outline and pins a faster grade keeps
+set released_floorplan build/channel
 set threads 8
 set_thread_count $threads
 

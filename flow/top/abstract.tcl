@@ -6,6 +6,9 @@ set corner $::env(ABSTRACT_CORNER)
 set out $::env(ABSTRACT_OUT)
 set macro_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32}
 set_thread_count 8
+# Speed grade (SARDOAL_GRADE, set by make's GRADE): the grade's memory views and constraints
+set grade [expr {[info exists ::env(SARDOAL_GRADE)] ? $::env(SARDOAL_GRADE) : ""}]
+set grade_suffix [expr {$grade eq "" ? "" : "_$grade"}]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -25,14 +28,14 @@ foreach vt {RVT LVT SLVT} {
 }
 # The memories have a typical view only, which serves every corner.
 foreach master $macro_masters {
-  read_liberty build/channel/lib/$master.lib
+  read_liberty build/channel$grade_suffix/lib/$master.lib
 }
 
 read_def $::env(CHANNEL_DEF)
 
 # The partition's constraints without set_driving_cell: a driving cell on the clock port
 # would be counted into every arc of the view, and the top drives the pin itself.
-set source [open constraints/ldpc_channel.sdc r]
+set source [open constraints/ldpc_channel$grade_suffix.sdc r]
 set kept {}
 foreach line [split [read $source] \n] {
   if {![regexp {^\s*set_driving_cell\s} $line]} { lappend kept $line }

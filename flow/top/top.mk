@@ -3,10 +3,12 @@
 
 include tools/top.mk
 
-TOP := build/top
+TOP := build/top$(G)
+TOP_CONFIG := signoff/sardoal_ldpc$(G).toml
 TOP_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/sardoal_ldpc.json"))["files"]))')
-TOP_SDC := constraints/sardoal_ldpc.sdc
-TOP_SDCS := $(TOP_SDC) constraints/sardoal_ldpc_shift.sdc
+TOP_SDC := constraints/sardoal_ldpc$(G).sdc
+TOP_SHIFT_SDC := constraints/sardoal_ldpc$(G)_shift.sdc
+TOP_SDCS := $(TOP_SDC) $(TOP_SHIFT_SDC)
 TOP_NETLIST := $(TOP)/synth/sardoal_ldpc.v
 TOP_FLOW := flow/top/setup.tcl flow/top/settings.tcl
 ABSTRACT := $(TOP)/abstract
@@ -43,7 +45,7 @@ endef
 
 # Every top stage reads the partition's abstract and the design's netlist this way
 TOP_ENV = CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef CHANNEL_LIB=$(ABSTRACT)/ldpc_channel_CORNER.lib \
-	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=constraints/sardoal_ldpc_shift.sdc TOP_OUT=$(TOP)
+	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_OUT=$(TOP)
 
 .PHONY: adopt-top-stamps synth-top abstract-top floorplan-top place-top picture-top route-estimate-top early-top \
 	check-floorplan-top check-floorplan-top-bad signoff-top cts-top global-route-top route-top eco-top gds-top picture-routed-top top
@@ -51,7 +53,7 @@ TOP_ENV = CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef CHANNEL_LIB=$(ABSTRACT)/ldpc_
 # Partition abstract
 # The outline and pins come from the partition's placed database, and each corner's timing
 # view is written in a session of its own.
-$(ABSTRACT)/abstract.stamp: $(CHANNEL_ABSTRACT_DEF) constraints/ldpc_channel.sdc flow/top/abstract.tcl $(MACRO_LIBS) FORCE
+$(ABSTRACT)/abstract.stamp: $(CHANNEL_ABSTRACT_DEF) $(CHANNEL_SDC_FUNC) flow/top/abstract.tcl $(MACRO_LIBS) FORCE
 	$(top_stamp)
 
 $(ABSTRACT)/ldpc_channel.lef $(CHANNEL_VIEWS) &: $(ABSTRACT)/abstract.stamp
@@ -117,7 +119,7 @@ route-top: $(TOP)/sardoal_ldpc_final.def
 # pass reads the constraints of its own mode only.
 ECO_DEPS := flow/top/eco.tcl $(wildcard tools/top_route_repair.tcl) $(TOP_FLOW)
 ECO_SDC_func := $(TOP_SDC)
-ECO_SDC_shift := constraints/sardoal_ldpc_shift.sdc
+ECO_SDC_shift := $(TOP_SHIFT_SDC)
 ECO_RUN = $(TOP_ENV) ECO_MODE=$(1) ECO_CORNER=$(2) ECO_IN=$(3) ECO_OUT=$@ \
 	$(call PNR_RUN,flow/top/eco.tcl,$(@:.odb=.log))
 
@@ -163,22 +165,22 @@ $(TOP)/route_estimate.rpt: $(TOP)/sardoal_ldpc_placed.def flow/top/route_estimat
 route-estimate-top: $(TOP)/route_estimate.rpt
 
 # Picture of the placed top, kept small for the repository
-runs/sardoal_ldpc_placed.png: $(TOP)/sardoal_ldpc_placed.def flow/top/picture.tcl
+runs/sardoal_ldpc$(G)_placed.png: $(TOP)/sardoal_ldpc_placed.def flow/top/picture.tcl
 	CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef TOP_DEF=$< TOP_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/top/picture.tcl 2>&1 | tee $(TOP)/picture.log
 
-picture-top: runs/sardoal_ldpc_placed.png
+picture-top: runs/sardoal_ldpc$(G)_placed.png
 
 # Picture of the routed top
-runs/sardoal_ldpc_routed.png: $(TOP)/sardoal_ldpc_eco.def flow/top/picture.tcl
+runs/sardoal_ldpc$(G)_routed.png: $(TOP)/sardoal_ldpc_eco.def flow/top/picture.tcl
 	CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef TOP_DEF=$< TOP_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/top/picture.tcl 2>&1 | tee $(TOP)/picture_routed.log
 
-picture-routed-top: runs/sardoal_ldpc_routed.png
+picture-routed-top: runs/sardoal_ldpc$(G)_routed.png
 
 # Sign-off's constraint checks on the placed top
 early-top: $(TOP)/sardoal_ldpc_placed.def
-	signoff run signoff/sardoal_ldpc.toml --early $(TOP)/sardoal_ldpc_placed.def
+	signoff run $(TOP_CONFIG) --early $(TOP)/sardoal_ldpc_placed.def
 
 # Floorplan targets held against the placed top
 check-floorplan-top: $(TOP)/sardoal_ldpc_placed.def
@@ -205,7 +207,7 @@ CI_TOP_TARGETS := early-top check-floorplan-top check-floorplan-top-bad
 # The top's share of make signoff: the routed top on the routed partition's abstract, to GDS
 signoff-top: $(CHANNEL)/final.def $(CHANNEL)/final.gds
 	$(MAKE) --no-print-directory CHANNEL_ABSTRACT_DEF=$(CHANNEL)/final.def gds-top
-	failed=""; signoff run signoff/sardoal_ldpc.toml | tee $(TOP)/signoff_run.log || failed=1; \
+	failed=""; signoff run $(TOP_CONFIG) | tee $(TOP)/signoff_run.log || failed=1; \
 	  $(MAKE) --no-print-directory CHANNEL_ABSTRACT_DEF=$(CHANNEL)/final.def check-floorplan-top || failed=1; \
 	  test -z "$$failed"
 
