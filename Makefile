@@ -236,3 +236,4 @@ FORCE:
 -include flow/formal.mk
 -include flow/views.mk
 -include flow/drc.mk
+-include flow/dropin.mk
