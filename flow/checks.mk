@@ -3,7 +3,7 @@
 
 include tools/checks.mk
 
-CHECKS := build/checks
+CHECKS := build/checks$(G)
 CHECK_BENCHES := tests/signoff
 CHECK_RUN := scripts/run_check.sh
 
@@ -24,8 +24,8 @@ NETLIST_SCRIPTS := scripts/netlist_reader.py scripts/scan_chains.py scripts/netl
 # Absolute paths match none of the flow's rules, so a check takes each netlist as it stands
 # and never starts a layout stage.
 CHANNEL_FINAL := $(abspath $(CHANNEL)/final.v)
-CHECK_TOP_FINAL ?= $(abspath build/top/sardoal_ldpc_eco.v)
-CHECK_TOP_SYNTH ?= $(abspath build/top/synth/sardoal_ldpc.v)
+CHECK_TOP_FINAL ?= $(abspath $(TOP)/sardoal_ldpc_eco.v)
+CHECK_TOP_SYNTH ?= $(abspath $(TOP)/synth/sardoal_ldpc.v)
 CHECK_TOP_LEVEL ?= auto
 ifneq ($(wildcard $(CHECK_TOP_FINAL)),)
   CHECK_TOP_NETLIST := $(CHECK_TOP_FINAL)
@@ -36,6 +36,19 @@ else ifeq ($(CHECK_TOP_LEVEL),required)
 else
   CHECK_TOP_NETLIST := $(CHECK_TOP_SYNTH)
   CHECK_TOP_KIND := synthesized
+endif
+
+# The 2133 grade's checks, here and in the other check files, read its layouts' files as they
+# stand (by absolute path, which matches none of the flow's rules). A missing file stops the
+# check with the target that builds it, so that no check starts a layout stage of the grade.
+as_built = $(if $(GRADE),$(abspath $(1)),$(1))
+
+ifneq ($(GRADE),)
+$(abspath $(CHANNEL))/%:
+	@test -e $@ || { echo "FAIL $@ is missing: build the partition first (make GRADE=$(GRADE) route gds)"; exit 1; }
+
+$(abspath $(TOP))/%:
+	@test -e $@ || { echo "FAIL $@ is missing: build the top first (make GRADE=$(GRADE) eco-top gds-top)"; exit 1; }
 endif
 
 # Planted faults of the bad inputs
