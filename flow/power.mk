@@ -4,16 +4,16 @@
 
 include tools/power.mk
 
-POWER := build/power
+POWER := build/power$(G)
 STA_RUN := sta -no_splash -exit
 EXTRACT_RUN := openroad -exit -no_init -threads 4
 BAD_INPUTS := tests/cases/power_checks/make_bad_inputs.py
 
 # Final views of each level
-CHANNEL_FINAL_V := $(CHANNEL)/final.v
-CHANNEL_FINAL_DEF := $(CHANNEL)/final.def
-TOP_FINAL_V ?= build/top/sardoal_ldpc_eco.v
-TOP_FINAL_DEF ?= build/top/sardoal_ldpc_eco.def
+CHANNEL_FINAL_V := $(call as_built,$(CHANNEL)/final.v)
+CHANNEL_FINAL_DEF := $(call as_built,$(CHANNEL)/final.def)
+TOP_FINAL_V ?= $(call as_built,$(TOP)/sardoal_ldpc_eco.v)
+TOP_FINAL_DEF ?= $(call as_built,$(TOP)/sardoal_ldpc_eco.def)
 CHANNEL_COPIES := u_chan0 u_chan1 u_chan2 u_chan3 u_chan4 u_chan5 u_chan6 u_chan7
 
 # Targets of the specification
@@ -21,8 +21,22 @@ SLVT_LIMIT_PCT := 32
 GATED_MIN_PCT := 90
 IDLE_MAX_PCT := 15
 TWO_CHANNEL_MAX_PCT := 40
+
+# Memories' specified power, and their sum in one partition and in eight. The 2133 grade's
+# figures are scaled with the clock, and its workload runs at the grade's period, since the
+# testbenches run at 1.0 ns unless told otherwise.
+ifeq ($(GRADE),)
 MEMORY_MW := fakeregfile_64x64=1.5 fakeregfile_128x64=1.8 fakeram7_256x32=1.0
 CHANNEL_MEMORY_MW := 16.6
+PARTITIONS_MEMORY_MW := 132.8
+WORKLOAD := +test=workload
+else
+MEMORY_MW := fakeregfile_64x64=1.6 fakeregfile_128x64=1.92 fakeram7_256x32=1.067
+CHANNEL_MEMORY_MW := 17.707
+PARTITIONS_MEMORY_MW := 141.656
+WORKLOAD := +test=workload +period_ns=0.9375
+endif
+
 # Activity must reach this share of the cells' pins, clock pins included
 MIN_ANNOTATED_PCT := 95
 
@@ -108,7 +122,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 RC_RULES := $(PLATFORM)/rcx_patterns.rules
 CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHANNEL_LEFS := $(CELL_LEFS) $(MACROS:%=$(PLATFORM)/lef/%.lef)
-TOP_LEFS = $(CELL_LEFS) build/top/abstract/ldpc_channel.lef
+TOP_LEFS = $(CELL_LEFS) $(ABSTRACT)/ldpc_channel.lef
 
 $(POWER)/channel/ldpc_channel.spef: $(CHANNEL_FINAL_DEF) scripts/extract_parasitics.tcl
 	@mkdir -p $(@D)
@@ -150,16 +164,15 @@ channel_HARNESS := power_harness_channel
 channel_WINDOWS := full idle
 channel_LIMITS := idle=$(IDLE_MAX_PCT)
 channel_MEMORY_MW := $(CHANNEL_MEMORY_MW)
-channel_POWER = $(CHANNEL_LEVEL) SDC=constraints/ldpc_channel.sdc SPEFS="$(CHANNEL_SPEF)"
+channel_POWER = $(CHANNEL_LEVEL) SDC=$(CHANNEL_SDC_FUNC) SPEFS="$(CHANNEL_SPEF)"
 
 partitions_SOURCES = $(POWER_SIM_COMMON) $(CHANNEL_FINAL_V) $(filter-out rtl/ldpc_channel.sv,$(POWER_TOP_RTL)) \
 	tb/sardoal_ldpc_tb.sv tests/signoff/power_harness_top.sv
 partitions_HARNESS := power_harness_top
 partitions_WINDOWS := full idle two
 partitions_LIMITS := idle=$(IDLE_MAX_PCT) two=$(TWO_CHANNEL_MAX_PCT)
-# eight partitions
-partitions_MEMORY_MW := 132.8
-partitions_POWER = $(CHANNEL_LEVEL) SDC=constraints/ldpc_channel.sdc SPEFS="$(CHANNEL_SPEF)" \
+partitions_MEMORY_MW := $(PARTITIONS_MEMORY_MW)
+partitions_POWER = $(CHANNEL_LEVEL) SDC=$(CHANNEL_SDC_FUNC) SPEFS="$(CHANNEL_SPEF)" \
 	ACTIVITY_COPIES="$(CHANNEL_COPIES)"
 
 top_SOURCES = $(POWER_SIM_COMMON) $(TOP_FINAL_V) $(CHANNEL_FINAL_V) tb/sardoal_ldpc_tb.sv tests/signoff/power_harness_top.sv
@@ -167,7 +180,7 @@ top_HARNESS := power_harness_top
 top_WINDOWS := full idle two
 top_LIMITS := idle=$(IDLE_MAX_PCT) two=$(TWO_CHANNEL_MAX_PCT)
 top_MEMORY_MW := $(partitions_MEMORY_MW)
-top_POWER = $(TOP_LEVEL) SDC=constraints/sardoal_ldpc.sdc SPEFS="$(TOP_SPEF) $(COPY_SPEFS)" \
+top_POWER = $(TOP_LEVEL) SDC=$(TOP_SDC) SPEFS="$(TOP_SPEF) $(COPY_SPEFS)" \
 	PARTITIONS="$(CHANNEL_COPIES)"
 
 $(POWER_CELL_FLAVOURS): $(POWER_CELL_MODELS) scripts/cell_flavours.py
@@ -184,7 +197,7 @@ $(POWER)/%/sources.f:
 
 # Whole workload: it must pass, and its FIGURE lines give the windows
 $(POWER)/%/windows.txt: $(POWER)/%/sources.f scripts/workload_windows.py tools/power.mk
-	@status=0; $(call POWER_SIM,$<,$($*_HARNESS),+test=workload) > $(@D)/workload.log 2>&1 || status=$$?; \
+	@status=0; $(call POWER_SIM,$<,$($*_HARNESS),$(WORKLOAD)) > $(@D)/workload.log 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ]; then tail -5 $(@D)/workload.log; echo "FAIL workload run of $* (exit $$status)"; exit 1; fi
 	$(PYTHON) scripts/workload_windows.py $(@D)/workload.log $@ $($*_WINDOWS)
 
@@ -195,7 +208,7 @@ $(foreach level,channel partitions top,$(foreach window,$($(level)_WINDOWS),\
 $(POWER)/%.saif:
 	@read start end < <($(PYTHON) scripts/workload_windows.py --get $< $(*F)); \
 	log=$(POWER)/$*.log; rm -f $@; status=0; \
-	$(call POWER_SIM,$(@D)/sources.f,$($(*D)_HARNESS),+test=workload +stop_ns=$$end \
+	$(call POWER_SIM,$(@D)/sources.f,$($(*D)_HARNESS),$(WORKLOAD) +stop_ns=$$end \
 	  $(call POWER_SIM_ACTIVITY,$@.tmp,$($(*D)_HARNESS).bench.dut,$${start}000)) > $$log 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ] || ! grep -q "^HARNESS STOP at $$end ns" $$log || grep -qE '^(ERROR|BENCH FAIL)' $$log \
 	    || [ ! -s $@.tmp ]; then \
@@ -265,9 +278,13 @@ check-power-bad: $(POWER)/bad/truncated.saif $(POWER)/bad/busy_idle.power $(POWE
 # Power report: the figures tables of doc/power.rst, from the windows' power files and the
 # sign-off command's power checks on the same layouts
 
-POWER_REPORT_OUT := doc/power_figures.inc
+POWER_REPORT_OUT := doc/power_figures$(G).inc
+ifeq ($(GRADE),)
 SIGNOFF_POWER_REPORTS ?= build/signoff/ch_fullload/report.json build/signoff/top_fullload/report.json \
 	build/signoff/sardoal_ldpc/report.json
+else
+SIGNOFF_POWER_REPORTS ?= build/signoff/ldpc_channel$(G)/report.json build/signoff/sardoal_ldpc$(G)/report.json
+endif
 POWER_REPORT_RUN = $(PYTHON) scripts/power_report.py $(1) $(POWER) $(CHANNEL_FINAL_DEF) $(TOP_FINAL_DEF) $(2)
 
 .PHONY: power-report power-report-bad
@@ -296,9 +313,9 @@ power-report-bad:
 # partitions' exceptions at their ports: setup and hold at SS, hold at FF. Each corner and
 # mode is a session of its own, two at a time.
 
-FLAT_SDC_func := constraints/sardoal_ldpc.sdc
-FLAT_SDC_shift := constraints/sardoal_ldpc_shift.sdc
-FLAT_SDC_capture := constraints/sardoal_ldpc_capture.sdc
+FLAT_SDC_func := $(TOP_SDC)
+FLAT_SDC_shift := $(TOP_SHIFT_SDC)
+FLAT_SDC_capture := constraints/sardoal_ldpc$(G)_capture.sdc
 FLAT_EXCEPTIONS := constraints/sardoal_ldpc_flat.sdc
 FLAT_CHECKS_SS := setup hold
 FLAT_CHECKS_FF := hold
@@ -323,7 +340,7 @@ check-flat-timing: $(FLAT_INPUTS)
 # Bad inputs, on the partition alone so that they run before the top is routed: its
 # functional setup with 900 ps more uncertainty, and parasitics that are not there
 FLAT_BAD_SDC := tests/cases/power_checks/flat_timing_tight.sdc
-FLAT_CHANNEL_RUN = LIBERTY="$(LIBERTY_SS)" $(CHANNEL_LEVEL) SPEFS="$(1)" SDC=constraints/ldpc_channel.sdc \
+FLAT_CHANNEL_RUN = LIBERTY="$(LIBERTY_SS)" $(CHANNEL_LEVEL) SPEFS="$(1)" SDC=$(CHANNEL_SDC_FUNC) \
 	EXTRA_SDC=$(FLAT_BAD_SDC) SIGNOFF_MODE=func FLAT_CORNER=SS FLAT_CHECKS=setup FLAT_REPORT=$(2) \
 	$(STA_RUN) scripts/flat_timing.tcl
 
