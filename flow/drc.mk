@@ -2,17 +2,18 @@
 # fifth of the die's windows, and other seeds draw others
 
 DRC_SEEDS ?= 2 3 4 5
-DRC_SEED_RUNS := $(DRC_SEEDS:%=build/signoff/top_drc_seed%)
-DRC_RUNS ?= build/signoff/sardoal_ldpc $(DRC_SEED_RUNS)
-DRC_WINDOWS := build/drc_windows
+DRC_SEED_RUNS := $(DRC_SEEDS:%=build/signoff/top$(G)_drc_seed%)
+DRC_SIGNOFF := build/signoff/sardoal_ldpc$(G)
+DRC_RUNS ?= $(DRC_SIGNOFF) $(DRC_SEED_RUNS)
+DRC_WINDOWS := build/drc_windows$(G)
 
 .PHONY: drc-seeds-top drc-windows drc-windows-bad
 
 # Each seed's run in its own folder, one after the other (about an hour each on 8 cores)
-drc-seeds-top: $(TOP)/sardoal_ldpc.gds
+drc-seeds-top: $(call as_built,$(TOP)/sardoal_ldpc.gds)
 	@mkdir -p $(DRC_WINDOWS)
 	for seed in $(DRC_SEEDS); do \
-	  signoff run signoff/sardoal_ldpc.toml --only drc --seed $$seed --out build/signoff/top_drc_seed$$seed \
+	  signoff run $(TOP_CONFIG) --only drc --seed $$seed --out build/signoff/top$(G)_drc_seed$$seed \
 	    | tee $(DRC_WINDOWS)/drc_seed$$seed.log || exit 1; \
 	done
 
@@ -22,10 +23,10 @@ drc-windows:
 	tail -n 1 $(DRC_WINDOWS)/windows.txt
 
 # A run folder whose first window file holds no shapes must fail
-drc-windows-bad: build/signoff/sardoal_ldpc/report.json
+drc-windows-bad: $(DRC_SIGNOFF)/report.json
 	rm -rf $(DRC_WINDOWS)/bad && mkdir -p $(DRC_WINDOWS)/bad/drc
-	cp build/signoff/sardoal_ldpc/report.json $(DRC_WINDOWS)/bad/
-	for file in build/signoff/sardoal_ldpc/drc/window*.gds; do ln -s $(abspath .)/$$file $(DRC_WINDOWS)/bad/drc/; done
+	cp $(DRC_SIGNOFF)/report.json $(DRC_WINDOWS)/bad/
+	for file in $(DRC_SIGNOFF)/drc/window*.gds; do ln -s $(abspath .)/$$file $(DRC_WINDOWS)/bad/drc/; done
 	rm $(DRC_WINDOWS)/bad/drc/window0.gds
 	$(KLAYOUT_PYTHON) -c 'import klayout.db as db; l = db.Layout(); l.create_cell("sardoal_ldpc"); l.write("$(DRC_WINDOWS)/bad/drc/window0.gds")'
 	$(CHECK_RUN) fail $(DRC_WINDOWS)/windows_bad.log 'FAIL drc windows: .*window0.gds: only 0 small shapes' -- \

@@ -33,6 +33,8 @@ def fail(message):
 
 
 def sampled_total(run):
+    if not (run / "report.json").is_file():
+        fail(f"{run} has no report.json of a sign-off run")
     report = json.loads((run / "report.json").read_text())
     check = report["checks"].get("drc")
     if not check or check["status"] != "pass":
