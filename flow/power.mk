@@ -122,7 +122,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 RC_RULES := $(PLATFORM)/rcx_patterns.rules
 CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHANNEL_LEFS := $(CELL_LEFS) $(MACROS:%=$(PLATFORM)/lef/%.lef)
-TOP_LEFS = $(CELL_LEFS) $(ABSTRACT)/ldpc_channel.lef
+TOP_LEFS = $(CELL_LEFS) $(call as_built,$(ABSTRACT)/ldpc_channel.lef)
 
 $(POWER)/channel/ldpc_channel.spef: $(CHANNEL_FINAL_DEF) scripts/extract_parasitics.tcl
 	@mkdir -p $(@D)
