@@ -140,31 +140,9 @@ if {$grade eq ""} {
   set_io_pin_constraint -pin_names $spine -region bottom:0-$spine_end
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 } else {
-  # A faster grade keeps every signal pin where the 2,000 MT/s grade has it, with the same
-  # layer and shape, so that the top's wiring to the partitions stays as it is
-  set source [open $released_floorplan/floorplan.def r]
-  set text [read $source]
-  close $source
-  if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> pins_text]} { error "no PINS in $released_floorplan/floorplan.def" }
-  set copied 0
-  foreach entry [regexp -all -inline {\- [^;]*?;} $pins_text] {
-    if {![regexp {^- (\S+) \+ NET \S+ .*?\+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;$} \
-          $entry -> name layer_name x1 y1 x2 y2 x y]} {
-      if {[string match "*USE SIGNAL*" $entry]} { error "pin entry not read: $entry" }
-      continue
-    }
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} { error "pin $name of the 2,000 MT/s grade is not a port here" }
-    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
-    set bpin [odb::dbBPin_create $bterm]
-    set layer [[$block getTech] findLayer $layer_name]
-    odb::dbBox_create $bpin $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
-    $bpin setPlacementStatus PLACED
-    incr copied
-  }
-  set signal_ports [llength [concat $sense $spine]]
-  if {$copied != $signal_ports} { error "$copied pins copied from the 2,000 MT/s grade, $signal_ports ports here" }
-  puts "pins: $copied signal pins at the positions of the 2,000 MT/s grade"
+  # A faster grade keeps every signal pin where the 2,000 MT/s grade has it
+  source flow/common/released_pins.tcl
+  copy_released_pins $block $released_floorplan/floorplan.def
 }
 
 # Power grid: rails on M1 and M2, straps on M5 and M6, supply pins on the M6 straps

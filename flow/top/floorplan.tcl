@@ -92,69 +92,77 @@ foreach row [$block getRows] {
   odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $site_dbu
 }
 
-# Sense ports
-# Each sense port sits on the die edge straight in front of the partition pin that it
-# feeds, on that pin's layer.
-proc partition_pin_box {inst pin_name} {
-  set iterm [$inst findITerm $pin_name]
-  if {$iterm eq "NULL"} { return {} }
-  foreach mpin [[$iterm getMTerm] getMPins] {
-    foreach geometry [$mpin getGeometry] {
-      set layer [$geometry getTechLayer]
-      if {$layer eq "NULL"} continue
-      set box [odb::Rect]
-      $box init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
-      [$inst getTransform] apply $box
-      return [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# Pins
+# A faster grade keeps every pin where the 2,000 MT/s grade has it, so that it drops into
+# the same chip floorplan.
+if {$grade ne ""} {
+  source flow/common/released_pins.tcl
+  copy_released_pins $block $::env(RELEASED_TOP)/floorplan.def
+} else {
+  # Sense ports
+  # Each sense port sits on the die edge straight in front of the partition pin that it
+  # feeds, on that pin's layer.
+  proc partition_pin_box {inst pin_name} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} { return {} }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        if {$layer eq "NULL"} continue
+        set box [odb::Rect]
+        $box init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+        [$inst getTransform] apply $box
+        return [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
+    return {}
   }
-  return {}
-}
 
-set sense_leftover {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![regexp {^sns([0-7])_(.*)$} $name -> channel pin_name]} continue
-  set inst [$block findInst u_chan$channel]
-  set found [partition_pin_box $inst sns_$pin_name]
-  set north [expr {$channel < 4}]
-  if {![llength $found]} {
-    lappend sense_leftover $name $north
-    continue
+  set sense_leftover {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^sns([0-7])_(.*)$} $name -> channel pin_name]} continue
+    set inst [$block findInst u_chan$channel]
+    set found [partition_pin_box $inst sns_$pin_name]
+    set north [expr {$channel < 4}]
+    if {![llength $found]} {
+      lappend sense_leftover $name $north
+      continue
+    }
+    lassign $found layer x1 y1 x2 y2
+    set facing [expr {$north ? $y2 >= [[$inst getBBox] yMax] : $y1 <= [[$inst getBBox] yMin]}]
+    if {!$facing || [[$tech findLayer $layer] getDirection] ne "VERTICAL"} {
+      lappend sense_leftover $name $north
+      continue
+    }
+    set x [expr {($x1 + $x2) / 2.0 / $dbu}]
+    set y [expr {$north ? $die_height : 0.0}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
   }
-  lassign $found layer x1 y1 x2 y2
-  set facing [expr {$north ? $y2 >= [[$inst getBBox] yMax] : $y1 <= [[$inst getBBox] yMin]}]
-  if {!$facing || [[$tech findLayer $layer] getDirection] ne "VERTICAL"} {
-    lappend sense_leftover $name $north
-    continue
+  foreach {name north} $sense_leftover {
+    regexp {^sns([0-7])_} $name -> channel
+    set column [expr {$channel % 4}]
+    set x1 [expr {$first_x + $column * $partition_pitch}]
+    set x2 [expr {$x1 + $partition_width}]
+    set_io_pin_constraint -pin_names $name -region [expr {$north ? "top" : "bottom"}]:$x1-$x2
   }
-  set x [expr {($x1 + $x2) / 2.0 / $dbu}]
-  set y [expr {$north ? $die_height : 0.0}]
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
-}
-foreach {name north} $sense_leftover {
-  regexp {^sns([0-7])_} $name -> channel
-  set column [expr {$channel % 4}]
-  set x1 [expr {$first_x + $column * $partition_pitch}]
-  set x2 [expr {$x1 + $partition_width}]
-  set_io_pin_constraint -pin_names $name -region [expr {$north ? "top" : "bottom"}]:$x1-$x2
-}
-puts "floorplan: [expr {[llength $sense_leftover] / 2}] sense ports placed by region"
+  puts "floorplan: [expr {[llength $sense_leftover] / 2}] sense ports placed by region"
 
-# West and east ports
-# Host bus, AXI4-Lite, retry requests, clock and resets enter the spine from the west;
-# the test ports enter from the east.
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
-  return $names
+  # West and east ports
+  # Host bus, AXI4-Lite, retry requests, clock and resets enter the spine from the west;
+  # the test ports enter from the east.
+  proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
+    return $names
+  }
+  set spine_region [format "%.3f-%.3f" [expr {$spine_low + 2}] [expr {$spine_high - 2}]]
+  set west_ports [port_names {host_* axi_* rty_* clk rst_n rst_axi_n}]
+  set east_ports [port_names {tck tms tdi tdo trst_n scan_mode scan_en scan_in* scan_out*}]
+  set_io_pin_constraint -pin_names $west_ports -region left:$spine_region
+  set_io_pin_constraint -pin_names $east_ports -region right:$spine_region
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 }
-set spine_region [format "%.3f-%.3f" [expr {$spine_low + 2}] [expr {$spine_high - 2}]]
-set west_ports [port_names {host_* axi_* rty_* clk rst_n rst_axi_n}]
-set east_ports [port_names {tck tms tdi tdo trst_n scan_mode scan_en scan_in* scan_out*}]
-set_io_pin_constraint -pin_names $west_ports -region left:$spine_region
-set_io_pin_constraint -pin_names $east_ports -region right:$spine_region
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 
 # Power grid
 # Rails on M1 and M2 in the spine, M5 and M6 straps from the rails up to M7, M7 straps over the

@@ -3,6 +3,9 @@
 # The machine is shared, so each stage keeps to eight threads
 set threads 8
 
+# Speed grade (SARDOAL_GRADE, set by make's GRADE): empty for 2,000 MT/s, 2133 for 2,133 MT/s
+set grade [expr {[info exists ::env(SARDOAL_GRADE)] ? $::env(SARDOAL_GRADE) : ""}]
+
 # Floorplan
 # Plain channels between partitions stay at or under the specification's 12 um once snapped
 # to the column grid; the spine leaves a 20 um strip on each side of the keep-out.
