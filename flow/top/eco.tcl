@@ -8,11 +8,25 @@
 
 source [file dirname [info script]]/setup.tcl
 read_design_lefs
-read_corner_liberty $::env(ECO_CORNER)
+set libraries [read_corner_liberty $::env(ECO_CORNER)]
 read_db $::env(ECO_IN)
 set ::clock_tree_built 1
-read_sdc [expr {$::env(ECO_MODE) eq "shift" ? $::env(TOP_SHIFT_SDC) : $::env(TOP_SDC)}]
-set_propagated_clock [all_clocks]
+# In the faster grade, a shift pass also times func at its corner. Alone, its hold buffers
+# at SS landed on func's host_ready paths and took 47 ps of func setup.
+if {$grade ne "" && $::env(ECO_MODE) eq "shift"} {
+  set_mode shift
+  read_sdc $::env(TOP_SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  define_scene shift_$::env(ECO_CORNER) -mode shift -liberty $libraries
+  read_sdc -mode func $::env(TOP_SDC)
+  define_scene func_$::env(ECO_CORNER) -mode func -liberty $libraries
+  set_mode func
+  set_propagated_clock [all_clocks]
+  set_mode shift
+} else {
+  read_sdc [expr {$::env(ECO_MODE) eq "shift" ? $::env(TOP_SHIFT_SDC) : $::env(TOP_SDC)}]
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_*}
 set_routing_layers -signal $signal_layers -clock $clock_layers

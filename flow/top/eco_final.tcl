@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 read_design_corners
-read_db $::env(TOP_OUT)/eco_shift_FF.odb
+read_db $::env(ECO_IN)
 set ::clock_tree_built 1
 read_design_modes
 source $platform/setRC.tcl

@@ -184,6 +184,31 @@ estimate_parasitics -placement
 # strips between the die edge and the partitions.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# In the faster grade, each port buffer that lands in a unit's region joins that region.
+# Otherwise legalization puts it outside, and the buffers of the west ports then queue up
+# east of the register block, or in the edge strips, far from their pins.
+if {$grade ne ""} {
+  set joined 0
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set group [lindex [$region getGroups] 0]
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne $port_buffer} continue
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+        }
+      }
+    }
+  }
+  puts "place: $joined port buffers joined the region they stand in"
+}
+
 # Scan chains
 # Top chain t continues the partition chains that end on scan_out[1] (t even) or scan_out[3]
 # (t odd) of partition t/2, takes a band of the top's flops ranked west to east, and ends

@@ -24,8 +24,7 @@ CHANNEL_VIEWS := $(ABSTRACT_CORNERS:%=$(ABSTRACT)/ldpc_channel_%.lib)
 # reruns at the next make even if the change is taken back.
 define top_stamp
 	+@mkdir -p $(@D)
-	+@sha256sum $(filter-out FORCE,$^) > $@.new
-	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # Arguments: stamp, the stage's output, its inputs. adopt-top-stamps writes a stamp that is not
@@ -45,7 +44,7 @@ endef
 
 # Every top stage reads the partition's abstract and the design's netlist this way
 TOP_ENV = CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef CHANNEL_LIB=$(ABSTRACT)/ldpc_channel_CORNER.lib \
-	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_OUT=$(TOP)
+	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_OUT=$(TOP) RELEASED_TOP=build/top
 
 .PHONY: adopt-top-stamps synth-top abstract-top floorplan-top place-top picture-top route-estimate-top early-top \
 	check-floorplan-top check-floorplan-top-bad signoff-top cts-top global-route-top route-top eco-top gds-top picture-routed-top top
@@ -75,8 +74,17 @@ $(TOP_NETLIST): $(TOP)/synth/synth.stamp
 synth-top: $(TOP_NETLIST)
 
 # Floorplan and global placement
-$(TOP)/floorplan.stamp: $(TOP_NETLIST) $(ABSTRACT)/ldpc_channel.lef flow/top/floorplan.tcl $(TOP_FLOW) $(TOP_SDCS) FORCE
+# A faster grade takes its pins from the floorplan of the 2,000 MT/s grade, which is built first
+RELEASED_TOP_FLOORPLAN := $(if $(GRADE),build/top/floorplan.def flow/common/released_pins.tcl)
+
+$(TOP)/floorplan.stamp: $(TOP_NETLIST) $(ABSTRACT)/ldpc_channel.lef flow/top/floorplan.tcl $(TOP_FLOW) $(TOP_SDCS) \
+  $(RELEASED_TOP_FLOORPLAN) FORCE
 	$(top_stamp)
+
+ifneq ($(GRADE),)
+build/top/floorplan.def: FORCE
+	$(MAKE) --no-print-directory GRADE= CHANNEL_ABSTRACT_DEF=build/channel/final.def floorplan-top
+endif
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(TOP_ENV) $(call PNR_RUN,flow/top/floorplan.tcl,$(TOP)/floorplan.log)
@@ -123,11 +131,12 @@ ECO_SDC_shift := $(TOP_SHIFT_SDC)
 ECO_RUN = $(TOP_ENV) ECO_MODE=$(1) ECO_CORNER=$(2) ECO_IN=$(3) ECO_OUT=$@ \
 	$(call PNR_RUN,flow/top/eco.tcl,$(@:.odb=.log))
 
-# Arguments: mode, corner, the database that the pass starts from, the file that stands for it
+# Arguments: mode, corner, the database that the pass starts from, the file that stands for it,
+# and a suffix for a second pass in the same mode and corner
 define eco_pass
-$(call top_stage_stamp,eco_$(1)_$(2),$(TOP)/eco_$(1)_$(2).odb,$(4) $(ECO_DEPS) $(ECO_SDC_$(1)))
+$(call top_stage_stamp,eco_$(1)_$(2)$(5),$(TOP)/eco_$(1)_$(2)$(5).odb,$(4) $(ECO_DEPS) $(ECO_SDC_$(1)))
 
-$(TOP)/eco_$(1)_$(2).odb: $(TOP)/eco_$(1)_$(2).stamp
+$(TOP)/eco_$(1)_$(2)$(5).odb: $(TOP)/eco_$(1)_$(2)$(5).stamp
 	$$(call ECO_RUN,$(1),$(2),$(3))
 endef
 
@@ -136,11 +145,20 @@ $(eval $(call eco_pass,func,FF,$(TOP)/eco_func_SS.odb,$(TOP)/eco_func_SS.odb))
 $(eval $(call eco_pass,shift,SS,$(TOP)/eco_func_FF.odb,$(TOP)/eco_func_FF.odb))
 $(eval $(call eco_pass,shift,FF,$(TOP)/eco_shift_SS.odb,$(TOP)/eco_shift_SS.odb))
 
+# The faster grade ends with a second func pass at SS: the shift passes' hold buffers at FF
+# cost func setup at SS that the shift passes can't see.
+ifneq ($(GRADE),)
+$(eval $(call eco_pass,func,SS,$(TOP)/eco_shift_FF.odb,$(TOP)/eco_shift_FF.odb,_last))
+ECO_LAST := $(TOP)/eco_func_SS_last.odb
+else
+ECO_LAST := $(TOP)/eco_shift_FF.odb
+endif
+
 $(eval $(call top_stage_stamp,eco_final,$(TOP)/sardoal_ldpc_eco.def,\
-  $(TOP)/eco_shift_FF.odb flow/top/eco_final.tcl $(TOP_FLOW) $(TOP_SDCS)))
+  $(ECO_LAST) flow/top/eco_final.tcl $(TOP_FLOW) $(TOP_SDCS)))
 
 $(TOP)/sardoal_ldpc_eco.def $(TOP)/sardoal_ldpc_eco.v &: $(TOP)/eco_final.stamp
-	$(TOP_ENV) $(call PNR_RUN,flow/top/eco_final.tcl,$(TOP)/eco_final.log)
+	$(TOP_ENV) ECO_IN=$(ECO_LAST) $(call PNR_RUN,flow/top/eco_final.tcl,$(TOP)/eco_final.log)
 
 eco-top: $(TOP)/sardoal_ldpc_eco.def
 
@@ -157,6 +175,21 @@ $(TOP)/sardoal_ldpc.gds: $(TOP)/gds.stamp
 	  --block-gds $(CHANNEL)/final.gds
 
 gds-top: $(TOP)/sardoal_ldpc.gds
+
+# Worst path of each path class in the placed and the routed top, setup at SS and hold at FF
+TOP_CLASS_REPORTS := $(foreach stage,place route,$(CLASS_CORNERS:%=$(TOP)/classes_$(stage)_%.rpt))
+TOP_CLASS_ENV = CLASS_LEVEL=top CLASS_SDC=$(TOP_SDC) CHANNEL_LIB=$(ABSTRACT)/ldpc_channel_CORNER.lib
+
+$(TOP)/classes_place_%.rpt: $(TOP)/sardoal_ldpc_placed.def scripts/timing_classes.tcl $(TOP_SDC)
+	$(TOP_CLASS_ENV) CLASS_DB=$(TOP)/placed.odb CLASS_ROUTED=0 CLASS_CORNER=$* CLASS_OUT=$@ \
+	  $(call PNR_RUN,scripts/timing_classes.tcl,$(@:.rpt=.log))
+
+$(TOP)/classes_route_%.rpt: $(TOP)/sardoal_ldpc_eco.def scripts/timing_classes.tcl $(TOP_SDC)
+	$(TOP_CLASS_ENV) CLASS_DB=$(TOP)/eco.odb CLASS_ROUTED=1 CLASS_CORNER=$* CLASS_OUT=$@ \
+	  $(call PNR_RUN,scripts/timing_classes.tcl,$(@:.rpt=.log))
+
+timing-classes-top: $(TOP_CLASS_REPORTS)
+.PHONY: timing-classes-top
 
 # Global-route estimate of the spine strips beside the keep-out
 $(TOP)/route_estimate.rpt: $(TOP)/sardoal_ldpc_placed.def flow/top/route_estimate.tcl
