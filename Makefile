@@ -44,11 +44,10 @@ CELL_LIBS := $(foreach vt,RVT LVT SLVT,\
 # Stamps also run under make -n, so that a dry run lists only the stages whose inputs changed.
 define stamp
 	+@mkdir -p $(@D)
-	+@sha256sum $(filter-out FORCE,$^) > $@.new
-	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
-.PHONY: FORCE help synth floorplan scan place cts route gds picture equivalence early check-floorplan \
+.PHONY: timing-classes FORCE help synth floorplan scan place cts route gds picture equivalence early check-floorplan \
 	check-floorplan-bad picture-routed ci ci-signoff-channel ci-signoff-top ci-flow signoff signoff-channel model-check channel clean-channel tool-versions
 
 help:
@@ -74,8 +73,9 @@ synth: $(CHANNEL)/synth.v
 # Floorplan, scan and placement. A faster grade takes its outline and pins from the floorplan
 # of the 2,000 MT/s grade, which is built first.
 RELEASED_FLOORPLAN := $(if $(GRADE),build/channel/floorplan.def build/channel/floorplan.rpt)
+RELEASED_PINS := $(if $(GRADE),flow/common/released_pins.tcl)
 
-$(CHANNEL)/floorplan.stamp: $(CHANNEL)/synth.v flow/channel/floorplan.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) $(RELEASED_FLOORPLAN) FORCE
+$(CHANNEL)/floorplan.stamp: $(CHANNEL)/synth.v flow/channel/floorplan.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) $(RELEASED_FLOORPLAN) $(RELEASED_PINS) FORCE
 	$(stamp)
 
 ifneq ($(GRADE),)
@@ -143,6 +143,21 @@ runs/ldpc_channel$(G)_routed.png: $(CHANNEL)/final.def flow/channel/picture.tcl
 picture: runs/ldpc_channel$(G)_placed.png
 
 picture-routed: runs/ldpc_channel$(G)_routed.png
+
+# Worst path of each path class in the placed and the routed partition, setup at SS and hold
+# at FF, for the run records
+CLASS_CORNERS := SS
+CHANNEL_CLASS_REPORTS := $(foreach stage,place route,$(CLASS_CORNERS:%=$(CHANNEL)/classes_$(stage)_%.rpt))
+
+$(CHANNEL)/classes_place_%.rpt: $(CHANNEL)/place.def scripts/timing_classes.tcl $(CHANNEL_SDC_FUNC)
+	CLASS_LEVEL=channel CLASS_DB=$(CHANNEL)/place.odb CLASS_ROUTED=0 CLASS_CORNER=$* CLASS_SDC=$(CHANNEL_SDC_FUNC) \
+	  CLASS_MACRO_LIBS=$(CHANNEL)/lib CLASS_OUT=$@ $(call PNR_RUN,scripts/timing_classes.tcl,$(@:.rpt=.log))
+
+$(CHANNEL)/classes_route_%.rpt: $(CHANNEL)/final.def scripts/timing_classes.tcl $(CHANNEL_SDC_FUNC)
+	CLASS_LEVEL=channel CLASS_DB=$(CHANNEL)/final.odb CLASS_ROUTED=1 CLASS_CORNER=$* CLASS_SDC=$(CHANNEL_SDC_FUNC) \
+	  CLASS_MACRO_LIBS=$(CHANNEL)/lib CLASS_OUT=$@ $(call PNR_RUN,scripts/timing_classes.tcl,$(@:.rpt=.log))
+
+timing-classes: $(CHANNEL_CLASS_REPORTS)
 
 # Equivalence of the placed netlist with the RTL (scan_out removed, scan_en held low)
 $(CHANNEL)/equivalence/pass: $(CHANNEL)/place.v $(CHANNEL)/synth.v $(CHANNEL_RTL) $(EQUIV_JOB_SCRIPT)
