@@ -7,6 +7,10 @@ synth = "build/channel_2133/synth.v"
 def = "build/channel_2133/final.def"
 gds = "build/channel_2133/final.gds"
 
+# Power and IR drop from the workload run with the bench's clock at the grade's period
+[power]
+workload = "test=workload +period_ns=0.9375"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ldpc_channel_2133.sdc"]
