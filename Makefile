@@ -48,7 +48,7 @@ define stamp
 endef
 
 .PHONY: timing-classes FORCE help synth floorplan scan place cts route gds picture equivalence early check-floorplan \
-	check-floorplan-bad picture-routed ci ci-signoff-channel ci-signoff-top ci-flow signoff signoff-channel model-check channel clean-channel tool-versions
+	check-floorplan-bad picture-routed ci ci-signoff-channel ci-signoff-top ci-signoff-grade ci-grade-flow ci-flow signoff signoff-channel model-check channel clean-channel tool-versions
 
 help:
 	@echo "targets: synth floorplan scan place cts route gds picture equivalence early check-floorplan"
@@ -191,7 +191,12 @@ check-floorplan-bad:
 # any failure fails CI.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_TOP_TARGETS ?=
-CI_FLOW_STEPS = place equivalence early check-floorplan check-floorplan-bad check-idle-bad $(CI_TOP_TARGETS)
+CI_FLOW_STEPS = place equivalence early check-floorplan check-floorplan-bad check-idle-bad $(CI_TOP_TARGETS) ci-grade-flow
+
+# Speed grade 2133 in CI: its configurations' lock and design checks, and its partition placed
+# and checked by sign-off's early run. The grade shares the RTL and the benches, so bench,
+# coverage and mutants run once, on the 2,000 MT/s configurations.
+SIGNOFF_CI_GRADE_CHECKS ?= lock,design
 
 model-check:
 	$(PYTHON) model/ldpc_code.py --check
@@ -205,6 +210,16 @@ ci-signoff-top:
 	signoff run $(TOP_CONFIG) --only $(SIGNOFF_CI_CHECKS) > $(CHANNEL)/ci_signoff_top.log 2>&1 \
 	  || { cat $(CHANNEL)/ci_signoff_top.log; exit 1; }; cat $(CHANNEL)/ci_signoff_top.log
 
+ci-signoff-grade:
+	signoff run signoff/ldpc_channel_2133.toml --only $(SIGNOFF_CI_GRADE_CHECKS) --out build/signoff/ci_ldpc_channel_2133 \
+	  > $(CHANNEL)/ci_signoff_grade.log 2>&1 || { cat $(CHANNEL)/ci_signoff_grade.log; exit 1; }
+	signoff run signoff/sardoal_ldpc_2133.toml --only $(SIGNOFF_CI_GRADE_CHECKS) --out build/signoff/ci_sardoal_ldpc_2133 \
+	  >> $(CHANNEL)/ci_signoff_grade.log 2>&1 || { cat $(CHANNEL)/ci_signoff_grade.log; exit 1; }
+	cat $(CHANNEL)/ci_signoff_grade.log
+
+ci-grade-flow:
+	$(MAKE) --no-print-directory GRADE=2133 place early
+
 ci-flow:
 	@failed=""; for step in $(CI_FLOW_STEPS); do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -213,7 +228,7 @@ ci-flow:
 
 ci:
 	@mkdir -p $(CHANNEL)
-	@if $(MAKE) --no-print-directory -k -j3 model-check ci-signoff-channel ci-signoff-top ci-flow; then \
+	@if $(MAKE) --no-print-directory -k -j3 model-check ci-signoff-channel ci-signoff-top ci-signoff-grade ci-flow; then \
 	  echo "CI PASS"; else echo "CI FAIL"; exit 1; fi
 
 # Full sign-off of every level, from a clean build. The top adds its level and the
