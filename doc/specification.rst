@@ -671,7 +671,7 @@ Capture therefore has constraints of its own at both levels. The tester drives
 and samples the ports around ``tck``, with 2 ns outside, as in shift. The
 divider flop stays on ``clk`` and off the chains, so no capture pattern loads
 it, and its output reaches the phase register and the AXI reset hold register
-as an asynchronous input, bounded to one core period with no hold check. The
+as an asynchronous input, bounded to one test period with no hold check. The
 partition's capture timing equals its func timing in hold, because its logic
 does not read ``scan_mode``.
 
@@ -1030,10 +1030,14 @@ Power
 At SS and 100 C an SLVT cell leaks about 154 nW, an LVT cell 24 nW and an RVT cell
 3.5 nW (the plan's estimate from the kit's views), and a clock gate saves no
 leakage. At the allowed 32% SLVT with the rest LVT, the 223,000 cells would leak
-about 15 mW, against an estimated full-load standard-cell power of about 150 mW.
-That is two thirds of the idle budget of 15% spent on leakage alone. So SLVT is
+about 15 mW. The plan set this against an estimated full-load standard-cell power
+of about 150 mW, but the released layouts measure 80.41 mW at full load and
+5.43 mW idle, 2.25 mW of it leakage (power report, section Figures). Leakage
+counts in both phases, so 15% of full load leaves room for only about 7.8 mW of
+added leakage at 1.0 GHz, since (5.43 + 7.8) / (80.41 + 7.8) = 15%. So SLVT is
 used only on the layer loop's critical paths, cells with slack are moved to RVT
-after routing, and the idle ratio is checked from the first layout on.
+after routing, and the idle ratio is checked from the first layout on. Section
+Speed grades gives the same budget at 1,066.7 MHz.
 
 The two-channel ratio follows from the idle floor. If idle is about 10% of full
 load and each decoding channel adds an eighth of the rest, two channels give
@@ -1041,3 +1045,243 @@ load and each decoding channel adds an eighth of the rest, two channels give
 sustained workload of the top testbench, which runs a full-load phase of all
 eight channels decoding worst-case codewords to the iteration limit, an idle
 phase and a two-channel phase.
+
+Speed grades
+============
+
+The block is built in two speed grades from the same commit and the same RTL.
+Everything above describes the 2,000 MT/s grade, whose core clock runs at
+1.0 GHz. The 2,133 MT/s grade runs the core clock at 1,066.7 MHz (937.5 ps),
+again half the channel's transfer rate. ``make`` builds the 2,000 MT/s grade in
+``build/channel`` and ``build/top``, and ``make GRADE=2133`` builds the faster
+grade in ``build/channel_2133`` and ``build/top_2133`` and leaves the other one
+as it is.
+
+What the grades share
+---------------------
+
+The grades differ in timing only. They have the same RTL, testbenches, function
+and cycle counts, so an iteration still takes 176 cycles and a codeword still
+leaves within 600 cycles (569 at plan). The port budgets of section Timing are
+kept in picoseconds, not as shares of the period. So are the setup and hold
+uncertainty (30 and 10 ps), and the grades also share the 5% OCV derate, the
+corners, the routing layers, the keep-out, the IR drop shares and the targets on
+SLVT share, clock gating, idle and two-channel power, utilization and channel
+width. Both levels keep their outlines and every signal pin, with the same name,
+layer, shape and position, so the faster grade drops into the same chip
+floorplan.
+
+Because the budgets outside each level stay as they are, the time left inside
+shrinks by the full 62.5 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 18 16
+
+   * - interface
+     - outside the level
+     - inside at 1.0 ns
+     - inside at 937.5 ps
+     - clock
+   * - sense inputs at the top
+     - 400 ps
+     - 100 ps, then the partition's 500 ps
+     - 100 ps, then the partition's 437.5 ps
+     - ``clk``
+   * - sense inputs at the partition
+     - 500 ps
+     - 500 ps
+     - 437.5 ps
+     - ``clk``
+   * - partition spine-side ports
+     - 550 ps
+     - 450 ps
+     - 387.5 ps
+     - ``clk``
+   * - host bus outputs
+     - 550 ps
+     - 450 ps
+     - 387.5 ps
+     - ``clk``
+   * - AXI4-Lite ports
+     - 900 ps
+     - 1,100 ps
+     - 975 ps
+     - ``axi_clk``
+   * - retry request ports
+     - 500 ps
+     - 500 ps
+     - 437.5 ps
+     - ``clk``
+
+What the grades change
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - 2,000 MT/s
+     - 2,133 MT/s
+   * - ``clk``
+     - 1.0 ns (1.0 GHz)
+     - 937.5 ps (1,066.7 MHz)
+   * - ``axi_clk``, ``clk`` divided by 2
+     - 2.0 ns (500 MHz)
+     - 1.875 ns (533.3 MHz)
+   * - ``tck``, scan shift and capture
+     - 10 ns (100 MHz)
+     - 10 ns (100 MHz)
+   * - bounds of one core period (the partition's ``rst_n`` input, the crossings
+       between ``tck`` and the core clocks at the top in func)
+     - 1,000 ps
+     - 937.5 ps
+   * - constraints of func, shift and capture
+     - ``constraints/ldpc_channel.sdc``, ``constraints/sardoal_ldpc.sdc`` and
+       their ``_shift`` and ``_capture`` files
+     - ``constraints/ldpc_channel_2133.sdc``, ``constraints/sardoal_ldpc_2133.sdc``
+       and their ``_shift`` and ``_capture`` files
+   * - sign-off configurations
+     - ``signoff/ldpc_channel.toml``, ``signoff/sardoal_ldpc.toml``
+     - ``signoff/ldpc_channel_2133.toml``, ``signoff/sardoal_ldpc_2133.toml``
+   * - memory power per 64 x 64, 128 x 64 and 256 x 32 macro
+     - 1.5, 1.8 and 1.0 mW, 16.6 mW a partition
+     - 1.6, 1.92 and 1.067 mW, 17.707 mW a partition
+   * - testbench clock of the power workload
+     - 1.0 ns
+     - 0.9375 ns (``+period_ns=0.9375``)
+
+Every other budget and exception of the grade's constraints is the 2,000 MT/s
+one. The 800 ps bound on the top's reset ports and the one test period on the
+divider's path in capture are not core periods and stay as they are. The grade's
+top configuration reads the grade's own partition sign-off run. The memories'
+power is specified at 1.0 GHz and scales with the clock.
+
+The grade's layouts come from the same flow scripts with three differences, and
+the 2,000 MT/s layouts rebuilt from those scripts are byte for byte as before
+(partition at commit b9b9045, top at commit 6e185d7):
+
+* The floorplans of both levels lay every signal pin where the 2,000 MT/s
+  floorplans have it (231 partition pins and 972 top pins), and the partition's
+  core and memories stand where they stand there.
+* At the top, a port buffer that lands inside a unit's placement region joins
+  that region. Without this, legalization in the grade's first placement moved
+  79 port buffers of the west ports and 58 repair buffers into the edge strips,
+  up to 265 um from their pins, and the host bus missed by 678 ps.
+* The top's shift ECO passes also time func at their own corner, and a last
+  func pass at SS follows them. The shift pass at SS had put hold buffers on the
+  ``host_ready`` cone that it could not see as a func setup loss, and sign-off
+  read -38.7 ps at func SS.
+
+The first layouts of the grade needed no RTL change (run record "Grade 2133,
+run g01 and top g01: first layouts at 937.5 ps"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure
+     - partition, 1.0 ns (run 10)
+     - partition, 937.5 ps (g01)
+     - top, 1.0 ns (top 14)
+     - top, 937.5 ps (top g01)
+   * - setup slack, SS
+     - +31.1 ps
+     - +13.5 ps
+     - +42.2 ps
+     - +14.0 ps
+   * - hold slack, FF
+     - +8.0 ps
+     - +8.2 ps
+     - +8.0 ps
+     - +6.8 ps
+   * - SLVT share of the cells
+     - 4.4%
+     - 4.4%
+     - 6.9%
+     - 3.5%
+   * - clock insertion of the top
+     -
+     -
+     - 859 ps
+     - 718 ps
+
+The SLVT shares count the routed netlists' cells without taps and fillers, and
+the top's figure is its own cells only. Synthesis at 937.5 ps and the repair at
+the new period resized the layer loop's and the table builder's cones and moved
+them to a lower threshold voltage where they missed, so both levels stay far
+below the cap of 32%.
+
+Threshold-voltage swaps and idle power
+--------------------------------------
+
+The idle limit, not the 32% cap, bounds how many cells may move to a lower
+threshold voltage, because every swap adds leakage that counts in the idle phase
+as much as at full load. We start from the released layouts' standard-cell power
+in the top testbench (power report, section Figures) and scale its dynamic part
+to 1,066.7 MHz, leaving the leakage as it is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - phase
+     - at 1.0 GHz
+     - of which leakage
+     - at 1,066.7 MHz
+   * - full load
+     - 80.41 mW
+     - 1.87 mW
+     - about 85.7 mW
+   * - idle
+     - 5.43 mW
+     - 2.25 mW
+     - about 5.6 mW
+
+Added leakage x counts in both phases, and (5.6 + x) / (85.7 + x) reaches 15%
+at x = 8.5 mW. So the swaps of the whole die may add about 8.5 mW of leakage at
+SS, which is about 1 mW per partition, and the hold cells that the repair adds
+count against the same budget. The idle and two-channel ratios of the grade and
+its leakage by threshold voltage are measured on the grade's final layouts with
+the testbench clock at 0.9375 ns (``make GRADE=2133 check-power``) and gathered
+by ``make GRADE=2133 power-report`` into the power report. They have not been
+run on the layouts of g01 and top g01.
+
+Clock insertion at the partition pins
+-------------------------------------
+
+The partitions' pins lead their registers by the partition's own clock
+insertion, and the port budgets of both levels were split from the registers'
+mean clock arrival on that basis. The sense inputs have a minimum delay of 0, so
+they need a hold delay equal to that insertion, which the top places as hold
+cells in its edge strips in front of each partition. A partition that took this
+delay itself would need about 120 to 150 ps of hold delay at FF in its sense
+paths, which is about 220 to 270 ps at SS, and its sense inputs would then miss
+setup by about 100 to 150 ps. Every port budget would also have to be derived
+again.
+
+The grade therefore keeps the partition pins, their lead and the sense hold
+cells in the top's edge strips as released. A shallower clock tree at the top
+may shorten only the trunk above the partitions' roots. In top g01 the top's
+insertion came out at 718 ps against 859 ps in the released top, with the same
+tree settings, and the partitions' pins are those of the 2,000 MT/s grade
+(``make GRADE=2133 check-dropin``).
+
+The layer loop
+--------------
+
+The layer loop has no spare cycle. A layer reads its last column at t0 + 35,
+writes its first column back at t0 + 43, and the next layer reads at t0 + 44,
+so four layers take 4 x 44 = 176 cycles, exactly the iteration limit. One more
+register in the loop would make a layer 45 cycles and an iteration 180. The
+loop's time at 937.5 ps must therefore come from physical means, such as
+threshold voltage, sizing and placement of its cones. An RTL change inside the
+loop must keep its cycles, for example decoding the column one cycle earlier
+from the static schedule. A new pipeline stage may go only outside the loop,
+where the latency has room (569 of 600 cycles).
+
+Both grades are built from one RTL, so any RTL change also voids the 2,000 MT/s
+layouts, which must then be built and signed off again from the same RTL. An RTL
+change for timing therefore needs a timing report that shows that physical means
+cannot close the path.
