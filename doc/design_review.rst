@@ -308,3 +308,68 @@ passed the 1.0 sign-off unseen.
      - Content stamps on every top stage, as on the partition's.
      - Dry runs over an existing build and after a constraint change (run
        record "Top stages rerun by content").
+
+Review of speed grade 2133
+==========================
+
+The plan of the 2,133 MT/s grade was reviewed against the requirements and the
+budgets before its first layouts were built, with each case worked through in
+figures at 937.5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The top's clock tree is made shallower by letting each partition take
+       its own sense-input hold delay. That ends the lead of the partitions'
+       pins over their registers, from which every port budget was split.
+       About 120 to 150 ps of hold delay at FF is about 220 to 270 ps at SS,
+       so the sense inputs, estimated at about +117 ps at 937.5 ps, miss setup
+       by about 100 to 150 ps, and the partition's outputs leave the top about
+       270 ps late.
+     - high
+     - The partitions keep the pins and the lead of the 2,000 MT/s grade, and
+       the sense hold cells stay in the top's edge strips. The top's tree may
+       become shallower only in its trunk above the partitions' roots. A change
+       of the lead would mean deriving every port budget again.
+     - Run record "Grade 2133, run g01 and top g01: first layouts at 937.5 ps":
+       partition pins as released, top insertion 718 ps against 859 ps, sense
+       inputs and spine ports timed by path class, sign-off setup +13.5 ps and
+       +14.0 ps at SS and hold +8.2 ps and +6.8 ps at FF.
+       ``make GRADE=2133 check-dropin``.
+   * - G2
+     - The layer loop has no spare cycle. The last read at t0 + 35, the
+       write-back at t0 + 43 and the next layer at t0 + 44 give
+       4 x 44 = 176 cycles an iteration, so one more register in the loop
+       gives 180 against the limit of 176. The grades share the RTL, so any
+       RTL change also voids the signed-off layouts of the 2,000 MT/s grade.
+     - high
+     - The loop's time comes from threshold voltage, sizing and placement. An
+       RTL change inside the loop must keep its cycles (for example decoding
+       the column one cycle earlier from the static schedule), new stages go
+       only outside it, where the latency has room (569 of 600 cycles), and an
+       RTL change is followed by new layouts and a new sign-off of the
+       2,000 MT/s grade from the same RTL. The first layouts of the grade
+       needed no RTL change.
+     - The benches' iteration_cycles and latency_cycles figures, held to 176
+       and 600 by the goals in the sign-off limits of both grades.
+   * - G3
+     - The specification's idle arithmetic took the full-load standard-cell
+       power as about 150 mW, where the power report measures 80.4 mW (idle
+       5.4 mW, 2.3 mW of it leakage). With the dynamic power scaled to
+       1,066.7 MHz (full load about 85.7 mW, idle 5.6 mW), 15% leaves about
+       8.5 mW for added SS leakage over the die. The 15 mW of SLVT leakage
+       that the plan had accepted would put idle at about 20%.
+     - medium
+     - The specification's sections Power and Speed grades give the corrected
+       budget, about 8.5 mW of added leakage over the die and about 1 mW per
+       partition, hold cells included.
+     - The power report at the 2,133 MT/s grade: idle and two-channel ratios
+       and leakage by threshold voltage from ``make GRADE=2133 check-power``.
+       Not yet run on the layouts of g01 and top g01.
