@@ -14,7 +14,8 @@ the partition gave SIGNOFF PASS with 29 checks (run 12) and the top with
 30 checks (run top 16), and the clean rebuild of release 1.1 gave the same
 verdicts. Release 1.1 keeps the layouts of release 1.0 and adds the scan capture
 mode to sign-off, the idle watch at the macros' pins, the stand-alone SDC files
-and the top's Liberty in scan shift. The signoff/pending list is empty.
+and the top's Liberty in scan shift. The signoff/pending list is empty. The
+2,133 MT/s grade (section Speed grade 2133) is not signed off yet.
 
 The coordinates, pin counts and supply shapes below were read from the routed
 top of run top 10 and its views. Run top 11 kept that layout, and the rebuild
@@ -550,6 +551,126 @@ specification, section Test access port.
      - Reads the run's status and the fail bit of each partition.
    * - BYPASS
      - Selected by every other code. A one-bit register for a chain of TAPs.
+
+Speed grade 2133
+================
+
+The block also comes in a grade for 2,133 MT/s channels, with the core clock at
+1,066.7 MHz (937.5 ps). It has the same RTL, ports, registers, function and
+cycle counts as the 2,000 MT/s grade described above, and it drops into the same
+place in the chip floorplan. Only its timing differs. The specification gives
+the grade's design (section Speed grades).
+
+Status
+------
+
+The grade is not signed off. On its first layouts, sign-off's timing check
+passes at both levels at 937.5 ps, with setup +13.5 ps (partition) and +14.0 ps
+(top) at SS and hold +8.2 ps and +6.8 ps at FF, and the top also passes the
+clock checks (run record "Grade 2133, run g01 and top g01: first layouts at
+937.5 ps"). The whole sign-off of either level, the project's own checks and the
+grade's power figures have no record yet.
+
+Views
+-----
+
+``make GRADE=2133 views`` writes the grade's views into
+``build/views_2133/ldpc_channel/`` and ``build/views_2133/sardoal_ldpc/``, with
+the same file names as the 2,000 MT/s views (for example
+``build/views_2133/sardoal_ldpc/sardoal_ldpc.lef`` and
+``build/views_2133/ldpc_channel/ldpc_channel_shift.sdc``). They come from the
+grade's own layouts in ``build/channel_2133`` and ``build/top_2133``, its own
+constraints and the parasitics of its own sign-off runs. The memories' Liberty
+copies without placeholder power are at ``build/channel_2133/lib/``. The SDC
+files of each mode are written at SS and at FF, as for the 2,000 MT/s grade, and
+their reference pins are the registers that sign-off picks on the grade's
+layouts, which need not be those of the 2,000 MT/s files. ``make GRADE=2133
+check-views-sdc`` times each level and mode with the project's and the written
+SDC and keeps its reports in ``build/viewcheck_2133/``. No run record covers the
+grade's views or that check yet.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - clock
+     - func at 2,000 MT/s
+     - func at 2,133 MT/s
+     - notes
+   * - ``clk``
+     - 1.0 ns
+     - 937.5 ps
+     - 10 ns in shift and capture at both grades.
+   * - ``axi_clk``
+     - 2.0 ns
+     - 1.875 ns
+     - Still ``clk`` divided by 2 inside the block, forwarded on ``axi_phase``.
+   * - ``tck``
+     - 10 ns
+     - 10 ns
+     - Scan shift and capture at up to 100 MHz at both grades.
+
+The reset minimum lengths are counted in cycles and stay as they are (16 ``clk``
+cycles for ``rst_n`` and ``rst_axi_n``, 15 ns at the grade), and so does the
+800 ps bound on each reset's way to its synchronizers. An MBIST run takes about
+2.4 us at 1,066.7 MHz. The timing models' limitation on the AXI4-Lite ports
+carries over, so a chip timer that reads them checks these ports within 937.5 ps
+unless told otherwise, where the block gives them 1.875 ns.
+
+Port budgets
+------------
+
+Every port budget of section Port budgets holds at the grade unchanged in
+picoseconds, with the same clocks, drivers, loads and minimum delays of 0. For
+example, the sense inputs still assume 400 ps outside the block and the
+AXI4-Lite ports 900 ps against ``axi_clk``. The chip therefore sees the same
+numbers at both grades, while the block has 62.5 ps less inside on every path
+of ``clk``.
+
+Drop-in
+-------
+
+The grade has the outline of the 2,000 MT/s grade (432.864 x 400.41 um) and its
+partition the same 95.31 x 156.06 um, with the eight partitions at the same
+positions and orientations. Every signal pin keeps its name, direction, layer,
+shape and position (972 at the top, 231 at the partition), and the keep-out,
+bump grid and supply mesh are laid by the same commands. The same chip floorplan
+therefore takes either grade.
+
+``make GRADE=2133 check-dropin`` compares the grade's partition abstract,
+partition DEF and top DEF with the released ones and fails on a changed outline,
+a moved partition or any moved or changed pin, supply pins included. A partition
+pin may move only if it is listed with the run record that moved it, and no pin
+is listed. The check passes on the layouts of run g01 and top g01 (at commit
+14ab871). It does not compare the supply mesh itself.
+
+Sign-off configurations
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - grade
+     - partition
+     - top
+   * - 2,000 MT/s
+     - ``signoff/ldpc_channel.toml``
+     - ``signoff/sardoal_ldpc.toml``
+   * - 2,133 MT/s
+     - ``signoff/ldpc_channel_2133.toml``
+     - ``signoff/sardoal_ldpc_2133.toml``
+
+Each configuration includes its own locked limits, and the two grades' limits
+differ only in the clock periods and the memories' specified power (1.6 mW per
+64 x 64, 1.92 mW per 128 x 64 and 1.067 mW per 256 x 32 macro at the grade). The
+grade's top configuration reads the grade's partition run
+(``build/signoff/ldpc_channel_2133/report.json``) and the abstract in
+``build/top_2133/abstract/``. Both grade configurations run the power workload
+with the testbench clock at 0.9375 ns.
 
 Known limitations
 =================
