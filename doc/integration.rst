@@ -51,3 +51,22 @@ request with a re-read of the same tag at the requested attempt. Settings may be
 changed while a channel runs, and apply from the next codeword. To reload the
 tables of a running channel, clear its CHAN_ENABLE bit first, wait until its
 CHAN_BUSY bit is 0, reload, and enable it again.
+
+Speed grade 2133
+================
+
+The block is also built for 2,133 MT/s channels, with ``clk`` at 937.5 ps
+(1,066.7 MHz) and ``axi_clk`` divided from it at 1.875 ns (533.3 MHz). ``tck``
+stays at up to 100 MHz. Software sees no difference between the grades. The
+registers, the sequences above and every reset length in ``clk`` cycles are the
+same, and an MBIST run takes about 2.4 us instead of 2.6 us.
+
+For the chip, the grade keeps the outline, the partitions' placement and every
+pin of the 2,000 MT/s grade, on the same layers and at the same positions, so
+either grade fits the same chip floorplan (``make GRADE=2133 check-dropin``).
+Its port budgets are the same in picoseconds. ``make GRADE=2133 views`` writes
+its views into ``build/views_2133/``, and its sign-off configurations are
+``signoff/ldpc_channel_2133.toml`` and ``signoff/sardoal_ldpc_2133.toml``, while
+``signoff/ldpc_channel.toml`` and ``signoff/sardoal_ldpc.toml`` belong to the
+2,000 MT/s grade. The hand-off to chip integration gives the grade's views,
+clocks, budgets and status (section Speed grade 2133).
