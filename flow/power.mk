@@ -1,6 +1,7 @@
 # Own checks of targets that sign-off does not measure: SLVT share, clock-gated flip-flops,
 # standard-cell power in the workload's phases and flat timing across the levels
-# (included by the Makefile after flow/top/top.mk; simulator command lines in tools/power.mk)
+# (included by the Makefile after flow/top/top.mk and flow/checks.mk; simulator command lines in
+# tools/power.mk)
 
 include tools/power.mk
 
