@@ -267,3 +267,15 @@ FORCE:
 -include flow/views.mk
 -include flow/drc.mk
 -include flow/dropin.mk
+
+# Leakage by threshold voltage of each level's final netlist at SS, for the power report
+LEAKAGE_REPORT := build/power$(G)/leakage_by_vt.txt
+
+$(LEAKAGE_REPORT): $(TOP_FINAL_V) $(CHANNEL_FINAL_V) $(MACRO_LIBS) scripts/leakage_by_vt.tcl scripts/levels.tcl
+	@mkdir -p $(@D)
+	LIBERTY="$(LIBERTY_SS)" $(TOP_LEVEL) LEAKAGE_OUT=$@ $(STA_RUN) scripts/leakage_by_vt.tcl > $(@:.txt=.log) 2>&1 \
+	  || { cat $(@:.txt=.log); exit 1; }
+	cat $@
+
+leakage-by-vt: $(LEAKAGE_REPORT)
+.PHONY: leakage-by-vt
