@@ -35,6 +35,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 remove_fillers
 set hold_margin $eco_hold_margin
 set setup_margin $eco_setup_margin
+# The faster grade keeps more setup in hand. The whole design's flat timing counts the top's
+# port budgets from a register that may sit in a partition, which read the host bus up to
+# 14 ps worse than the top alone.
+if {$grade ne ""} { set setup_margin $eco_setup_margin_grade }
 if {[file exists tools/top_route_repair.tcl]} {
   source tools/top_route_repair.tcl
 }

@@ -95,6 +95,7 @@ set setup_margin 10
 # The ECO times each mode and corner as sign-off does, so it keeps less in hand.
 set eco_hold_margin 5
 set eco_setup_margin 5
+set eco_setup_margin_grade 20
 # Partition clock pins are held back as far as their sense inputs meet hold with this
 # margin; repair pads what routing takes away, in the edge strips.
 set sense_hold_margin 0
