@@ -279,3 +279,24 @@ $(LEAKAGE_REPORT): $(TOP_FINAL_V) $(CHANNEL_FINAL_V) $(MACRO_LIBS) scripts/leaka
 
 leakage-by-vt: $(LEAKAGE_REPORT)
 .PHONY: leakage-by-vt
+
+SIGNOFF_TOP_TARGETS += leakage-by-vt
+ifneq ($(GRADE),)
+SIGNOFF_TOP_TARGETS += check-dropin check-dropin-bad
+endif
+
+# Both grades from one command. The floorplans of the 2,000 MT/s grade come first, since the
+# faster grade keeps their outline and pins; the two grades' sign-offs then run side by side,
+# each in its own build folders, and each grade's log ends with its verdict lines.
+signoff-all:
+	$(MAKE) --no-print-directory GRADE= floorplan
+	$(MAKE) --no-print-directory GRADE= CHANNEL_ABSTRACT_DEF=build/channel/final.def floorplan-top
+	@failed=""; \
+	$(MAKE) --no-print-directory GRADE= signoff > build/signoff_2000.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory GRADE=2133 signoff > build/signoff_2133.log 2>&1 & second=$$!; \
+	wait $$first || failed="$$failed 2000"; wait $$second || failed="$$failed 2133"; \
+	for grade in 2000 2133; do echo "== grade $$grade (build/signoff_$$grade.log)"; \
+	  sed -n '/^== verdicts of the sign-off command/,$$p' build/signoff_$$grade.log; done; \
+	if [ -n "$$failed" ]; then echo "make signoff-all: grades whose make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff-all: both grades ran every step to its end; only SIGNOFF PASS lines above are sign-off"
+.PHONY: signoff-all
