@@ -238,8 +238,12 @@ SIGNOFF_STEPS = signoff-channel $(SIGNOFF_TOP_TARGETS)
 
 # Each level's sign-off output is kept, so that make signoff can end with the verdict line
 # exactly as the command printed it
+# SIGNOFF_JOBS caps the cores of each sign-off run, where two grades share the machine
+SIGNOFF_JOBS ?=
+SIGNOFF_RUN_FLAGS = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
 signoff-channel: $(CHANNEL)/final.gds
-	signoff run $(CHANNEL_CONFIG) | tee $(CHANNEL)/signoff_run.log
+	signoff run $(CHANNEL_CONFIG) $(SIGNOFF_RUN_FLAGS) | tee $(CHANNEL)/signoff_run.log
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
@@ -292,8 +296,8 @@ signoff-all:
 	$(MAKE) --no-print-directory GRADE= floorplan
 	$(MAKE) --no-print-directory GRADE= CHANNEL_ABSTRACT_DEF=build/channel/final.def floorplan-top
 	@failed=""; \
-	$(MAKE) --no-print-directory GRADE= signoff > build/signoff_2000.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory GRADE=2133 signoff > build/signoff_2133.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory GRADE= SIGNOFF_JOBS=7 signoff > build/signoff_2000.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory GRADE=2133 SIGNOFF_JOBS=7 signoff > build/signoff_2133.log 2>&1 & second=$$!; \
 	wait $$first || failed="$$failed 2000"; wait $$second || failed="$$failed 2133"; \
 	for grade in 2000 2133; do echo "== grade $$grade (build/signoff_$$grade.log)"; \
 	  sed -n '/^== verdicts of the sign-off command/,$$p' build/signoff_$$grade.log; done; \

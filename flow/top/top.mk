@@ -240,7 +240,7 @@ CI_TOP_TARGETS := early-top check-floorplan-top check-floorplan-top-bad
 # The top's share of make signoff: the routed top on the routed partition's abstract, to GDS
 signoff-top: $(CHANNEL)/final.def $(CHANNEL)/final.gds
 	$(MAKE) --no-print-directory CHANNEL_ABSTRACT_DEF=$(CHANNEL)/final.def gds-top
-	failed=""; signoff run $(TOP_CONFIG) | tee $(TOP)/signoff_run.log || failed=1; \
+	failed=""; signoff run $(TOP_CONFIG) $(SIGNOFF_RUN_FLAGS) | tee $(TOP)/signoff_run.log || failed=1; \
 	  $(MAKE) --no-print-directory CHANNEL_ABSTRACT_DEF=$(CHANNEL)/final.def check-floorplan-top || failed=1; \
 	  test -z "$$failed"
 
