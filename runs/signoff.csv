@@ -64,3 +64,26 @@ sardoal_ldpc,setup_slack_ns,0.042229
 sardoal_ldpc,synth_cells,12978
 sardoal_ldpc,timed_endpoints,35766
 sardoal_ldpc,wire_length_um,334677
+sardoal_ldpc_2133,bench_codeword_cycles,1800
+sardoal_ldpc_2133,bench_cycles,21083
+sardoal_ldpc_2133,bench_full_end_ns,13679
+sardoal_ldpc_2133,bench_full_start_ns,8303
+sardoal_ldpc_2133,bench_idle_end_ns,15447
+sardoal_ldpc_2133,bench_idle_start_ns,13947
+sardoal_ldpc_2133,bench_iteration_cycles,176
+sardoal_ldpc_2133,bench_latency_cycles,569
+sardoal_ldpc_2133,bench_two_end_ns,20923
+sardoal_ldpc_2133,bench_two_start_ns,15547
+sardoal_ldpc_2133,cell_area_um2,3534.47
+sardoal_ldpc_2133,core_area_um2,166408
+sardoal_ldpc_2133,die_area_um2,173323
+sardoal_ldpc_2133,excepted_endpoints,120
+sardoal_ldpc_2133,exceptions,20
+sardoal_ldpc_2133,hold_slack_ns,0.005256
+sardoal_ldpc_2133,max_delays_ns,11.7375
+sardoal_ldpc_2133,period_ns,0.9375
+sardoal_ldpc_2133,power_mw,235
+sardoal_ldpc_2133,setup_slack_ns,0.026773
+sardoal_ldpc_2133,synth_cells,12860
+sardoal_ldpc_2133,timed_endpoints,35766
+sardoal_ldpc_2133,wire_length_um,282864
