@@ -296,8 +296,8 @@ signoff-all:
 	$(MAKE) --no-print-directory GRADE= floorplan
 	$(MAKE) --no-print-directory GRADE= CHANNEL_ABSTRACT_DEF=build/channel/final.def floorplan-top
 	@failed=""; \
-	$(MAKE) --no-print-directory GRADE= SIGNOFF_JOBS=7 signoff > build/signoff_2000.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory GRADE=2133 SIGNOFF_JOBS=7 signoff > build/signoff_2133.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory GRADE= SIGNOFF_JOBS=7 POWER_WINDOW_JOBS=1 signoff > build/signoff_2000.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory GRADE=2133 SIGNOFF_JOBS=7 POWER_WINDOW_JOBS=1 signoff > build/signoff_2133.log 2>&1 & second=$$!; \
 	wait $$first || failed="$$failed 2000"; wait $$second || failed="$$failed 2133"; \
 	for grade in 2000 2133; do echo "== grade $$grade (build/signoff_$$grade.log)"; \
 	  sed -n '/^== verdicts of the sign-off command/,$$p' build/signoff_$$grade.log; done; \

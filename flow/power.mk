@@ -234,14 +234,16 @@ $(POWER)/%.power: scripts/power_windows.tcl scripts/saif_activity.tcl scripts/le
 	mv $@.tmp $@
 
 # Activity runs one after the other (each takes four threads), then the windows' power
-# three at a time
+# three at a time. A top window takes about 7 GB, so POWER_WINDOW_JOBS=1 keeps two grades'
+# checks side by side within the machine's memory.
+POWER_WINDOW_JOBS ?= 3
 SUBMAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
 POWER_RATIOS = $(PYTHON) scripts/power_ratios.py --memories-mw $($(1)_MEMORY_MW) \
 	$($(1)_WINDOWS:%=$(POWER)/$(1)/%.power) full $($(1)_LIMITS)
 
 define power_check
 	$(SUBMAKE) $($(1)_WINDOWS:%=$(POWER)/$(1)/%.saif)
-	$(SUBMAKE) -j 3 $($(1)_WINDOWS:%=$(POWER)/$(1)/%.power)
+	$(SUBMAKE) -j $(POWER_WINDOW_JOBS) $($(1)_WINDOWS:%=$(POWER)/$(1)/%.power)
 	$(call own_check,$(POWER)/$(1)/power.log,$(call POWER_RATIOS,$(1)))
 endef
 
