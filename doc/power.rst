@@ -108,6 +108,43 @@ memories) as the top testbench drives them in the project's flat run. Of the
 difference above, and 0.10 mW is the partition testbench's full load running
 slightly above the top's (9.71 against 9.61 mW of cells).
 
+Speed grade 2133
+================
+
+The 2,133 MT/s grade is measured the same way on its own layouts, with each
+testbench's clock at 0.9375 ns (``+period_ns=0.9375``; the benches step in 1 ps,
+so the clock runs at 938 ps and dynamic power reads about 0.05% low) and the
+memories at their specified power scaled with the clock (1.6, 1.92 and
+1.067 mW, 17.707 mW a partition). ``make GRADE=2133 power-report`` writes the
+tables below, and the file names its inputs and commit.
+
+.. include:: power_figures_2133.inc
+
+Leakage by threshold voltage
+----------------------------
+
+Leakage of the standard cells at SS, from ``make leakage-by-vt`` and
+``make GRADE=2133 leakage-by-vt`` on the final netlists at commit 309d3da (a
+partition's cells count once per placement). Hold and repair buffers count with
+their flavour.
+
+=======================  ============  ============  ============  ============
+cells                    2,000 MT/s    share         2,133 MT/s    share
+=======================  ============  ============  ============  ============
+RVT, whole die           0.458 mW      33.3%         0.453 mW      27.8%
+LVT, whole die           0.229 mW      16.7%         0.235 mW      14.4%
+SLVT, whole die          0.688 mW      50.0%         0.938 mW      57.7%
+all, whole die           1.375 mW                    1.626 mW
+one partition            0.147 mW                    0.179 mW
+top's own cells          0.200 mW                    0.195 mW
+=======================  ============  ============  ============  ============
+
+The grade adds 0.25 mW of SS leakage over the die, 0.032 mW a partition,
+against the budget of about 8.5 mW over the die and 1 mW a partition that the
+specification (section Speed grades) derives from the idle limit. SLVT cells are
+4.6% of the whole die's cells at 2,000 MT/s and 4.5% at 2,133 MT/s, but the
+grade's SLVT cells are larger on average, so their leakage rose by a third.
+
 What was not run
 ================
 
