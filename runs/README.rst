@@ -331,6 +331,52 @@ top 03 is the share of gcells that the global route could not fit.
      - 3,538
      - n/a
 
+Speed grade 2133
+----------------
+
+Runs of the 2,133 MT/s grade (core clock 937.5 ps), from its own build folders
+(``make GRADE=2133``). Slack and hold are sign-off's, worst over modes and
+corners; area is the standard-cell area of the level's own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit of the layout
+     - stage reached
+     - WNS (ps)
+     - hold (ps)
+     - area (um2)
+     - note
+   * - `g01 <grade_2133_01_first_layouts.rst>`_
+     - b9b9045
+     - partition, sign-off timing
+     - +13.5
+     - +8.2 (FF)
+     - 5,117
+     - synthesis and repair at 937.5 ps; outline and pins of the 2,000 MT/s grade
+   * - `top g01 <grade_2133_01_first_layouts.rst>`_
+     - 6e185d7
+     - top, sign-off timing
+     - +14.0
+     - +6.8 (FF)
+     - not recorded
+     - port buffers kept in their regions; shift ECO passes also time func
+   * - `g02 <grade_2133_02_signoff.rst>`_
+     - b9b9045
+     - partition, sign-off at the release bars: SIGNOFF PASS
+     - +13.5
+     - +8.2 (FF)
+     - 5,117
+     - layout of g01
+   * - `top g02 <grade_2133_02_signoff.rst>`_
+     - 0cbac94
+     - top, sign-off at the release bars: SIGNOFF PASS
+     - +26.8
+     - +5.3 (FF)
+     - 3,534
+     - ECO with 20 ps of setup in hand, for the flat timing
+
 DRC coverage
 ------------
 
@@ -357,6 +403,9 @@ stuck-at cell from both.
 
 Sign-off record
 ---------------
+
+`Release 1.2 <release_1_2.rst>`_ holds ``make signoff-all`` in a fresh clone of
+the release commit 309d3da, for both grades, and the CI run on it.
 
 `Release 1.1 <release_1_1.rst>`_ holds runs 12 and top 16 at the release bars
 and ``make signoff`` in fresh clones of 0349352 and of the release commit
