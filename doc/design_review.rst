@@ -338,10 +338,12 @@ figures at 937.5 ps.
        the sense hold cells stay in the top's edge strips. The top's tree may
        become shallower only in its trunk above the partitions' roots. A change
        of the lead would mean deriving every port budget again.
-     - Run record "Grade 2133, run g01 and top g01: first layouts at 937.5 ps":
+     - Run records "Grade 2133, run g01 and top g01: first layouts at 937.5 ps"
+       and "Grade 2133, run g02 and top g02: sign-off at 937.5 ps":
        partition pins as released, top insertion 718 ps against 859 ps, sense
        inputs and spine ports timed by path class, sign-off setup +13.5 ps and
-       +14.0 ps at SS and hold +8.2 ps and +6.8 ps at FF.
+       +14.0 ps at SS and hold +8.2 ps and +6.8 ps at FF on the first layouts,
+       +13.5 ps and +26.8 ps, +8.2 ps and +5.3 ps on the final ones.
        ``make GRADE=2133 check-dropin``.
    * - G2
      - The layer loop has no spare cycle. The last read at t0 + 35, the
@@ -370,6 +372,7 @@ figures at 937.5 ps.
      - The specification's sections Power and Speed grades give the corrected
        budget, about 8.5 mW of added leakage over the die and about 1 mW per
        partition, hold cells included.
-     - The power report at the 2,133 MT/s grade: idle and two-channel ratios
-       and leakage by threshold voltage from ``make GRADE=2133 check-power``.
-       Not yet run on the layouts of g01 and top g01.
+     - The power report, section Speed grade 2133: idle and two-channel
+       ratios from ``make GRADE=2133 check-power`` and leakage by threshold
+       voltage from ``make GRADE=2133 leakage-by-vt`` on the layouts of g02
+       and top g02 (0.25 mW of leakage added over the die).

@@ -9,13 +9,14 @@ top logic in a spine between the two rows of partitions. The ports and registers
 are specified in the interface specification, the design in the specification,
 and the order in which software starts the block in the integration notes.
 
-Both levels are signed off in release 1.1 (commit 8121c72). At the release bars
-the partition gave SIGNOFF PASS with 29 checks (run 12) and the top with
-30 checks (run top 16), and the clean rebuild of release 1.1 gave the same
-verdicts. Release 1.1 keeps the layouts of release 1.0 and adds the scan capture
-mode to sign-off, the idle watch at the macros' pins, the stand-alone SDC files
-and the top's Liberty in scan shift. The signoff/pending list is empty. The
-2,133 MT/s grade (section Speed grade 2133) is not signed off yet.
+Both levels of the 2,000 MT/s grade are signed off in release 1.1 (commit
+8121c72). At the release bars the partition gave SIGNOFF PASS with 29 checks
+(run 12) and the top with 30 checks (run top 16), and the clean rebuild of
+release 1.1 gave the same verdicts. Release 1.1 keeps the layouts of release 1.0
+and adds the scan capture mode to sign-off, the idle watch at the macros' pins,
+the stand-alone SDC files and the top's Liberty in scan shift. Release 1.2
+(commit 309d3da) keeps those layouts and adds the 2,133 MT/s grade (section
+Speed grade 2133). The signoff/pending list is empty.
 
 The coordinates, pin counts and supply shapes below were read from the routed
 top of run top 10 and its views. Run top 11 kept that layout, and the rebuild
@@ -564,12 +565,11 @@ the grade's design (section Speed grades).
 Status
 ------
 
-The grade is not signed off. On its first layouts, sign-off's timing check
-passes at both levels at 937.5 ps, with setup +13.5 ps (partition) and +14.0 ps
-(top) at SS and hold +8.2 ps and +6.8 ps at FF, and the top also passes the
-clock checks (run record "Grade 2133, run g01 and top g01: first layouts at
-937.5 ps"). The whole sign-off of either level, the project's own checks and the
-grade's power figures have no record yet.
+The grade is signed off at both levels in release 1.2 (run record "Grade 2133,
+run g02 and top g02: sign-off at 937.5 ps"): setup +13.5 ps (partition) and
++26.8 ps (top) at SS, hold +8.2 ps and +5.3 ps at FF. The partition gives
+SIGNOFF PASS at the release bars (29 checks); the top's verdict is in the run
+record and the release record ("Release 1.2").
 
 Views
 -----
@@ -644,8 +644,8 @@ therefore takes either grade.
 partition DEF and top DEF with the released ones and fails on a changed outline,
 a moved partition or any moved or changed pin, supply pins included. A partition
 pin may move only if it is listed with the run record that moved it, and no pin
-is listed. The check passes on the layouts of run g01 and top g01 (at commit
-14ab871). It does not compare the supply mesh itself.
+is listed. The check passes on the layouts of run g02 and top g02 (release
+1.2). It does not compare the supply mesh itself.
 
 Sign-off configurations
 -----------------------

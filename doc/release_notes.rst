@@ -2,6 +2,76 @@
 Release notes
 =============
 
+Version 1.2
+===========
+
+Release 1.2 is commit 309d3da, tagged ``v1.2``. It adds a second speed grade for
+2,133 MT/s channels, with the core clock at 1,066.7 MHz (937.5 ps), AXI4-Lite at
+533.3 MHz and scan at 100 MHz, built from the same RTL and benches as the
+2,000 MT/s grade. The 2,000 MT/s grade keeps its layouts, byte for byte, and its
+sign-off.
+
+What changed
+------------
+
+- ``make GRADE=2133`` builds the grade in ``build/channel_2133`` and
+  ``build/top_2133``, with its own constraints (``constraints/*_2133*.sdc``) and
+  sign-off configurations (``signoff/ldpc_channel_2133.toml``,
+  ``signoff/sardoal_ldpc_2133.toml``), whose limits are the specification's for
+  the grade. ``make signoff-all`` builds and signs off both grades from one
+  command.
+- The grade's layouts keep the outlines of both levels and every signal pin of
+  the 2,000 MT/s floorplans, so that the grade drops into the same chip
+  floorplan. ``make GRADE=2133 check-dropin`` compares the abstracts and DEFs
+  with the released ones and fails on a moved pin.
+- Synthesis and repair at 937.5 ps closed the partition without an RTL change.
+  At the top, port buffers stay in the region they are placed in, the shift ECO
+  passes also time func at their corner, and a last func pass at SS keeps 20 ps
+  of setup in hand.
+- The project's own checks, the power report and the hand-off views follow
+  ``GRADE``. The hand-off SDC is written and timed at FF as well as SS for both
+  grades, and ``make leakage-by-vt`` reports leakage by threshold voltage.
+- CI also runs the lock and design checks of the grade's configurations and the
+  grade's partition through placement.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - level
+     - run at the release bars (``--release``)
+     - whole run in the clean clone of the release
+   * - ``ldpc_channel``
+     - SIGNOFF PASS, 29 checks (run 12, release 1.1, same layout)
+     - SIGNOFF PASS, 29 checks
+   * - ``sardoal_ldpc``
+     - SIGNOFF PASS, 30 checks (run top 16, release 1.1, same layout)
+     - see the release record
+   * - ``ldpc_channel_2133``
+     - SIGNOFF PASS, 29 checks (run g02)
+     - SIGNOFF PASS, 29 checks
+   * - ``sardoal_ldpc_2133``
+     - SIGNOFF PASS, 30 checks (run top g02)
+     - see the release record
+
+At 937.5 ps the partition has setup +13.5 ps and hold +8.2 ps, the top +26.8 ps
+and +5.3 ps; the 2,000 MT/s figures are those of release 1.1. The clean clone is
+recorded in ``runs/release_1_2.rst``.
+
+Open
+----
+
+No row stands in the pending list. The limits of release 1.1 remain, at both
+grades, and:
+
+- At 2,133 MT/s the top's DRC ran only the sign-off command's own draw of
+  windows; no other seed was run.
+- The grade's top keeps 5.3 ps of hold at FF and its VSS drop is 1.68% against
+  the top's share of 1.8%, so both have less room than at 2,000 MT/s.
+
 Version 1.1
 ===========
 

@@ -1158,9 +1158,10 @@ divider's path in capture are not core periods and stay as they are. The grade's
 top configuration reads the grade's own partition sign-off run. The memories'
 power is specified at 1.0 GHz and scales with the clock.
 
-The grade's layouts come from the same flow scripts with three differences, and
+The grade's layouts come from the same flow scripts with four differences, and
 the 2,000 MT/s layouts rebuilt from those scripts are byte for byte as before
-(partition at commit b9b9045, top at commit 6e185d7):
+(partition at commit b9b9045, top at commit 6e185d7, and both again in the clean
+clone of release 1.2):
 
 * The floorplans of both levels lay every signal pin where the 2,000 MT/s
   floorplans have it (231 partition pins and 972 top pins), and the partition's
@@ -1173,37 +1174,40 @@ the 2,000 MT/s layouts rebuilt from those scripts are byte for byte as before
   func pass at SS follows them. The shift pass at SS had put hold buffers on the
   ``host_ready`` cone that it could not see as a func setup loss, and sign-off
   read -38.7 ps at func SS.
+* The top's ECO passes keep 20 ps of setup in hand, where the 2,000 MT/s grade
+  keeps 5 ps. The flat timing of the whole design counts the host bus budget
+  from a register that may sit in a partition, and read -0.0 ps with 5 ps.
 
-The first layouts of the grade needed no RTL change (run record "Grade 2133,
-run g01 and top g01: first layouts at 937.5 ps"):
+The grade needed no RTL change. The figures below are sign-off's on the grade's
+final layouts (run record "Grade 2133, run g02 and top g02: sign-off at 937.5 ps"):
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - figure
-     - partition, 1.0 ns (run 10)
-     - partition, 937.5 ps (g01)
-     - top, 1.0 ns (top 14)
-     - top, 937.5 ps (top g01)
+     - partition, 1.0 ns (run 12)
+     - partition, 937.5 ps (g02)
+     - top, 1.0 ns (top 16)
+     - top, 937.5 ps (top g02)
    * - setup slack, SS
      - +31.1 ps
      - +13.5 ps
      - +42.2 ps
-     - +14.0 ps
+     - +26.8 ps
    * - hold slack, FF
      - +8.0 ps
      - +8.2 ps
      - +8.0 ps
-     - +6.8 ps
+     - +5.3 ps
    * - SLVT share of the cells
      - 4.4%
      - 4.4%
      - 6.9%
-     - 3.5%
-   * - clock insertion of the top
-     -
-     -
+     - 5.3%
+   * - clock insertion
+     - 264 ps
+     - 281 ps
      - 859 ps
      - 718 ps
 
@@ -1245,8 +1249,9 @@ SS, which is about 1 mW per partition, and the hold cells that the repair adds
 count against the same budget. The idle and two-channel ratios of the grade and
 its leakage by threshold voltage are measured on the grade's final layouts with
 the testbench clock at 0.9375 ns (``make GRADE=2133 check-power``) and gathered
-by ``make GRADE=2133 power-report`` into the power report. They have not been
-run on the layouts of g01 and top g01.
+by ``make GRADE=2133 power-report`` into the power report. The grade's final
+layouts add 0.25 mW of SS leakage over the die (power report, section Speed
+grade 2133), far inside this budget.
 
 Clock insertion at the partition pins
 -------------------------------------
