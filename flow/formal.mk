@@ -6,7 +6,7 @@ FORMAL := build/formal
 MUTANT_UNIT_25 := min_finder rtl/min_finder.sv replace
 MUTANT_UNIT_28 := decision_output rtl/decision_output.sv reset
 
-.PHONY: check-mutant-proofs check-mutant-proofs-bad
+.PHONY: check-mutant-proofs check-mutant-proofs-bad check-mutant-proofs-locked check-mutant-proofs-bad-locked
 
 # mutant_equiv NAME NUMBER VERDICT EXIT: the unit of mutant NUMBER against the mutated copy NAME
 define mutant_equiv
@@ -28,16 +28,26 @@ define mutant_sby
 	done
 endef
 
+# Both grades share build/formal (formal/mutant_0.sby names its mutant there), and make
+# signoff-all runs the grades side by side: each target holds a lock on the folder while it runs
+FORMAL_LOCK = flock $(FORMAL).lock $(MAKE) --no-print-directory
+
 check-mutant-proofs:
 	@mkdir -p $(FORMAL)
+	$(FORMAL_LOCK) check-mutant-proofs-locked
+
+check-mutant-proofs-bad:
+	@mkdir -p $(FORMAL)
+	$(FORMAL_LOCK) check-mutant-proofs-bad-locked
+
+check-mutant-proofs-locked:
 	$(PYTHON) formal/mutants.py 0 $(FORMAL)/mutants/0
 	$(call mutant_sby,0,PASS,context miter)
 	$(call mutant_equiv,25,25,EQUIVALENT,0)
 	$(call mutant_equiv,28,28,EQUIVALENT,0)
 
 # The same machinery on mutants that change an output: each must fail with a difference
-check-mutant-proofs-bad:
-	@mkdir -p $(FORMAL)
+check-mutant-proofs-bad-locked:
 	$(PYTHON) formal/mutants.py 0-bad $(FORMAL)/mutants/0-bad
 	$(call mutant_sby,0,FAIL,bad)
 	test -s $(FORMAL)/mutant_0_bad/engine_0/trace.vcd
