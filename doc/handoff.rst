@@ -15,7 +15,7 @@ Both levels of the 2,000 MT/s grade are signed off in release 1.1 (commit
 release 1.1 gave the same verdicts. Release 1.1 keeps the layouts of release 1.0
 and adds the scan capture mode to sign-off, the idle watch at the macros' pins,
 the stand-alone SDC files and the top's Liberty in scan shift. Release 1.2
-(commit 309d3da) keeps those layouts and adds the 2,133 MT/s grade (section
+(commit 3e6bef0) keeps those layouts and adds the 2,133 MT/s grade (section
 Speed grade 2133). The signoff/pending list is empty.
 
 The coordinates, pin counts and supply shapes below were read from the routed
@@ -568,8 +568,8 @@ Status
 The grade is signed off at both levels in release 1.2 (run record "Grade 2133,
 run g02 and top g02: sign-off at 937.5 ps"): setup +13.5 ps (partition) and
 +26.8 ps (top) at SS, hold +8.2 ps and +5.3 ps at FF. The partition gives
-SIGNOFF PASS at the release bars (29 checks); the top's verdict is in the run
-record and the release record ("Release 1.2").
+SIGNOFF PASS at the release bars (29 checks) and the top too (30 checks); the
+run record and the release record ("Release 1.2") give both.
 
 Views
 -----

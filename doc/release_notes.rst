@@ -5,11 +5,18 @@ Release notes
 Version 1.2
 ===========
 
-Release 1.2 is commit 309d3da, tagged ``v1.2``. It adds a second speed grade for
+Release 1.2 is commit 3e6bef0, tagged ``v1.2``. It adds a second speed grade for
 2,133 MT/s channels, with the core clock at 1,066.7 MHz (937.5 ps), AXI4-Lite at
 533.3 MHz and scan at 100 MHz, built from the same RTL and benches as the
 2,000 MT/s grade. The 2,000 MT/s grade keeps its layouts, byte for byte, and its
 sign-off.
+
+The tag first stood on 309d3da, whose clean clone gave SIGNOFF PASS at all four
+levels but did not run its own checks to their end (both grades' top power
+checks were killed). 3e6bef0 adds 8fabb70, which runs the power windows one at a
+time in ``make signoff-all``, and records and documents; it changes no RTL,
+bench, constraint, layout stage or sign-off configuration, and builds the same
+layouts. Its clean clone ran ``make signoff-all`` to its end.
 
 What changed
 ------------
@@ -45,21 +52,23 @@ Sign-off
      - run at the release bars (``--release``)
      - whole run in the clean clone of the release
    * - ``ldpc_channel``
-     - SIGNOFF PASS, 29 checks (run 12, release 1.1, same layout)
+     - SIGNOFF PASS, 29 checks (run r12, at 3e6bef0; run 12 of release 1.1 on the same layout)
      - SIGNOFF PASS, 29 checks
    * - ``sardoal_ldpc``
-     - SIGNOFF PASS, 30 checks (run top 16, release 1.1, same layout)
-     - see the release record
+     - SIGNOFF PASS, 30 checks (run top r12, at 3e6bef0; run top 16 of release 1.1 on the same layout)
+     - SIGNOFF PASS, 30 checks
    * - ``ldpc_channel_2133``
      - SIGNOFF PASS, 29 checks (run g02)
      - SIGNOFF PASS, 29 checks
    * - ``sardoal_ldpc_2133``
      - SIGNOFF PASS, 30 checks (run top g02)
-     - see the release record
+     - SIGNOFF PASS, 30 checks
 
 At 937.5 ps the partition has setup +13.5 ps and hold +8.2 ps, the top +26.8 ps
-and +5.3 ps; the 2,000 MT/s figures are those of release 1.1. The clean clone is
-recorded in ``runs/release_1_2.rst``.
+and +5.3 ps; the 2,000 MT/s figures are those of release 1.1. The clean clone of
+3e6bef0 ran ``make signoff-all`` in 3 h 56 min (exit 0), with every own check of
+both grades as in the README, and the hand-off SDC of the 2,000 MT/s grade now
+also timed at FF. It is recorded in ``runs/release_1_2.rst``.
 
 Open
 ----

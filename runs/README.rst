@@ -377,6 +377,34 @@ corners; area is the standard-cell area of the level's own cells.
      - 3,534
      - ECO with 20 ps of setup in hand, for the flat timing
 
+Release 1.2 at the release bars
+-------------------------------
+
+The 2,000 MT/s levels at the release bars again, from commit 3e6bef0 on the
+layouts of release 1.1, which the clean clone of 3e6bef0 rebuilt byte for byte (`release 1.2 <release_1_2.rst>`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit of the layout
+     - stage reached
+     - WNS (ps)
+     - hold (ps)
+     - note
+   * - `r12 <release_1_2.rst>`_
+     - db51a32 (layout of run 06, as run 12)
+     - partition, sign-off at the release bars: SIGNOFF PASS
+     - +31.1
+     - +8.0 (FF)
+     - 29 checks, 7,859 s at three cores under ``nice``
+   * - `top r12 <release_1_2.rst>`_
+     - 0349352 (as run top 16)
+     - top, sign-off at the release bars: SIGNOFF PASS
+     - +42.2
+     - +8.0 (FF)
+     - 30 checks, 13,545 s at three cores under ``nice``
+
 DRC coverage
 ------------
 
@@ -404,8 +432,9 @@ stuck-at cell from both.
 Sign-off record
 ---------------
 
-`Release 1.2 <release_1_2.rst>`_ holds ``make signoff-all`` in a fresh clone of
-the release commit 309d3da, for both grades, and the CI run on it.
+`Release 1.2 <release_1_2.rst>`_ holds ``make signoff-all`` in fresh clones of
+the release commit 3e6bef0 (to its end, 3 h 56 min) and of 309d3da (sign-off
+runs only), runs r12 and top r12 at the release bars, and the CI runs.
 
 `Release 1.1 <release_1_1.rst>`_ holds runs 12 and top 16 at the release bars
 and ``make signoff`` in fresh clones of 0349352 and of the release commit

@@ -14,12 +14,14 @@ outlines and with the same pins.
 
 ![The top level, placed and routed, with the eight partitions as blocks and the monitor keep-out in the spine](runs/sardoal_ldpc_routed.png)
 
-Release 1.2 is commit 309d3da, tagged `v1.2`. It adds the 2,133 MT/s grade and
+Release 1.2 is commit 3e6bef0, tagged `v1.2`. It adds the 2,133 MT/s grade and
 keeps the layouts of the 2,000 MT/s grade byte for byte. Both grades are signed
-off at both levels: the 2,133 MT/s partition `ldpc_channel_2133` and top
-`sardoal_ldpc_2133` give SIGNOFF PASS at the release bars (29 and 30 checks,
-runs g02 and top g02), and the 2,000 MT/s levels keep the SIGNOFF PASS of
-release 1.1.
+off at both levels: `ldpc_channel_2133` and `sardoal_ldpc_2133` give SIGNOFF
+PASS at the release bars (29 and 30 checks, runs g02 and top g02), and so do
+`ldpc_channel` and `sardoal_ldpc` again at 3e6bef0 (runs r12 and top r12). A
+clean clone of 3e6bef0 ran `make signoff-all` to its end in 3 h 56 min: SIGNOFF
+PASS at all four levels and every own check as below (`runs/release_1_2.rst`).
+The figures below are from those runs, at commit 3e6bef0 or on its layouts.
 Release 1.1 is commit 8121c72 (`v1.1`) and release 1.0 is commit 0bb2168
 (`v1.0`). The signoff/pending list is empty. The release notes
 (`doc/release_notes.rst`) say what each release holds and what remains limited,
@@ -38,8 +40,10 @@ Release 1.2 adds:
 
 Figures come from the runs named in the last column. The 2,000 MT/s figures are
 those of release 1.1 (runs 12 and top 16), whose layouts 1.2 rebuilds byte for
-byte; the 2,133 MT/s figures are runs g02 and top g02 (`runs/grade_2133_02_signoff.rst`)
-and the own checks on their layouts at commit 309d3da. The RTL was frozen at
+byte, and runs r12 and top r12 at the release bars repeat them at 3e6bef0; the
+2,133 MT/s figures are runs g02 and top g02 (`runs/grade_2133_02_signoff.rst`).
+The own checks of both grades are those of the clean clone of 3e6bef0
+(`runs/release_1_2.rst`), which give the same figures as the working build. The RTL was frozen at
 commit 6d92cfe; later changes touched simulation-only assertions (db51a32) and
 the macros' behavioural models (92f3ca6), which synthesis does not read. Power
 and IR drop are judged over the workload's full-load phase. Run records are in
@@ -47,14 +51,14 @@ and IR drop are judged over the workload's full-load phase. Run records are in
 
 | target (requirements) | limit | partition, 2,000 MT/s | partition, 2,133 MT/s | top, 2,000 MT/s | top, 2,133 MT/s | source |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, also at the release bars | SIGNOFF PASS, 29 checks at the release bars (g02) | SIGNOFF PASS, 30 checks, also at the release bars | SIGNOFF PASS, 30 checks at the release bars (top g02) | sign-off, runs g02 and top g02; clean clone of 309d3da (`runs/release_1_2.rst`) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks at the release bars (r12) | SIGNOFF PASS, 29 checks at the release bars (g02) | SIGNOFF PASS, 30 checks at the release bars (top r12) | SIGNOFF PASS, 30 checks at the release bars (top g02) | sign-off; all four also in the clean clone of 3e6bef0 (`runs/release_1_2.rst`) |
 | core clock period | 1.0 / 0.9375 ns | 1.0 ns | 0.9375 ns | 1.0 ns | 0.9375 ns (AXI4-Lite 1.875 ns) | limits |
 | setup at SS with 30 ps uncertainty and 5% OCV | slack >= 0 | +31.1 ps | +13.5 ps | +42.2 ps | +26.8 ps | sign-off |
 | hold at SS and FF with 10 ps uncertainty, modes func, shift and capture | slack >= 0 | +8.0 ps (FF) | +8.2 ps (FF) | +8.0 ps (FF) | +5.3 ps (FF) | sign-off |
 | scan capture at 100 MHz | slack >= 0 | setup +996.5 ps, hold +8.0 ps | setup +926.7 ps, hold +8.2 ps | setup +456.6 ps, hold +8.0 ps | setup +433.0 ps, hold +5.3 ps | sign-off |
 | flat timing across the levels, modes func, shift and capture | slack >= 0 | | | setup +42.2 ps (SS); hold +1.8 ps (SS capture), +2.7 ps (FF capture) | setup +15.4 ps (SS func); hold +22.3 ps (SS func and capture), +5.7 ps (FF func and capture) | `make check-flat-timing` |
 | port budgets (sense 400, host 550, AXI 900, retry 500 ps) | as SDC | sense 500 ps, others 550 ps outside (the plan's split) | the same in ps | sdc check passes | sdc check passes | sign-off |
-| hand-off SDC without the sign-off helper, at SS and FF | same slack | equal worst setup and hold at SS in every mode (`runs/views_sdc.rst`); FF not recorded | equal at SS and FF in every mode | equal at SS in every mode; FF not recorded | equal at SS and FF in every mode | `make check-views-sdc` |
+| hand-off SDC without the sign-off helper, at SS and FF | same slack | equal at SS and FF in every mode | equal at SS and FF in every mode | equal at SS and FF in every mode | equal at SS and FF in every mode | `make check-views-sdc` |
 | drop-in: released outlines, pins and partition placements | unchanged | | 233 pins as released | | 974 pins and 8 partitions as released | `make GRADE=2133 check-dropin` |
 | iteration length | <= 176 cycles | 176 | 176 | 176 | 176 | bench `+test=converge` |
 | latency, 3 iterations | <= 600 cycles | 566 to the last `dec_` word | 566 | 569 | 569 | bench `+test=converge` |
@@ -92,9 +96,9 @@ for each workload phase, with its parts, is in the power report
   the mixture memory is accepted during any MIX write, at any moment of it.
 - The memories have a typical timing view only, so figures through them are
   estimates at both grades.
-- The clean clone of release 1.2 gave SIGNOFF PASS at all four levels and the
-  same layouts, but its own checks were still running when this README was
-  written; `runs/release_1_2.rst` says how far they got.
+- `make signoff-all` runs both grades' mutant proofs in one shared folder; in
+  the release's clean clone they missed each other by 5 s. Commit ce06072, after
+  the release, makes them take turns.
 ## Building
 
 The build needs the installed tools of the `chip` machine: the sign-off command
