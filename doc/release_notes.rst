@@ -76,8 +76,9 @@ Open
 No row stands in the pending list. The limits of release 1.1 remain, at both
 grades, and:
 
-- At 2,133 MT/s the top's DRC ran only the sign-off command's own draw of
-  windows; no other seed was run.
+- At 2,133 MT/s the top's DRC ran five draws of windows (the sign-off
+  command's own and seeds 2 to 5), which together cover at least 930 of the
+  1,804 windows; the rest were not run.
 - The grade's top keeps 5.3 ps of hold at FF and its VSS drop is 1.68% against
   the top's share of 1.8%, so both have less room than at 2,000 MT/s.
 

@@ -409,7 +409,8 @@ DRC coverage
 ------------
 
 `DRC coverage of the top <top_drc_coverage.rst>`_ gives the windows that the
-top's drc check ran on in three draws, and their union.
+top's drc check ran on in five draws at each grade, and their union (at least
+949 and 930 of the 1,804 windows).
 
 Hand-off and build
 ------------------

@@ -105,3 +105,6 @@ and +0.3 ps at the top.
 
 Not run here: the drc check with other seeds at the grade's top, so the grade's
 DRC covers the command's own draw of windows only.
+Four more seeds ran later on the same GDS, at commit 3e6bef0, and found no
+violation; the record "DRC coverage of the top", section Speed grade 2133, gives
+them and their union.

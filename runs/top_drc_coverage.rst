@@ -76,3 +76,50 @@ seen between 949 and 1,053 of the 1,804 windows. The other windows, at least 751
 were not run through the deck.
 ``build/drc_windows/windows.txt`` lists each run's squares. A run folder whose first
 window file is empty fails the script (``make drc-windows-bad``).
+
+Speed grade 2133
+----------------
+
+The grade's top (layout of run top g02, commit 309d3da; the clean clone of the
+release commit 3e6bef0 rebuilt it byte for byte) ran the drc check with seeds 2
+to 5 on 26 December 2026 at commit 3e6bef0, with the commands of ``make GRADE=2133
+drc-seeds-top`` run two at a time, four cores each, on a machine shared with
+other runs:
+
+.. code-block:: text
+
+   signoff run signoff/sardoal_ldpc_2133.toml --only drc --seed 2 -j 4 --out build/signoff/top_2133_drc_seed2
+   PASS  drc          3 of 3 items passed, 4380 s
+           note: 292041 markers lie in 18 rules that stock blocks break too, and are not judged
+   signoff run signoff/sardoal_ldpc_2133.toml --only drc --seed 3 -j 4 --out build/signoff/top_2133_drc_seed3
+   PASS  drc          3 of 3 items passed, 4477 s
+           note: 295675 markers lie in 18 rules that stock blocks break too, and are not judged
+   signoff run signoff/sardoal_ldpc_2133.toml --only drc --seed 4 -j 4 --out build/signoff/top_2133_drc_seed4
+   PASS  drc          3 of 3 items passed, 4436 s
+           note: 289221 markers lie in 18 rules that stock blocks break too, and are not judged
+   signoff run signoff/sardoal_ldpc_2133.toml --only drc --seed 5 -j 4 --out build/signoff/top_2133_drc_seed5
+   PASS  drc          3 of 3 items passed, 4396 s
+           note: 296380 markers lie in 18 rules that stock blocks break too, and are not judged
+
+None found a violation outside the stock rules, nor did the default draw of the
+run at the release bars (run top g02). ``make GRADE=2133 drc-windows`` with
+``DRC_RUNS`` set to that run and the four seeds' folders:
+
+==========================  ========  ======  ==========
+run                         windows   placed  not placed
+==========================  ========  ======  ==========
+default draw (top g02)      361       343     18
+seed 2                      361       337     24
+seed 3                      361       340     21
+seed 4                      361       345     16
+seed 5                      361       339     22
+==========================  ========  ======  ==========
+
+.. code-block:: text
+
+   PASS drc windows: the runs together covered at least 930 of 1804 windows (51.6%); windows not placed are not counted
+
+The 101 files that were not placed could add at most 101 more, so the deck has
+seen between 930 and 1,031 of the grade's 1,804 windows. The other windows, at
+least 773, were not run through the deck. ``build/drc_windows_2133/windows.txt``
+lists each run's squares.

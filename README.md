@@ -79,7 +79,7 @@ and IR drop are judged over the workload's full-load phase. Run records are in
 | scan shift through every chain, final netlist | pass | 4 chains pass | 4 chains pass | 16 chains pass | 16 chains pass | `make check-scan` |
 | no unknown control output after each reset, final netlist | pass | pass | pass | pass | pass | `make check-reset-x` |
 | MBIST on the final netlist, and a planted fault | pass, fault seen | 11 macros pass, fault seen | 11 macros pass, fault seen | 88 macros pass from AXI and from the TAP, fault seen from both | the same at the grade | `make check-mbist`, `runs/mbist_netlist.rst` |
-| DRC of the top's GDS | no violation | no violation in the command's sample of windows | the same | no violation in 5 draws of 361 windows each, which together cover 949 to 1,053 of the 1,804 windows | no violation in the command's sample of windows | sign-off, `make drc-windows` |
+| DRC of the top's GDS | no violation | no violation in the command's sample of windows | the same | no violation in 5 draws of 361 windows each, which together cover 949 to 1,053 of the 1,804 windows | no violation in 5 draws of 361 windows each, which together cover 930 to 1,031 of the 1,804 windows | sign-off, `make drc-windows` |
 
 Figures that pass through a memory are estimates, because the kit gives the
 memories a typical timing view only, which the constraints derate by 10%. Power
@@ -88,9 +88,9 @@ for each workload phase, with its parts, is in the power report
 
 ## Open
 
-- The top's DRC judges the windows that the sign-off command drew. At
-  2,000 MT/s five draws cover at least 949 of the 1,804 windows; at 2,133 MT/s
-  only the command's own draw was run.
+- The top's DRC judges the windows that the sign-off command drew. Five draws
+  cover at least 949 of the 1,804 windows at 2,000 MT/s and at least 930 at
+  2,133 MT/s (`runs/top_drc_coverage.rst`); the rest were not run.
 - The idle watch judges only the cycles in which the bench, from the traffic it
   drives, takes a partition to be idle, and errs towards busy; a write enable of
   the mixture memory is accepted during any MIX write, at any moment of it.
