@@ -171,7 +171,9 @@ CI
 --
 
 ``.ci/run`` with an empty HOME on a clean checkout of 3e6bef0 passed in 632 s
-when that commit landed. An earlier run on a fresh clone of 309d3da, with an
+when that commit landed, and on a fresh clone of 832cd87 (3e6bef0 with the
+proof lock of ce06072 and this record), with an empty HOME and ``CI=true``, it
+ended with ``CI PASS`` in 10 min 35 s beside two DRC runs. An earlier run on a fresh clone of 309d3da, with an
 empty HOME and ``CI=true``, ended with ``CI PASS`` after 111 minutes under
 ``nice`` beside the runs above. CI adds the grade's lock and design checks and
 its partition through placement with sign-off's early run; it leaves out the
