@@ -81,6 +81,10 @@ grades, and:
   1,804 windows; the rest were not run.
 - The grade's top keeps 5.3 ps of hold at FF and its VSS drop is 1.68% against
   the top's share of 1.8%, so both have less room than at 2,000 MT/s.
+- In release 1.2, ``make signoff-all`` runs both grades' mutant proofs in the one
+  folder ``build/formal``, and nothing stops the two from running at once; in the
+  release's clean clone they missed each other by 5 s. Commit ce06072, on main
+  after the release, makes them take turns.
 
 Version 1.1
 ===========
