@@ -138,13 +138,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lengths $length
   incr on_chains $length
 }
+# Spare flops are left out by their connection, not their name: a scan flop whose clock
+# pin is on its cluster's tie net is a spare, and every other one must be on a chain
+source flow/common/spares.tcl
 set scan_flops 0
-foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops } }
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[is_spare $inst]} { incr spare_flops } else { incr scan_flops }
+}
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 set even [expr {$shortest > 0 && $longest <= $shortest * (1 + $scan_length_tolerance)}]
 verdict scan_chains [expr {$even && $on_chains == $scan_flops && ![llength $chain_faults]}] \
-  "lengths $lengths, $on_chains of $scan_flops scan flops on chains; [join $chain_faults {, }]"
+  "lengths $lengths, $on_chains of $scan_flops scan flops on chains, $spare_flops spare flops; [join $chain_faults {, }]"
 
 # Routing layers: the flow stops at the partition's top layer, and pins and supply straps stay at or under it
 set tech [[ord::get_db] getTech]

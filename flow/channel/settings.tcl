@@ -119,6 +119,13 @@ set place_density 0.60
 # Port paths are registered next to the pin, so the port buffers need no low Vt
 set port_buffer BUFx2_ASAP7_75t_R
 
+# Spare clusters: a grid over the logic between the memory columns, so that every logic
+# site lies within about 15 um of a cluster; the one nearest the reset synchronizer holds
+# an asynchronously reset flop
+set spare_columns 4
+set spare_rows 7
+set reset_sync_pattern {u_reset_sync*}
+
 # Clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
