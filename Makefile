@@ -92,7 +92,7 @@ $(CHANNEL)/scan.stamp: $(CHANNEL)/floorplan.odb flow/channel/scan.tcl $(CHANNEL_
 $(CHANNEL)/scan.odb: $(CHANNEL)/scan.stamp
 	$(call PNR_RUN,flow/channel/scan.tcl,$(CHANNEL)/scan.log)
 
-$(CHANNEL)/place.stamp: $(CHANNEL)/scan.odb flow/channel/place.tcl $(CHANNEL_FLOW) FORCE
+$(CHANNEL)/place.stamp: $(CHANNEL)/scan.odb flow/channel/place.tcl flow/common/spares.tcl $(CHANNEL_FLOW) FORCE
 	$(stamp)
 
 $(CHANNEL)/place.def $(CHANNEL)/place.v &: $(CHANNEL)/place.stamp

@@ -178,6 +178,24 @@ set strip_blockages [list \
 set_wire_rc -clock -layer M5
 global_placement -timing_driven -density $place_density
 foreach blockage $strip_blockages { odb::dbBlockage_destroy $blockage }
+
+# Spare clusters, one or more inside each spine unit at the centre of its cells, fixed
+# before the repairs and legalization. They stay in the spine's rows, off the keep-out.
+source flow/common/spares.tcl
+set anchors {}
+foreach {pattern clusters async} $spare_units {
+  set points [lsort -integer -index 0 [lmap inst [unit_cells "^${pattern}\[./\]"] { $inst getLocation }]]
+  if {![llength $points]} { error "no cells in spine unit $pattern" }
+  for {set part 0} {$part < $clusters} {incr part} {
+    set share [lrange $points [expr {$part * [llength $points] / $clusters}] [expr {($part + 1) * [llength $points] / $clusters - 1}]]
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $share { lindex $point 0 }]] / double([llength $share]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $share { lindex $point 1 }]] / double([llength $share]))}]
+    set index [llength $anchors]
+    lappend anchors [list [format c%02d $index] $x $y [expr {$index % 4 == 3}] $async]
+  }
+}
+set halo [expr {round($spare_halo * $dbu)}]
+spare_clusters $anchors [list $spine_west $spine_low $spine_east $spine_high] $halo $::env(TOP_OUT)/spares.rpt
 estimate_parasitics -placement
 
 # Every switching port meets a buffer of its own first. The sense ports' buffers go to the

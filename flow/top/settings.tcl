@@ -43,6 +43,26 @@ set bump_pad 16.0
 set mesh_width 1.6
 set mesh_pitch 5.0
 
+# Spare clusters by spine unit: instance prefix, clusters, asynchronously reset flop. The
+# TAP's and the reset synchronizers' clusters hold a flop that trst_n or reset clears.
+set spare_units {
+  u_axi_regs      1 0
+  u_retry_manager 1 0
+  u_concentrator  2 0
+  u_mbist_ctrl    1 0
+  u_jtag_tap      1 1
+  u_clock_reset   1 1
+  u_spine0        1 0
+  u_spine1        1 0
+  u_spine2        1 0
+  u_spine3        1 0
+  u_spine4        1 0
+  u_spine5        1 0
+  u_spine6        1 0
+  u_spine7        1 0
+}
+set spare_halo 1.08
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7

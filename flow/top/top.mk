@@ -89,7 +89,7 @@ endif
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(TOP_ENV) $(call PNR_RUN,flow/top/floorplan.tcl,$(TOP)/floorplan.log)
 
-$(TOP)/place.stamp: $(TOP)/floorplan.odb $(CHANNEL_VIEWS) flow/top/place.tcl $(TOP_FLOW) FORCE
+$(TOP)/place.stamp: $(TOP)/floorplan.odb $(CHANNEL_VIEWS) flow/top/place.tcl flow/common/spares.tcl $(TOP_FLOW) FORCE
 	$(top_stamp)
 
 $(TOP)/sardoal_ldpc_placed.def: $(TOP)/place.stamp
