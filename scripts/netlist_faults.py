@@ -4,6 +4,7 @@
 Usage:
   netlist_faults.py cut-chain --top MODULE --chain N --position K IN.v OUT.v
   netlist_faults.py drop-reset --top MODULE --port NAME IN.v OUT.v
+  netlist_faults.py clock-spare --top MODULE --flop NAME IN.v OUT.v
 """
 import argparse
 import re
@@ -11,6 +12,8 @@ import sys
 
 from netlist_reader import Connectivity, Netlist, FLOPS, PASS_CELLS
 from scan_chains import ChainError, Tracer
+
+CLOCK_GATES = re.compile(r"^ICG")
 
 
 def replace_pin(text, instance, pin, value):
@@ -56,13 +59,35 @@ def drop_reset(args, netlist, module):
     sys.exit(f"netlist_faults: no register found behind {args.port}")
 
 
+def clock_spare(args, netlist, module):
+    """A spare flop taken into use by a fix that clocks it from a gated leaf (the output net of
+    the first clock gate that is not a spare) and leaves SI and SE on its tie net"""
+    conn = Connectivity(module, netlist.modules)
+    flop = module.instances.get(args.flop)
+    if flop is None:
+        sys.exit(f"netlist_faults: {module.name} has no instance {args.flop}")
+    if not Tracer.tie_low_clock(conn, flop):
+        sys.exit(f"netlist_faults: {args.flop} is not a spare: its clock is not on a tie-low net")
+    for gate in module.instances.values():
+        if not CLOCK_GATES.match(gate.cell) or Tracer.tie_low_clock(conn, gate):
+            continue
+        leaf = gate.bit("GCLK")
+        if leaf is None:
+            continue
+        print(f"spare flop {flop.name} clocked from {leaf}, the leaf of clock gate {gate.name}; "
+              f"SI and SE stay on {flop.bit('SI')}")
+        return replace_pin(module.text, flop, "CLK", leaf)
+    sys.exit(f"netlist_faults: {module.name} has no clock gate that is not a spare")
+
+
 def main():
     parser = argparse.ArgumentParser(description="plant a fault in a netlist copy")
-    parser.add_argument("fault", choices=["cut-chain", "drop-reset"])
+    parser.add_argument("fault", choices=["cut-chain", "drop-reset", "clock-spare"])
     parser.add_argument("--top", required=True)
     parser.add_argument("--chain", type=int, default=0)
     parser.add_argument("--position", type=int, default=1)
     parser.add_argument("--port")
+    parser.add_argument("--flop")
     parser.add_argument("source")
     parser.add_argument("copy")
     args = parser.parse_args()
@@ -73,6 +98,10 @@ def main():
         sys.exit(f"netlist_faults: no module {args.top} in {args.source}")
     if args.fault == "cut-chain":
         text = cut_chain(args, netlist, module)
+    elif args.fault == "clock-spare":
+        if not args.flop:
+            sys.exit("netlist_faults: clock-spare needs --flop")
+        text = clock_spare(args, netlist, module)
     else:
         if not args.port:
             sys.exit("netlist_faults: drop-reset needs --port")

@@ -13,6 +13,8 @@ INVERTING_CELLS = re.compile(r"^(INV|CKINV)")
 LATCH_CELLS = re.compile(r"^(DLL|DHL)")
 SCAN_FLOPS = re.compile(r"^SDF")
 FLOPS = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
+# A spare's clock pin or inputs lie on a net driven by one of these
+TIE_LOW_CELLS = re.compile(r"^TIELO")
 
 
 class Instance:

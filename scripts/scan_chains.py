@@ -2,12 +2,17 @@
 """Trace each scan chain from scan_in to scan_out, through partitions read from further files.
 
 Usage: scan_chains.py --top MODULE --out EXPECTED.txt NETLIST.v [PARTITION.v...]
+
+Every scan flop of the hierarchy (the top module and each partition instance) must then be on
+a chain, save the spares: a flop whose clock pin is on a net driven by a tie-low cell is a
+spare by its connection, whatever its name. A spare flop that a fix clocks must also be
+stitched, so a scan flop off the chains that is not a spare by that rule fails, by name.
 """
 import argparse
 import sys
 
 from netlist_reader import (Connectivity, Netlist, INVERTING_CELLS, LATCH_CELLS, PASS_CELLS,
-                            SCAN_FLOPS)
+                            SCAN_FLOPS, TIE_LOW_CELLS)
 
 SEARCH_DEPTH = 12
 
@@ -94,6 +99,30 @@ class Tracer:
         return self.partition_cache[key]
 
 
+    def scan_flops(self, module, prefix=""):
+        """Every scan flop of a module and the modules below it, by hierarchical name, with
+        whether it is a spare (clock pin on a net driven by a tie-low cell), and the partition
+        instance it lies in ("" for the module itself)."""
+        conn = self.connect(module)
+        found = []
+        for instance in module.instances.values():
+            if instance.cell in self.netlist.modules:
+                inner = self.scan_flops(self.netlist.modules[instance.cell], f"{prefix}{instance.name}/")
+                found.extend((name, spare, where or f"{prefix}{instance.name}")
+                             for name, spare, where in inner)
+            elif SCAN_FLOPS.match(instance.cell):
+                found.append((f"{prefix}{instance.name}", self.tie_low_clock(conn, instance), ""))
+        return found
+
+    @staticmethod
+    def tie_low_clock(conn, instance):
+        clock = instance.bit("CLK")
+        if clock is None:
+            return False
+        drivers = conn.drivers.get(conn.net(clock), [])
+        return len(drivers) == 1 and bool(TIE_LOW_CELLS.match(drivers[0][0].cell))
+
+
 def _stop_name(stop):
     kind, target, bit, _ = stop
     if kind == "port":
@@ -127,6 +156,7 @@ def main():
     chains = len(top.port_bits("scan_in"))
     lines = []
     failed = False
+    on_chains = set()
     for chain in range(chains):
         try:
             flops, inversions, out_bit = tracer.trace(top, f"scan_in[{chain}]")
@@ -145,6 +175,28 @@ def main():
         print(f"chain {chain} length {len(flops)} inversions {inversions % 2} "
               f"first {_name(flops[0])} last {_name(flops[-1])}")
         lines.append(f"{chain} {len(flops)} {inversions % 2}")
+        on_chains.update(_name(flop) for flop in flops)
+
+    # Every scan flop of the hierarchy is on a chain or a spare by its tie-low clock
+    levels = {}
+    off_chains = []
+    for name, spare, where in tracer.scan_flops(top):
+        level = levels.setdefault(where or args.top, {"flops": 0, "chained": 0, "spares": 0})
+        level["flops"] += 1
+        if name in on_chains:
+            level["chained"] += 1
+        elif spare:
+            level["spares"] += 1
+        else:
+            off_chains.append(name)
+    for level, counts in levels.items():
+        print(f"scan flops {level}: {counts['flops']}, {counts['chained']} on chains, "
+              f"{counts['spares']} spares left out (clock on a tie-low net)")
+    for name in off_chains[:20]:
+        print(f"SCAN TRACE FAIL flop {name}: not on a chain and not a spare (its clock is not on a tie-low net)")
+    if off_chains:
+        print(f"SCAN TRACE FAIL: {len(off_chains)} scan flops neither on a chain nor spares")
+        failed = True
     if failed:
         sys.exit(1)
     with open(args.out, "w") as out:
