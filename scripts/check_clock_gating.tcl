@@ -6,6 +6,9 @@
 # and inverters and across partition pins. It is gated when the trace reaches the output
 # of an integrated clock gate. Reaching a port, an undriven net or any other cell (a clock
 # mux, a divider flop) counts as ungated, so a gate ahead of a mux is not credited.
+# Spare flip-flops are left out by their connection, not their name: a flip-flop whose clock
+# pin is on a net driven by a tie-low cell is a spare, counted apart by level. A spare that a
+# fix clocks, from a gated leaf or not, counts as any other flip-flop.
 
 source [file dirname [info script]]/levels.tcl
 
@@ -22,6 +25,13 @@ proc net_driver {pin} {
   $iterator finish
   if {[llength $drivers] > 1} { error "[get_full_name $net] has [llength $drivers] drivers" }
   return [lindex $drivers 0]
+}
+
+# A spare's clock pin: on a net that a tie-low cell drives
+proc on_tie_low_net {pin} {
+  set driver [net_driver $pin]
+  if {$driver eq "" || [$driver is_top_level_port]} { return 0 }
+  return [string match TIELO* [get_property [$driver instance] ref_name]]
 }
 
 # What the clock of a pin comes from: {gated CELL} or {ungated REASON}, memoized by net
@@ -66,11 +76,17 @@ run_check gating {
   read_levels
 
   set flops {}
+  set spares {}
   set ungated_by_source {}
   foreach clock_pin [all_registers -edge_triggered -clock_pins] {
     set inst [$clock_pin instance]
     # Memories are registers to sta; only standard-cell flip-flops count
     if {[cell_flavour [get_property $inst liberty_cell]] eq ""} continue
+    # Spares wait on their tie net until a fix takes them into use
+    if {[on_tie_low_net $clock_pin]} {
+      foreach level [list [level_of $inst] "whole design"] { dict incr spares $level }
+      continue
+    }
     lassign [clock_source $clock_pin] state detail
     foreach level [list [level_of $inst] "whole design"] {
       dict incr flops $level,all
@@ -91,6 +107,10 @@ run_check gating {
     if {$verdict eq "FAIL"} { incr failed }
     puts [format "%s gating %s: %d of %d flip-flops behind a clock gate, %.1f%% (limit %s%%)" \
       $verdict $level $gated $all $share $limit]
+  }
+  foreach level $levels {
+    set count [expr {[dict exists $spares $level] ? [dict get $spares $level] : 0}]
+    puts "spares $level: $count flip-flops left out, their clock pin on a tie-low net"
   }
   puts "Ungated flip-flops by clock source:"
   foreach {source count} [lsort -stride 2 -index 1 -integer -decreasing $ungated_by_source] {
