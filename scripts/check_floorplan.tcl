@@ -24,17 +24,46 @@ set margin [expr {round($core_margin * $dbu)}]
 set core [odb::Rect]
 $core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]
 
-# Utilization: cells, taps and memories over the core, within 3 points of the target
+# Spares by their connection (flow/common/spares.tcl): flops and clock gates with their clock
+# pin, gates with every input, on a tie-low net; with them their clusters' tie cells, whose
+# every load is a spare
+source flow/common/spares.tcl
+proc spare_cluster_cell {inst} {
+  if {[is_spare $inst]} { return 1 }
+  if {![string match TIE* [[$inst getMaster] getName]]} { return 0 }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} continue
+      incr loads
+      if {![is_spare [$load getInst]]} { return 0 }
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
+# Utilization: cells, taps and memories over the core, within 3 points of the target. The rule
+# judges every cell, spares included; the figure without the spares is for information.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
+set spare_area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set used [expr {$used + $area}]
+  if {[spare_cluster_cell $inst]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
+  }
 }
 set utilization [expr {100.0 * $used / $core_area}]
 set target [expr {100.0 * $target_utilization}]
 verdict utilization [expr {abs($utilization - $target) <= 3.0}] \
-  [format "%.1f%% of %.0f um2 (target %.0f%%)" $utilization $core_area $target]
+  [format "%.1f%% of %.0f um2 (target %.0f%%), spares included" $utilization $core_area $target]
+puts [format "utilization without spares: %.2f%% (with them %.2f%%; %d spare cells, ties included, %.1f um2)" \
+  [expr {100.0 * ($used - $spare_area) / $core_area}] $utilization $spare_cells $spare_area]
 
 # Pin sides: sense ports on the north edge, all others on the south edge's west part
 set wrong_side {}
@@ -140,7 +169,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 # Spare flops are left out by their connection, not their name: a scan flop whose clock
 # pin is on its cluster's tie net is a spare, and every other one must be on a chain
-source flow/common/spares.tcl
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {

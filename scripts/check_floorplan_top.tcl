@@ -118,6 +118,48 @@ if {[llength $keepouts] == 1} {
   }
 }
 
+# Utilization of the top's own rows, for information: the top's standard cells over the area of
+# its rows (spine and edge strips), with and without the spares. Spares are told by their
+# connection (flow/common/spares.tcl): flops and clock gates with their clock pin, gates with
+# every input, on a tie-low net, and the tie cells whose every load is a spare.
+source [file join [file dirname [info script]] .. flow common spares.tcl]
+proc spare_cluster_cell {inst} {
+  if {[is_spare $inst]} { return 1 }
+  if {![string match TIE* [[$inst getMaster] getName]]} { return 0 }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} continue
+      incr loads
+      if {![is_spare [$load getInst]]} { return 0 }
+    }
+  }
+  return [expr {$loads > 0}]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set cell_area 0.0
+set spare_area 0.0
+set spare_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[spare_cluster_cell $inst]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
+  }
+}
+if {$row_area > 0} {
+  puts [format "utilization of the top's rows: %.2f%% with spares, %.2f%% without (%.0f um2 of rows; %d spare cells, ties included, %.1f um2)" \
+    [expr {100.0 * $cell_area / $row_area}] [expr {100.0 * ($cell_area - $spare_area) / $row_area}] $row_area $spare_cells $spare_area]
+}
+
 # Ports on their edges
 proc port_side {bterm} {
   global die
