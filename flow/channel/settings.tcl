@@ -125,6 +125,10 @@ set port_buffer BUFx2_ASAP7_75t_R
 set spare_columns 4
 set spare_rows 7
 set reset_sync_pattern {u_reset_sync*}
+# Limits of scripts/check_spares.tcl, in um in a straight line from a free site to the nearest
+# complete cluster's centre: sites of the logic between the memory columns, and every site
+set spare_site_limit_logic 15.0
+set spare_site_limit 20.0
 
 # Clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_R
