@@ -376,3 +376,78 @@ figures at 937.5 ps.
        ratios from ``make GRADE=2133 check-power`` and leakage by threshold
        voltage from ``make GRADE=2133 leakage-by-vt`` on the layouts of g02
        and top g02 (0.25 mW of leakage added over the die).
+
+Review of the spare cells (release 1.3)
+=======================================
+
+The plan for spare cells was reviewed across the whole design before the
+clusters went into the flow, with each case worked through the scripts and
+checks that the spares pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The partition's placement stage stops on any unclocked register pin,
+       and OpenSTA reports every register clock pin without a clock, one on a
+       tie net included. With 56 spare flops clocked from TIELO the stage
+       prints 56 unclocked pins and stops, in CI and in the sign-off build at
+       both grades. Past it, the floorplan check's chain rule (every scan flop
+       on a chain) reads 56 short. Naming the spares in the SDC fails too,
+       because the SDC is read before they exist and an exception that matches
+       nothing fails.
+     - high
+     - A spare is defined by its connection (clock pin on its cluster's tie
+       net). The placement stage's unclocked-pin gate, which now also runs once
+       the spares are in, and the floorplan check's chain rule leave out
+       exactly those flops, with the reason in a comment.
+     - CI's partition flow through placement, ``make check-floorplan`` and
+       ``make check-spare-rule-bad``, in which a copy with one spare flop's
+       clock moved to ``clk`` and left off the chains fails the floorplan
+       check.
+   * - E2
+     - The router also moves neighbouring wires and clock trunks in an
+       incremental route, and a frozen check that keeps base layers,
+       placement, pins and outline compares cells, not wires. A trial ECO then
+       passes while clock wiring has moved, with hold margins of a few
+       picoseconds (+8.2 ps in the 2,133 MT/s partition at FF).
+     - high
+     - The ECO stage holds every other net as special wiring, routes only the
+       changed nets and splices their wiring in. The trial's configuration
+       keeps the clock tree too, a goal holds ``nets_rerouted`` to the edit
+       list's count, and timing at SS and FF is part of the ECO's checks.
+     - Run record "Metal-only ECO trial", ``make eco-trial`` and its two
+       variants that must fail (a moved cell, one more rerouted net).
+   * - E3
+     - A spare flop taken into use by a later fix and clocked from a gated
+       leaf, with SI and SE left on the tie net, still passes scan and gating
+       checks that recognise spares by name, and the chain trace follows only
+       what ``scan_in`` reaches. The design then stops being full scan without
+       any check failing.
+     - high
+     - The scan, gating and floorplan checks recognise a spare only by its tie
+       connection, and every other scan flop must be on a chain. The ECO edit
+       list has a stitch edit.
+     - ``make check-spare-rule-bad``: a netlist copy with one spare flop
+       clocked from a gated leaf fails the scan chain trace, and a placed copy
+       with one clocked spare off the chains fails the floorplan check.
+   * - E4
+     - The TAP's flops are reset by ``trst_n`` and ASAP7's scan flops have no
+       asynchronous reset, so a TAP fix built from a spare scan flop keeps its
+       power-up value with TCK parked and ``trst_n`` low. If the bit is the
+       MBIST start request, MBIST starts after ``rst_n`` rises. The same holds
+       for a fix in the reset synchronizers.
+     - medium
+     - The clusters beside the TAP and the reset synchronizers hold one
+       DFFASRHQNx1 in place of a scan flop, set and reset tied high by a TIEHI,
+       off the chains.
+     - The spare maps list them (``spare_c00_aflop0`` in the partition, the
+       TAP's and the clock and reset block's clusters at the top), and
+       ``make check-spares`` requires them. The hand-off notes say which fixes
+       need them.
