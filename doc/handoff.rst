@@ -553,6 +553,34 @@ specification, section Test access port.
    * - BYPASS
      - Selected by every other code. A one-bit register for a chain of TAPs.
 
+Spare cells
+-----------
+
+Both levels hold spare cells in their base layers for metal-only fixes: 28
+clusters in each partition and 15 in the top's spine, each with inverters,
+buffers, NAND2, NOR2, AOI22, OAI22, XOR2, XNOR2 and two flops on a tie-low net,
+and a clock gate in every fourth cluster. The specification's section Spare
+cells gives the mix, the grid and the rule by which a cell counts as a spare.
+The spare map of each level (``ldpc_channel_spares.txt`` and
+``sardoal_ldpc_spares.txt`` among the views) lists every spare with its cell,
+position and cluster.
+
+A fix that needs a flop cleared by a reset must use one of the asynchronously
+reset flops (DFFASRHQNx1, set and reset tied high until used). There is one in
+each partition, in the cluster nearest the reset synchronizer, and one in each
+of the top's clusters beside the TAP and beside the clock and reset block.
+Examples are a TAP register bit, which ``trst_n`` must clear while ``tck`` is
+parked, and a bit that the power-up reset must clear before ``rst_n`` rises.
+A scan flop has no asynchronous reset, so it serves only fixes whose value is
+set by the clock (a register field, a sticky bit cleared by software, a
+pipeline stage). A used scan flop must be stitched into a scan chain, and the
+chain lengths in section Scan chains then grow by one.
+
+Setting the IDCODE manufacturer field (Known limitations) is a likely first
+fix of this kind. Synthesis folds the code's constant bits into the TAP's
+capture logic, so the fix changes a few gates of that logic, and the TAP's own
+cluster stands beside it.
+
 Speed grade 2133
 ================
 
@@ -732,7 +760,8 @@ on ``tck`` (``scan_mode`` 1, ``scan_en`` 0) was timed and repaired only by the
 layout flow, which leaves ``scan_en`` free in that mode.
 
 IDCODE. The manufacturer field of the IDCODE is 0. It is set by a parameter of
-the TAP's RTL, so the chip's own code needs a rebuild of the block or an ECO.
+the TAP's RTL, so the chip's own code needs a rebuild of the block or a
+metal-only fix with the spare cells (section Spare cells).
 
 Figures
 =======

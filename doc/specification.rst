@@ -876,6 +876,118 @@ software must reload the mixture tables before it enables a channel again. The
 MBIST netlist simulation runs this sequence on the final netlist with the macro
 models.
 
+Spare cells
+===========
+
+The base layers of both levels hold spare cells, so that a fault found after
+tape-out can be fixed by changing metal and vias alone. The spares are laid out
+in clusters. A cluster holds the cells below in the flavour of the logic around
+it, with one TIELO that feeds every spare input (the flops' clock, D, SE and SI
+included) and every output left open. Flops and the clock gate stay RVT, as the
+design's own do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - used for
+   * - INVx2
+     - 2
+     - an inverted term, a delay on a hold path
+   * - BUFx4
+     - 2
+     - a buffer on a long net
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - a gate in a decode, a masked term
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - a two-way select
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - a parity or compare bit
+   * - SDFHx1 (scan flop)
+     - 2
+     - a sticky bit, a register field, a pipeline stage
+   * - TIELOx1
+     - 1
+     - the cluster's tie net
+   * - ICGx1
+     - 1 in every fourth cluster
+     - a gated clock for a new register field
+
+The clusters beside the TAP and beside the reset synchronizers hold a
+DFFASRHQNx1 in place of one scan flop, with its set and reset held high by a
+TIEHIx1. ASAP7's scan flops have no asynchronous reset, so a fix in the TAP, or
+one that the power-up reset must clear, needs this flop. A fix in the TAP built
+from a scan flop would keep its power-up value while ``trst_n`` is low and TCK is
+parked. If that bit were the MBIST start request, MBIST would start once
+``rst_n`` rises.
+
+Placement
+---------
+
+A partition has 28 clusters on a 4 x 7 grid over the logic between the memory
+columns (74 x 154 um), so that every site between the columns lies within 15 um
+of a cluster's centre in a straight line. The cluster nearest the reset
+synchronizer is the asynchronous kind. The top has 15 clusters in the spine, one
+at the centre of each spine unit's cells (register block, retry manager, MBIST
+controller, TAP, clock and reset block and each channel's decision pipeline) and
+two for the concentrator, which holds most of the top's cells. No cluster stands
+in the monitor keep-out, the edge strips or a memory's halo.
+
+The flow creates the clusters right after global placement and fixes them
+before the repairs and legalization, so that the logic settles around them and
+no cluster is crowded out. The placement script finds the memory columns, the
+spine's rows, the keep-out and the halos from the database. Where the grid
+point falls on a tap, a memory halo or the keep-out, the cluster moves to the
+nearest legal place. A cluster takes about 2.2 um2, so the spares raise the
+partition's utilization at placement from 53.7% to 54.1% in the same outline.
+Tied spares don't switch, and their leakage is in the power figures.
+
+The gates, tie cells and tie nets of a cluster are dont_touch, so the repairs
+never size, buffer or remove them. Flops and the clock gate are not, because
+the clock tree builder stops on a dont_touch flop.
+
+Names and the spare rule
+------------------------
+
+Every spare is named ``spare_<cluster>_<cell><n>`` in the level's own module
+(at the top, outside the partitions), for example ``spare_c07_nand1`` or
+``spare_c00_aflop0``. The cluster's tie nets are ``spare_<cluster>_tie_lo`` and
+``spare_<cluster>_tie_hi``. Each placement writes a spare map (instance, cell,
+position and cluster), which is part of the hand-off views.
+
+A flop or clock gate is a spare while its clock pin is on a net driven by a tie
+cell. A gate is a spare while every input is. The flow's constraint gate after
+placement (no unclocked register pin), the floorplan check's chain count, the
+scan shift trace, the clock gating share and the leakage report all use this
+rule, never the name. Every other flop must be clocked and on a scan chain. A
+spare flop that a fix takes into use is therefore no longer a spare, and it
+must be stitched into a chain (SI from a chain neighbour, SE on ``scan_en``) or
+the scan and floorplan checks fail.
+
+Metal-only fixes
+----------------
+
+A fix is an edit list applied to the released routed design by the ECO stage.
+An edit connects a spare pin to a net, disconnects a pin, ties a pin back to its
+cluster's tie net, or stitches a used spare flop into a chain after a given flop.
+The stage moves no cell and routes only the nets that the list touches. The
+router also moves neighbouring wires and clock trunks in an incremental route,
+so every other net is held as special wiring while the changed nets are routed,
+and their wiring is then spliced into the patched design.
+
+The fix is signed off with its own configuration, with the level's limits, a
+frozen comparison against the released routed design (base layers, placement,
+pins, pin order, outline and clock tree) and a goal that holds the number of
+rerouted nets to the edit list's. Flat timing at SS and FF in every mode is part
+of its checks, because a metal change has few buffers to mend hold. An RTL or
+testbench change that goes with a fix is kept as a patch in ``eco/``, which make
+applies to a copy, so that the released design still rebuilds from its own
+sources.
+
 Floorplan
 =========
 
