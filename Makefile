@@ -191,11 +191,12 @@ check-floorplan-bad:
 # any failure fails CI.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_TOP_TARGETS ?=
-CI_FLOW_STEPS = place equivalence early check-floorplan check-floorplan-bad check-idle-bad $(CI_TOP_TARGETS) ci-grade-flow
+CI_FLOW_STEPS = place equivalence early check-floorplan check-floorplan-bad check-idle-bad check-spares check-spares-bad \
+	check-spare-rule-bad-floorplan $(CI_TOP_TARGETS) ci-grade-flow
 
 # Speed grade 2133 in CI: its configurations' lock and design checks, and its partition placed
-# and checked by sign-off's early run. The grade shares the RTL and the benches, so bench,
-# coverage and mutants run once, on the 2,000 MT/s configurations.
+# and checked by sign-off's early run and the spare check. The grade shares the RTL and the
+# benches, so bench, coverage and mutants run once, on the 2,000 MT/s configurations.
 SIGNOFF_CI_GRADE_CHECKS ?= lock,design
 
 model-check:
@@ -218,7 +219,7 @@ ci-signoff-grade:
 	cat $(CHANNEL)/ci_signoff_grade.log
 
 ci-grade-flow:
-	$(MAKE) --no-print-directory GRADE=2133 place early
+	$(MAKE) --no-print-directory GRADE=2133 place early check-spares
 
 ci-flow:
 	@failed=""; for step in $(CI_FLOW_STEPS); do \
@@ -271,6 +272,7 @@ FORCE:
 -include flow/views.mk
 -include flow/drc.mk
 -include flow/dropin.mk
+-include flow/spares.mk
 
 # Leakage by threshold voltage of each level's final netlist at SS, for the power report
 LEAKAGE_REPORT := build/power$(G)/leakage_by_vt.txt
