@@ -144,11 +144,16 @@ if {[catch {
   # Count of clusters
   if {$level eq "channel"} {
     set wanted_clusters [expr {$spare_columns * $spare_rows}]
+    set enough [expr {[llength $clusters] == $wanted_clusters}]
+    set wanted_text "wanted $wanted_clusters"
   } else {
-    set wanted_clusters 0
-    foreach {pattern count async} $spare_units { incr wanted_clusters $count }
+    # The units' clusters, and as many more as the spine's fill distance called for
+    set unit_clusters 0
+    foreach {pattern count async} $spare_units { incr unit_clusters $count }
+    set enough [expr {[llength $clusters] >= $unit_clusters}]
+    set wanted_text "wanted $unit_clusters for the units and any to fill the spine"
   }
-  verdict spare_clusters [expr {[llength $clusters] == $wanted_clusters}] "[llength $clusters] clusters (wanted $wanted_clusters)"
+  verdict spare_clusters $enough "[llength $clusters] clusters ($wanted_text)"
 
   # Mix of each cluster
   set bad {}
@@ -169,7 +174,7 @@ if {[catch {
       lappend bad "c$index [expr {[dict get $cluster icg] ? "holds" : "lacks"}] a clock gate"
     }
   }
-  set wanted_icg [expr {$wanted_clusters / 4}]
+  set wanted_icg [expr {[llength $clusters] / 4}]
   verdict spare_clock_gates [expr {$with_icg == $wanted_icg && ![llength $bad]}] \
     "$with_icg clusters with a clock gate (wanted $wanted_icg, every fourth)[expr {[llength $bad] ? "; [join [lrange $bad 0 4] {, }]" : ""}]"
 

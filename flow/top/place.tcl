@@ -194,6 +194,36 @@ foreach {pattern clusters async} $spare_units {
     lappend anchors [list [format c%02d $index] $x $y [expr {$index % 4 == 3}] $async]
   }
 }
+
+# More clusters where the spine's rows lie farthest from any, until every point of them
+# is within the fill distance; the spine's east end holds no unit of its own
+set blocked [lmap blockage [$block getBlockages] { $blockage getBBox }]
+set step [expr {round(2.0 * $dbu)}]
+set fill [expr {$spare_fill_distance * $dbu}]
+while {1} {
+  set worst 0
+  for {set x $spine_west} {$x <= $spine_east} {incr x $step} {
+    for {set y $spine_low} {$y <= $spine_high} {incr y $step} {
+      set inside 0
+      foreach box $blocked {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set inside 1 }
+      }
+      if {$inside} continue
+      set nearest 1e30
+      foreach anchor $anchors {
+        set nearest [expr {min($nearest, hypot($x - [lindex $anchor 1], $y - [lindex $anchor 2]))}]
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set far [list $x $y]
+      }
+    }
+  }
+  if {$worst <= $fill} break
+  set index [llength $anchors]
+  lappend anchors [list [format c%02d $index] {*}$far [expr {$index % 4 == 3}] 0]
+}
+
 set halo [expr {round($spare_halo * $dbu)}]
 spare_clusters $anchors [list $spine_west $spine_low $spine_east $spine_high] $halo $::env(TOP_OUT)/spares.rpt
 estimate_parasitics -placement

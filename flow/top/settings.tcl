@@ -62,11 +62,13 @@ set spare_units {
   u_spine7        1 0
 }
 set spare_halo 1.08
+# Clusters are added where the spine's rows lie farther than this from every cluster
+set spare_fill_distance 55.0
 # Limits of scripts/check_spares.tcl, in um: a unit's cluster lies within this distance of its
 # cells' centre (or inside their box), and no free site of the spine's rows lies farther than
 # the second from a complete cluster's centre
 set spare_unit_limit 10.0
-set spare_site_limit 75.0
+set spare_site_limit 60.0
 
 # Routing
 set signal_layers M2-M7
