@@ -929,13 +929,18 @@ Placement
 ---------
 
 A partition has 28 clusters on a 4 x 7 grid over the logic between the memory
-columns (74 x 154 um), so that every site between the columns lies within 15 um
-of a cluster's centre in a straight line. The cluster nearest the reset
-synchronizer is the asynchronous kind. The top has 15 clusters in the spine, one
-at the centre of each spine unit's cells (register block, retry manager, MBIST
-controller, TAP, clock and reset block and each channel's decision pipeline) and
-two for the concentrator, which holds most of the top's cells. No cluster stands
-in the monitor keep-out, the edge strips or a memory's halo.
+columns (74 x 154 um), so that every free site lies within 15 um of a cluster's
+centre in a straight line (the grid's half diagonal is 14.4 um). The cluster
+nearest the reset synchronizer is the asynchronous kind. The top has one
+cluster at the centre of each spine unit's cells (register block, retry
+manager, MBIST controller, TAP, clock and reset block and each channel's
+decision pipeline) and two for the concentrator, which holds most of the top's
+cells. These 15 leave the spine's east end and the strips beside the keep-out
+uncovered, so the flow adds a cluster at the point of the spine's rows that
+lies farthest from any cluster until every point is within 55 um. Three are
+added, which gives 18 clusters and puts every free site of the spine within
+60 um of a cluster. No cluster stands in the monitor keep-out, the edge strips
+or a memory's halo.
 
 The flow creates the clusters right after global placement and fixes them
 before the repairs and legalization, so that the logic settles around them and
