@@ -273,6 +273,7 @@ FORCE:
 -include flow/drc.mk
 -include flow/dropin.mk
 -include flow/spares.mk
+-include flow/eco.mk
 
 # Leakage by threshold voltage of each level's final netlist at SS, for the power report
 LEAKAGE_REPORT := build/power$(G)/leakage_by_vt.txt

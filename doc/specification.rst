@@ -984,6 +984,31 @@ router also moves neighbouring wires and clock trunks in an incremental route,
 so every other net is held as special wiring while the changed nets are routed,
 and their wiring is then spliced into the patched design.
 
+The edit list is a text file with one edit a line, and ``#`` starts a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit
+     - effect
+   * - ``connect INSTANCE/PIN NET``
+     - the pin leaves its net and joins ``NET``, which is created if it does not exist
+   * - ``disconnect INSTANCE/PIN``
+     - the pin is left open
+   * - ``tie INSTANCE/PIN``
+     - a spare's pin goes back to its cluster's ``spare_<cluster>_tie_lo``
+   * - ``stitch FLOP AFTER``
+     - ``FLOP`` joins the scan chain behind ``AFTER``: its SI takes ``AFTER``'s
+       output, the next flop's SI (or the hold or scan_out buffer ahead of it)
+       takes ``FLOP``'s QN, and its SE joins the scan enable net of ``AFTER``
+   * - ``reroute NET``
+     - the net is routed again, its pins unchanged
+
+A net counts as changed when it gains or loses a pin, so a tie net that gives up
+a spare's input is rerouted too, and a net left with no pin is removed. For
+example, two spare inverters put in series into one net change four nets: that
+net, the two new nets behind the inverters and the cluster's tie net.
+
 The fix is signed off with its own configuration, with the level's limits, a
 frozen comparison against the released routed design (base layers, placement,
 pins, pin order, outline and clock tree) and a goal that holds the number of

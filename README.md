@@ -120,6 +120,7 @@ with their versions. Tool command lines live only in `tools/`.
 | `make power-report` | the power report's figures tables from the workload power and the sign-off reports |
 | `make drc-seeds-top`, `make drc-windows` | the top's drc check with other seeds, and the union of the windows that the runs covered |
 | `make views`, `make check-views-sdc` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF in func and, for the top, in shift, netlist, SPEF, and an SDC of each mode that stands alone) in `build/views/`, and the timing of each level and mode with both SDC files |
+| `make eco-trial`, `eco-trial-signoff` | the metal-only ECO stage on a copy of the routed partition with the trial edit list `eco/trial/edits.txt` (two spare inverters in series in one net) in `build/eco_trial/`, and its sign-off run with `signoff/ldpc_channel_eco_trial.toml`; `eco-trial-moved-bad` and `eco-trial-extra-net-bad` pass only when the frozen check fails on a moved cell and the `nets_rerouted` goal on one more rerouted net; `eco-trial-drc-seeds` runs the drc check with other seeds and lists the windows that the runs covered |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the partition's stages, each saving a database in `build/channel/` |
 | `make place-top`, `route-top` and the other targets of `flow/top/top.mk` | the top's stages in `build/top/` |
 
@@ -139,5 +140,6 @@ the content of its inputs changes, and only then.
 | `scripts/`, `tests/signoff/` | the project's own checks: scan shift, four-state reset, MBIST netlist simulation, power ratios, SLVT share, gated flops, flat timing, floorplan, DRC window coverage |
 | `formal/` | the proofs of the partition's surviving mutants |
 | `signoff/` | the sign-off configurations and the specification's locked limits |
+| `eco/` | the edit lists of metal-only ECOs, with any RTL or test patch that goes with them |
 | `runs/` | the runs table, a record of each run that decided something, layout pictures and the sign-off record |
 | `tools/` | tool-specific command lines, the synthesis scripts and hooks |
