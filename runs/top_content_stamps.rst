@@ -37,14 +37,15 @@ which holds 17ca634.
 
 (a) With ``build`` a link to ``/var/cache/sardoal/build``, ``make -n route-top
 eco-top gds-top`` printed no stage of the top, only the hash checks of its 13
-stamps. It did print the partition's chain:
+stamps. It did print the partition's chain (the tool command lines, which make
+takes from ``tools/``, are shown by the variable's name):
 
 .. code-block:: text
 
    tclsh flow/channel/macro_liberty.tcl .../fakeregfile_64x64.lib build/channel/lib/fakeregfile_64x64.lib
    (the same for fakeregfile_128x64 and fakeram7_256x32)
-   gatesyn --run-record build/channel/synth.run.json tools/synth.tcl build/channel ...
-   laypnr -exit flow/channel/floorplan.tcl ...
+   (SYNTH_RUN) tools/synth.tcl build/channel ...
+   (PNR_RUN) flow/channel/floorplan.tcl ...
    (scan, place, cts and route the same)
    /opt/eda/bin/python3 flow/channel/stream.py ... build/channel/final.def build/channel/final.gds ...
 
@@ -68,13 +69,13 @@ partition's outputs held as above, ``make -n route-top eco-top gds-top`` listed:
 
 .. code-block:: text
 
-   laypnr -exit flow/top/floorplan.tcl
-   laypnr -exit flow/top/cts.tcl
-   laypnr -exit flow/top/global_route.tcl
-   laypnr -exit flow/top/route.tcl
-   ECO_MODE=shift ECO_CORNER=SS ... laypnr -exit flow/top/eco.tcl
-   ECO_MODE=shift ECO_CORNER=FF ... laypnr -exit flow/top/eco.tcl
-   laypnr -exit flow/top/eco_final.tcl
+   (PNR_RUN) flow/top/floorplan.tcl
+   (PNR_RUN) flow/top/cts.tcl
+   (PNR_RUN) flow/top/global_route.tcl
+   (PNR_RUN) flow/top/route.tcl
+   ECO_MODE=shift ECO_CORNER=SS ... (PNR_RUN) flow/top/eco.tcl
+   ECO_MODE=shift ECO_CORNER=FF ... (PNR_RUN) flow/top/eco.tcl
+   (PNR_RUN) flow/top/eco_final.tcl
 
 The clock tree, both routes, the two shift ECO passes and the ECO's final step
 read the shift SDC. The placement, the functional ECO passes and the GDS do not,
