@@ -118,7 +118,8 @@ with their versions. Tool command lines live only in `tools/`.
 | `make check-mutant-proofs` | proofs that the partition's surviving mutants 0, 25 and 28 change no output (`formal/`), and with `-bad` that changed mutants fail |
 | `make check-idle-bad` | the partition bench's idle watch on copies of the RTL with a check-store read enable and the root gate's test enable tied high; passes only when the bench fails |
 | `make power-report` | the power report's figures tables from the workload power and the sign-off reports |
-| `make drc-seeds-top`, `make drc-windows` | the top's drc check with other seeds, and the union of the windows that the runs covered |
+| `make drc-seeds-top`, `make drc-windows` | the top's drc check with other seeds (`DRC_SEEDS`), and the union of the windows that the runs covered, with the windows not seen by region (spine, channels, partition interiors, edge strips, keep-out) |
+| `make drc-seeds-channel`, `make drc-windows-channel` | the same for the partition (`DRC_CHANNEL_SEEDS`; regions: memory columns, the logic between them, the north memory, the edges); `drc-windows-bad` and `drc-windows-channel-bad` pass only when the count fails on an empty window file, and for the partition also on a run of another GDS and on a DEF without its memories |
 | `make views`, `make check-views-sdc` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF in func and, for the top, in shift, netlist, SPEF, and an SDC of each mode that stands alone) in `build/views/`, and the timing of each level and mode with both SDC files |
 | `make eco-trial`, `eco-trial-signoff` | the metal-only ECO stage on a copy of the routed partition with the trial edit list `eco/trial/edits.txt` (two spare inverters in series in one net) in `build/eco_trial/`, and its sign-off run with `signoff/ldpc_channel_eco_trial.toml`; `eco-trial-moved-bad` and `eco-trial-extra-net-bad` pass only when the frozen check fails on a moved cell and the `nets_rerouted` goal on one more rerouted net; `eco-trial-drc-seeds` runs the drc check with other seeds and lists the windows that the runs covered |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the partition's stages, each saving a database in `build/channel/` |
