@@ -81,14 +81,19 @@ eco-trial-extra-net-bad: $(ECO_EXTRA_BAD)/final.def
 	$(PYTHON) scripts/signoff_failed.py build/signoff/eco_trial_extra_net_bad/report.json goals nets_rerouted
 	@echo "the nets_rerouted goal failed on the extra net, as it must"
 
-# The drc check runs the deck on a drawn sample of the die's windows, which may miss the
-# trial's wires; other seeds draw other windows, and the union of the runs is listed.
-ECO_DRC_SEEDS ?= 2 3
-ECO_DRC_RUNS := build/signoff/eco_trial $(ECO_DRC_SEEDS:%=build/signoff/eco_trial_drc_seed%)
+# The drc check runs the deck on a drawn sample of the die's windows of 10 um, and the trial
+# run's draw missed both windows that the trial's wires cross (columns 3 and 4 of row 1).
+# Seeds 2 and 4 draw one each. The union of the runs is counted against the trial's own GDS
+# and DEF, so a run of an older trial fails the count.
+ECO_DRC_SEEDS ?= 2 4
+ECO_DRC_RUNS := $(ECO_DRC_SEEDS:%=build/signoff/eco_trial_drc_seed%)
+ECO_DRC_LAYOUT := --level partition --gds $(ECO_TRIAL)/final.gds --def $(ECO_TRIAL)/final.def \
+  $(MACROS:%=--lef $(PLATFORM)/lef/%.lef)
 
 eco-trial-drc-seeds: $(ECO_TRIAL)/final.gds
 	for seed in $(ECO_DRC_SEEDS); do \
 	  signoff run $(ECO_CONFIG) --only drc --seed $$seed -j 4 --out build/signoff/eco_trial_drc_seed$$seed \
 	    | tee $(ECO_TRIAL)/drc_seed$$seed.log || exit 1; \
 	done
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(ECO_TRIAL)/drc_windows.txt $(ECO_DRC_RUNS)
+	$(DRC_WINDOW_SCRIPT) $(ECO_DRC_LAYOUT) $(ECO_TRIAL)/drc_windows.txt $(ECO_DRC_RUNS)
+	grep '^squares' $(ECO_TRIAL)/drc_windows.txt
