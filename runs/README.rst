@@ -405,6 +405,16 @@ layouts of release 1.1, which the clean clone of 3e6bef0 rebuilt byte for byte (
      - +8.0 (FF)
      - 30 checks, 13,545 s at three cores under ``nice``
 
+Metal-only ECO
+--------------
+
+The `ECO trial <eco_trial.rst>`_ puts two spare inverters in series into one net
+of a copy of the 1.3 partition with the metal-only ECO stage. Its sign-off run
+passes the 15 checks that it runs (frozen with 0 changes and ``nets_rerouted`` 4,
+worst setup +31.2 ps at SS and worst hold +7.2 ps at FF over all modes, drc with
+two more seeds over the trial's windows), and the variants with a moved cell and
+with one more rerouted net fail the frozen check and the goal.
+
 DRC coverage
 ------------
 
