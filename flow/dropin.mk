@@ -1,15 +1,18 @@
 # Drop-in check of a speed grade against the released floorplan (included by the Makefile)
 
-RELEASED_ABSTRACT := build/top/abstract/ldpc_channel.lef
-RELEASED_CHANNEL_DEF := build/channel/final.def
-RELEASED_TOP_DEF := build/top/sardoal_ldpc_eco.def
+# The released floorplans: those of the 2,000 MT/s grade in this build, or those of an earlier
+# release's build, given by RELEASED_BUILD (for example a build of the tag v1.2)
+RELEASED_BUILD ?= build
+RELEASED_ABSTRACT := $(RELEASED_BUILD)/top/abstract/ldpc_channel.lef
+RELEASED_CHANNEL_DEF := $(RELEASED_BUILD)/channel/final.def
+RELEASED_TOP_DEF := $(RELEASED_BUILD)/top/sardoal_ldpc_eco.def
 
 # The grade's files, each of which can be given on the command line instead
 DROPIN_ABSTRACT ?= $(ABSTRACT)/ldpc_channel.lef
 DROPIN_CHANNEL_DEF ?= $(CHANNEL)/final.def
 DROPIN_TOP_DEF ?= $(TOP)/sardoal_ldpc_eco.def
 DROPIN_MOVED_PINS ?= tests/dropin/moved_pins$(G).txt
-DROPIN := build/dropin$(G)
+DROPIN := build/dropin$(G)$(if $(filter-out build,$(RELEASED_BUILD)),_against_release)
 DROPIN_BAD := $(DROPIN)/bad
 
 .PHONY: check-dropin check-dropin-bad
@@ -17,8 +20,8 @@ DROPIN_BAD := $(DROPIN)/bad
 # The files are named without rules on purpose: the check reads them as they stand and
 # never starts a layout stage. With GRADE empty there is no grade to compare, so it fails.
 check-dropin:
-ifeq ($(GRADE),)
-	@echo "CHECK FAIL drop-in: GRADE is empty, so there is nothing to compare with the released layouts"; exit 1
+ifeq ($(GRADE)$(filter-out build,$(RELEASED_BUILD)),)
+	@echo "CHECK FAIL drop-in: GRADE is empty and RELEASED_BUILD is this build, so there is nothing to compare with the released layouts"; exit 1
 else
 	@mkdir -p $(DROPIN)
 	$(PYTHON) scripts/check_dropin.py compare \

@@ -95,9 +95,14 @@ foreach row [$block getRows] {
 # Pins
 # A faster grade keeps every pin where the 2,000 MT/s grade has it, so that it drops into
 # the same chip floorplan.
+# The 2,000 MT/s grade keeps the pins that its first release derived below, from the
+# released pin file, since the top's netlist and so the pin placer's result change with
+# every new partition view.
+source flow/common/released_pins.tcl
 if {$grade ne ""} {
-  source flow/common/released_pins.tcl
   copy_released_pins $block $::env(RELEASED_TOP)/floorplan.def
+} elseif {[file exists flow/top/released_pins.def]} {
+  copy_released_pins $block flow/top/released_pins.def
 } else {
   # Sense ports
   # Each sense port sits on the die edge straight in front of the partition pin that it
