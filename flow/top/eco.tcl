@@ -9,17 +9,23 @@
 source [file dirname [info script]]/setup.tcl
 read_design_lefs
 set libraries [read_corner_liberty $::env(ECO_CORNER)]
+# In the faster grade, a shift pass also times func at SS, whose setup its hold buffers
+# must keep. Alone, the SS pass's hold buffers landed on func's host_ready paths and took
+# 47 ps of func setup; timed with func at FF, the FF pass's buffers took 217 ps on the
+# AXI write paths.
+set func_libraries $libraries
+if {$grade ne "" && $::env(ECO_MODE) eq "shift" && $::env(ECO_CORNER) ne "SS"} {
+  set func_libraries [read_corner_liberty SS]
+}
 read_db $::env(ECO_IN)
 set ::clock_tree_built 1
-# In the faster grade, a shift pass also times func at its corner. Alone, its hold buffers
-# at SS landed on func's host_ready paths and took 47 ps of func setup.
 if {$grade ne "" && $::env(ECO_MODE) eq "shift"} {
   set_mode shift
   read_sdc $::env(TOP_SHIFT_SDC)
   set_propagated_clock [all_clocks]
   define_scene shift_$::env(ECO_CORNER) -mode shift -liberty $libraries
   read_sdc -mode func $::env(TOP_SDC)
-  define_scene func_$::env(ECO_CORNER) -mode func -liberty $libraries
+  define_scene func_SS -mode func -liberty $func_libraries
   set_mode func
   set_propagated_clock [all_clocks]
   set_mode shift
