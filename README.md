@@ -99,6 +99,7 @@ for each workload phase, with its parts, is in the power report
 - `make signoff-all` runs both grades' mutant proofs in one shared folder; in
   the release's clean clone they missed each other by 5 s. Commit ce06072, after
   the release, makes them take turns.
+
 ## Building
 
 The build needs the installed tools of the `chip` machine: the sign-off command
@@ -111,7 +112,9 @@ with their versions. Tool command lines live only in `tools/`.
 | `make ci` | the test command (CI runs it through `.ci/run`): model checks, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition flow through placement, equivalence of the placed netlist with the RTL, `signoff run --early` on both levels in every mode, the floorplan checks with their failing cases, and the idle watch's failing cases |
 | `make GRADE=2133 <target>` | any target below for the 2,133 MT/s grade, in `build/channel_2133` and `build/top_2133` with the grade's constraints and sign-off configurations; without `GRADE`, the 2,000 MT/s grade |
 | `make signoff-all` | `make signoff` of both grades from one command: the 2,000 MT/s floorplans first, then both grades side by side, with logs `build/signoff_2000.log` and `build/signoff_2133.log` |
-| `make GRADE=2133 check-dropin`, `check-dropin-bad` | the grade's abstract, partition DEF and top DEF against the released ones (outline, every pin, the partitions' placement), and the same on copies with a moved pin, which must fail |
+| `make GRADE=2133 check-dropin`, `check-dropin-bad` | the grade's abstract, partition DEF and top DEF against the released ones (outline, every pin, the partitions' placement), and the same on copies with a moved pin, which must fail; with `RELEASED_BUILD=DIR` (a build of an earlier release) either grade is compared with that release |
+| `make check-spares`, `check-spares-final`, `check-spares-bad`, `check-spare-rule-bad` | the spare clusters of the placed partition (in CI) and of the final layouts of both levels against the specification's mix, count and grid; a copy without one cluster, and copies with a spare flop clocked but off the chains, which must fail |
+| `make released-top-pins PINS_RELEASE_BUILD=DIR PINS_RELEASE=N` | writes `flow/top/released_pins.def`, the released top's signal pins, which every later top floorplan keeps |
 | `make leakage-by-vt` | standard-cell leakage at SS by threshold voltage, for each level and the whole die |
 | `make timing-classes`, `timing-classes-top` | the worst setup path of each path class in the placed and routed layouts, for run records |
 | `make signoff` | rebuilds every level from a clean checkout to GDS and runs the sign-off command on each, then the project's own checks and the mutant proofs, then writes the hand-off views and times them; it ends with each level's verdict line as the sign-off command printed it |
@@ -138,7 +141,7 @@ the content of its inputs changes, and only then.
 | `tb/` | the self-checking benches of both levels, and the package through which the macro models show their pins |
 | `constraints/` | SDC of each level in the modes `func`, `shift` and `capture` for each grade (`*_2133*.sdc` at 2,133 MT/s), and the partitions' exceptions for a flat read of the top |
 | `flow/` | the layout stages of the partition and the top, and the make rules of the own checks |
-| `scripts/`, `tests/signoff/` | the project's own checks: scan shift, four-state reset, MBIST netlist simulation, power ratios, SLVT share, gated flops, flat timing, floorplan, DRC window coverage |
+| `scripts/`, `tests/signoff/` | the project's own checks: scan shift, four-state reset, MBIST netlist simulation, power ratios, SLVT share, gated flops, flat timing, floorplan, spare grid, DRC window coverage |
 | `formal/` | the proofs of the partition's surviving mutants |
 | `signoff/` | the sign-off configurations and the specification's locked limits |
 | `eco/` | the edit lists of metal-only ECOs, with any RTL or test patch that goes with them |
