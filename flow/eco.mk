@@ -97,3 +97,30 @@ eco-trial-drc-seeds: $(ECO_TRIAL)/final.gds
 	done
 	$(DRC_WINDOW_SCRIPT) $(ECO_DRC_LAYOUT) $(ECO_TRIAL)/drc_windows.txt $(ECO_DRC_RUNS)
 	grep '^squares' $(ECO_TRIAL)/drc_windows.txt
+
+# Flat timing of the top with the trial partition in all eight places: setup and hold at SS
+# and hold at FF in every mode, as make check-flat-timing times the released design. A metal
+# change has few buffers to mend hold, so this is part of the ECO's checks.
+ECO_FLAT := $(ECO_TRIAL)/flat
+ECO_FLAT_SPEF := $(ECO_TRIAL)/ldpc_channel.spef
+
+$(ECO_FLAT_SPEF): $(ECO_TRIAL)/final.def scripts/extract_parasitics.tcl
+	LEFS="$(CHANNEL_LEFS)" LAYOUT_DEF=$< RC_RULES=$(RC_RULES) SPEF_OUT=$@ \
+	  $(EXTRACT_RUN) scripts/extract_parasitics.tcl > $(ECO_TRIAL)/extract.log 2>&1 || \
+	  { tail -5 $(ECO_TRIAL)/extract.log; exit 1; }
+
+# Arguments: CORNER MODE
+ECO_FLAT_RUN = LIBERTY="$(LIBERTY_$(1))" NETLISTS="$(TOP_FINAL_V) $(ECO_TRIAL)/final.v" TOP=sardoal_ldpc \
+	SPEFS="$(TOP_SPEF) $(foreach copy,$(CHANNEL_COPIES),$(copy)=$(ECO_FLAT_SPEF))" SDC=$(FLAT_SDC_$(2)) \
+	EXTRA_SDC=$(FLAT_EXCEPTIONS) SIGNOFF_MODE=$(2) FLAT_CORNER=$(1) FLAT_CHECKS="$(FLAT_CHECKS_$(1))" \
+	FLAT_REPORT=$(ECO_FLAT)/$(1)-$(2).rpt $(STA_RUN) scripts/flat_timing.tcl
+
+$(FLAT_RUNS:%=$(ECO_FLAT)/%.pass): $(ECO_FLAT)/%.pass: $(ECO_TRIAL)/final.v $(ECO_FLAT_SPEF) $(TOP_FINAL_V) $(TOP_SPEF) \
+  $(MACRO_LIBS) $(FLAT_EXCEPTIONS) scripts/flat_timing.tcl scripts/levels.tcl
+	@rm -f $@ $(ECO_FLAT)/$*.rpt
+	$(call own_check,$(ECO_FLAT)/$*.log,$(call ECO_FLAT_RUN,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))))
+	@touch $@
+
+eco-trial-flat: $(ECO_TRIAL)/final.v $(ECO_FLAT_SPEF)
+	@$(SUBMAKE) -k -j 2 $(FLAT_RUNS:%=$(ECO_FLAT)/%.pass) || { echo "FAIL flat timing of the ECO trial: see $(ECO_FLAT)/*.log"; exit 1; }
+.PHONY: eco-trial-flat
