@@ -7,19 +7,19 @@ ldpc_channel,bench_idle_end_ns,14371
 ldpc_channel,bench_idle_start_ns,12371
 ldpc_channel,bench_iteration_cycles,176
 ldpc_channel,bench_latency_cycles,566
-ldpc_channel,cell_area_um2,5118.59
+ldpc_channel,cell_area_um2,5228.78
 ldpc_channel,core_area_um2,14335.8
 ldpc_channel,die_area_um2,14874.1
 ldpc_channel,excepted_endpoints,12
 ldpc_channel,exceptions,11
-ldpc_channel,hold_slack_ns,0.00801
+ldpc_channel,hold_slack_ns,0.007226
 ldpc_channel,max_delays_ns,1
 ldpc_channel,period_ns,1
-ldpc_channel,power_mw,26.9505
-ldpc_channel,setup_slack_ns,0.031122
+ldpc_channel,power_mw,26.9541
+ldpc_channel,setup_slack_ns,0.031217
 ldpc_channel,synth_cells,26977
 ldpc_channel,timed_endpoints,45360
-ldpc_channel,wire_length_um,235778
+ldpc_channel,wire_length_um,235918
 ldpc_channel_2133,bench_codeword_cycles,1800
 ldpc_channel_2133,bench_cycles,14373
 ldpc_channel_2133,bench_full_end_ns,12315
@@ -28,19 +28,19 @@ ldpc_channel_2133,bench_idle_end_ns,14371
 ldpc_channel_2133,bench_idle_start_ns,12371
 ldpc_channel_2133,bench_iteration_cycles,176
 ldpc_channel_2133,bench_latency_cycles,566
-ldpc_channel_2133,cell_area_um2,5116.97
+ldpc_channel_2133,cell_area_um2,5263.8
 ldpc_channel_2133,core_area_um2,14335.8
 ldpc_channel_2133,die_area_um2,14874.1
 ldpc_channel_2133,excepted_endpoints,12
 ldpc_channel_2133,exceptions,11
-ldpc_channel_2133,hold_slack_ns,0.008178
+ldpc_channel_2133,hold_slack_ns,0.010582
 ldpc_channel_2133,max_delays_ns,0.9375
 ldpc_channel_2133,period_ns,0.9375
-ldpc_channel_2133,power_mw,28.9192
-ldpc_channel_2133,setup_slack_ns,0.013452
+ldpc_channel_2133,power_mw,29.2512
+ldpc_channel_2133,setup_slack_ns,0.016441
 ldpc_channel_2133,synth_cells,27189
 ldpc_channel_2133,timed_endpoints,45360
-ldpc_channel_2133,wire_length_um,236891
+ldpc_channel_2133,wire_length_um,239122
 sardoal_ldpc,bench_codeword_cycles,1800
 sardoal_ldpc,bench_cycles,21083
 sardoal_ldpc,bench_full_end_ns,13679
