@@ -420,7 +420,10 @@ DRC coverage
 
 `DRC coverage of the top <top_drc_coverage.rst>`_ gives the windows that the
 top's drc check ran on in five draws at each grade, and their union (at least
-949 and 930 of the 1,804 windows).
+949 and 930 of the 1,804 windows), on the layouts of release 1.2; it no longer
+counts for 1.3. `DRC coverage of release 1.3 <drc_coverage_1_3.rst>`_ gives the
+partition's draws at both grades on the 1.3 GDS, and the windows not seen by
+region.
 
 Hand-off and build
 ------------------

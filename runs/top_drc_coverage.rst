@@ -1,6 +1,12 @@
 DRC coverage of the top
 =======================
 
+The runs below judged the top's GDS of releases 1.0 to 1.2. Release 1.3 adds
+spare cells, so every level's GDS changed and this coverage no longer counts.
+``make drc-windows`` now holds each run to the GDS that it judged and fails on
+these runs by name. The coverage of the 1.3 layouts is in DRC coverage of
+release 1.3.
+
 The top's GDS cuts into 1,804 windows of at most 10 um (44 columns by 41 lines).
 The sign-off command's drc check runs the deck on a drawn fifth of them, 361
 windows, and favours those with more signal wires. Two more drc runs with other
