@@ -6,7 +6,9 @@ DRC_WINDOW_SCRIPT = $(KLAYOUT_PYTHON) scripts/drc_windows.py
 
 # Top
 DRC_SEEDS ?= 2 3 4 5
-DRC_SEED_RUNS := $(DRC_SEEDS:%=build/signoff/top$(G)_drc_seed%)
+# Seed runs stand outside build/signoff: the top's levels check judges the partition's runs
+# there, and a partial drc run of the partition failed it
+DRC_SEED_RUNS := $(DRC_SEEDS:%=build/drc_runs/top$(G)_drc_seed%)
 DRC_SIGNOFF := build/signoff/sardoal_ldpc$(G)
 DRC_RUNS ?= $(DRC_SIGNOFF) $(DRC_SEED_RUNS)
 DRC_WINDOWS := build/drc_windows$(G)
@@ -15,7 +17,7 @@ DRC_TOP_LAYOUT := --level top --gds $(TOP)/sardoal_ldpc.gds --def $(TOP)/sardoal
 
 # Partition
 DRC_CHANNEL_SEEDS ?= 2 3 4 5
-DRC_CHANNEL_SEED_RUNS := $(DRC_CHANNEL_SEEDS:%=build/signoff/channel$(G)_drc_seed%)
+DRC_CHANNEL_SEED_RUNS := $(DRC_CHANNEL_SEEDS:%=build/drc_runs/channel$(G)_drc_seed%)
 DRC_CHANNEL_SIGNOFF := build/signoff/ldpc_channel$(G)
 DRC_CHANNEL_RUNS ?= $(DRC_CHANNEL_SIGNOFF) $(DRC_CHANNEL_SEED_RUNS)
 DRC_WINDOWS_CHANNEL := build/drc_windows_channel$(G)
@@ -28,7 +30,7 @@ DRC_CHANNEL_LAYOUT := --level partition --gds $(CHANNEL)/final.gds --def $(CHANN
 drc-seeds-top: $(call as_built,$(TOP)/sardoal_ldpc.gds)
 	@mkdir -p $(DRC_WINDOWS)
 	for seed in $(DRC_SEEDS); do \
-	  nice -n 19 signoff run $(TOP_CONFIG) --only drc --seed $$seed -j $(DRC_JOBS) --out build/signoff/top$(G)_drc_seed$$seed \
+	  nice -n 19 signoff run $(TOP_CONFIG) --only drc --seed $$seed -j $(DRC_JOBS) --out build/drc_runs/top$(G)_drc_seed$$seed \
 	    | tee $(DRC_WINDOWS)/drc_seed$$seed.log || exit 1; \
 	done
 
@@ -37,7 +39,7 @@ drc-seeds-top: $(call as_built,$(TOP)/sardoal_ldpc.gds)
 drc-seeds-channel: $(abspath $(CHANNEL)/final.gds)
 	@mkdir -p $(DRC_WINDOWS_CHANNEL)
 	for seed in $(DRC_CHANNEL_SEEDS); do \
-	  nice -n 19 signoff run $(CHANNEL_CONFIG) --only drc --seed $$seed -j $(DRC_JOBS) --out build/signoff/channel$(G)_drc_seed$$seed \
+	  nice -n 19 signoff run $(CHANNEL_CONFIG) --only drc --seed $$seed -j $(DRC_JOBS) --out build/drc_runs/channel$(G)_drc_seed$$seed \
 	    | tee $(DRC_WINDOWS_CHANNEL)/drc_seed$$seed.log || exit 1; \
 	done
 

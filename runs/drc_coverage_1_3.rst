@@ -41,6 +41,10 @@ shared with sign-off runs. These are the commands of ``make drc-seeds-channel``
    signoff run signoff/ldpc_channel.toml --only drc --seed N -j 2 --out build/signoff/channel_drc_seedN
    signoff run signoff/ldpc_channel_2133.toml --only drc --seed N -j 2 --out build/signoff/channel_2133_drc_seedN
 
+The runs were made in ``build/signoff`` and later moved to ``build/drc_runs``,
+where ``make drc-seeds-channel`` now puts them, because the top's levels check
+judged one of them as the partition's run (run record "Release 1.3, run s01").
+
 The default draw is that of the partitions' sign-off runs with ``--record``
 (SIGNOFF PASS, 28 checks each), copied to ``build/drc_windows_channel*/default_draw``.
 Every run passed, with no marker outside the stock rules:
