@@ -59,7 +59,7 @@ sardoal_ldpc,exceptions,20
 sardoal_ldpc,hold_slack_ns,0.011825
 sardoal_ldpc,max_delays_ns,11.8
 sardoal_ldpc,period_ns,1
-sardoal_ldpc,power_mw,3.50544
+sardoal_ldpc,power_mw,219.138
 sardoal_ldpc,setup_slack_ns,0.028358
 sardoal_ldpc,synth_cells,12961
 sardoal_ldpc,timed_endpoints,35766
