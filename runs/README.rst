@@ -405,6 +405,47 @@ layouts of release 1.1, which the clean clone of 3e6bef0 rebuilt byte for byte (
      - +8.0 (FF)
      - 30 checks, 13,545 s at three cores under ``nice``
 
+Release 1.3, spare cells
+------------------------
+
+Both grades laid out again with spare clusters in the base layers (`run s01
+<spares_01_layouts.rst>`_), each level signed off whole with ``--record``.
+Slack and hold are sign-off's, worst over modes and corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit of the layout
+     - stage reached
+     - WNS (ps)
+     - hold (ps)
+     - note
+   * - `s01 <spares_01_layouts.rst>`_ partition
+     - 0917111
+     - sign-off with ``--record``: SIGNOFF PASS
+     - +31.2
+     - +7.2 (FF)
+     - 28 clusters, 428 spare cells; IR 0.33%; 26.95 mW
+   * - `s01 <spares_01_layouts.rst>`_ partition 2133
+     - 0917111
+     - sign-off with ``--record``: SIGNOFF PASS
+     - +16.4
+     - +10.6 (FF)
+     - IR 0.32%; 29.25 mW
+   * - `s01 <spares_01_layouts.rst>`_ top
+     - 5ac5164
+     - sign-off with ``--record``: SIGNOFF PASS
+     - +28.4
+     - +11.8 (FF)
+     - 18 clusters, 276 spare cells; IR 1.27% VDD, 1.57% VSS; 219.1 mW
+   * - `s01 <spares_01_layouts.rst>`_ top 2133
+     - 5ac5164
+     - sign-off with ``--record``: SIGNOFF PASS
+     - +36.8
+     - +6.5 (FF)
+     - 18 clusters, 276 spare cells; IR 1.38% VDD, 1.70% VSS; 237.9 mW
+
 Metal-only ECO
 --------------
 

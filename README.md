@@ -36,6 +36,53 @@ Release 1.2 adds:
 - the project's own checks, the power report and the hand-off views at either
   grade, the hand-off SDC at FF as well as SS, and leakage by threshold voltage.
 
+## Release 1.3, in progress
+
+Release 1.3 adds spare cells to the base layers of both levels at both grades,
+so that a later fix can be made in metal and vias alone, and a metal-only ECO
+stage proved on a copy of the partition (specification, section Spare cells).
+The RTL, the constraints, the outlines, every pin and the partitions' placement
+at the top stay as in release 1.2. It is not released yet. The figures below
+come from the working build: partitions laid out at commit 0917111, tops at
+5ac5164 (`runs/spares_01_layouts.rst`). The table further down still gives
+release 1.2.
+
+- Spares: 28 clusters (428 cells) in each partition on a 4 x 7 grid, with every
+  free site within 14.3 um of a complete cluster, and 18 clusters (276 cells) in
+  the top's spine, one at each unit and three to fill it, with every free site
+  within 48.2 um (`make check-spares-final`, both grades).
+- Sign-off, whole runs with `--record`: `ldpc_channel` SIGNOFF PASS (28 checks,
+  setup +31.2 ps, hold +7.2 ps, IR 0.33%, 26.95 mW), `ldpc_channel_2133`
+  SIGNOFF PASS (28 checks, +16.4 ps, +10.6 ps, 0.32%, 29.25 mW),
+  `sardoal_ldpc_2133` SIGNOFF PASS (29 checks, +36.8 ps, +6.5 ps, IR 1.38% VDD
+  and 1.70% VSS against 1.8%, 237.9 mW) and `sardoal_ldpc` SIGNOFF PASS (29
+  checks, +28.4 ps, +11.8 ps, IR 1.27% VDD and 1.57% VSS, 219.1 mW). The first
+  whole runs of both tops failed on how they were started, not on the layouts,
+  and were run again (`runs/spares_01_layouts.rst`, section Whole sign-off runs).
+- The drop-in check against a build of release 1.2 passes at both grades: the
+  partition's outline and 233 pins, the top's 974 pins and 8 partitions.
+- Metal-only ECO trial: two spare inverters in series in one net of a copy of
+  the 2,000 MT/s partition. Sign-off's frozen check finds no change to base
+  layers, placement, pins, outline or clock tree, `nets_rerouted` is 4 as the
+  edit list says, timing in every mode at SS and FF moves by at most 0.8 ps, and
+  the variants with a moved cell or one more net fail (`runs/eco_trial.rst`).
+  Flat timing of the top with the trial partition passes (setup +33.8 ps at SS,
+  hold +4.2 ps at FF in capture, `make eco-trial-flat`).
+- DRC of the 1.3 partitions: 16 draws at each grade, no violation outside the
+  stock rules, 123 and 124 of 160 windows seen (`runs/drc_coverage_1_3.rst`).
+  The tops' 1.3 GDS have had only the sign-off run's own draw (361 of 1,804
+  windows).
+- Own checks on the 1.3 layouts, both grades: scan shift through every chain
+  (4 and 16), the four-state reset check and MBIST on the final netlists pass,
+  and their bad inputs fail; SLVT 4.9% / 8.3% / 5.2% (partition, top's own,
+  all) at 2,000 MT/s and 5.3% / 5.9% / 5.3% at 2,133 MT/s; gated flops 99.6% /
+  98.3% / 99.5% at both, with the spare flops left out by their tie connection;
+  idle power 6.3% and 7.2% of full load; leakage at SS 1.509 and 1.862 mW over
+  the die, of which the spares 6.6 uW; the spare grid and spare rule checks
+  pass and fail on their bad inputs. The two-channel ratio, flat timing of the
+  released design, the mutant proofs and the hand-off views had not run to
+  their end on the 1.3 layouts when these figures were taken.
+
 ## Targets and results
 
 Figures come from the runs named in the last column. The 2,000 MT/s figures are
