@@ -146,6 +146,16 @@ for each workload phase, with its parts, is in the power report
 - `make signoff-all` runs both grades' mutant proofs in one shared folder; in
   the release's clean clone they missed each other by 5 s. Commit ce06072, after
   the release, makes them take turns.
+- Release 1.3 is not released: no `signoff run --release` of the 1.3 layouts
+  and no clean-clone `make signoff-all` yet. Its own checks have not all run to
+  their end on the 1.3 layouts (see above).
+- The 1.3 tops' DRC has seen only the sign-off run's draw of 361 of the 1,804
+  windows at each grade; the partitions' 16 draws leave 37 and 36 of 160
+  windows not run, most of them over the memory columns and at the edges.
+- The drop-in check against release 1.2 needs a build of release 1.2
+  (`RELEASED_BUILD`), so `make signoff` does not run it; it was run by hand.
+- The ECO trial's `nets_rerouted` goal is typed into its configuration, not
+  taken from the edit list, and a rerouted tie net is routed whole.
 
 ## Building
 
