@@ -77,11 +77,12 @@ release 1.2.
   and their bad inputs fail; SLVT 4.9% / 8.3% / 5.2% (partition, top's own,
   all) at 2,000 MT/s and 5.3% / 5.9% / 5.3% at 2,133 MT/s; gated flops 99.6% /
   98.3% / 99.5% at both, with the spare flops left out by their tie connection;
-  idle power 6.3% and 7.2% of full load; leakage at SS 1.509 and 1.862 mW over
+  idle power 6.3% and 7.2% of full load at the partition and 7.1% and 7.8% at
+  the top, two channels 33.0% and 33.6%; leakage at SS 1.509 and 1.862 mW over
   the die, of which the spares 6.6 uW; the spare grid and spare rule checks
-  pass and fail on their bad inputs. The two-channel ratio, flat timing of the
-  released design, the mutant proofs and the hand-off views had not run to
-  their end on the 1.3 layouts when these figures were taken.
+  pass and fail on their bad inputs. Flat timing of the released design, the
+  mutant proofs and the hand-off views had not run to their end on the 1.3
+  layouts when these figures were taken.
 
 ## Targets and results
 
