@@ -98,8 +98,10 @@ set_false_path -hold -from [get_ports {rst_n rst_axi_n trst_n}]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks tck] -to [get_clocks {clk axi_clk}]
 # Synchronizer and scan inputs from tck, no hold relation.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks {clk axi_clk}]
-# Status bits into the TAP are held stable while it captures them; one clk period bounds their
-# spread. Scan inputs of TAP registers behind core registers never capture in this mode either.
+# Status bits into the TAP each cross through a synchronizer of their own. The MBIST controller
+# sets refused or done, after the result bits, one axi_clk cycle before running falls, so one clk
+# period bounds the spread and keeps that order: a capture that shows running at 0 shows the
+# outcome. Scan inputs of TAP registers behind core registers never capture in this mode either.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks {clk axi_clk}] -to [get_clocks tck]
 # Synchronizer and scan inputs into tck, no hold relation.
 set_false_path -hold -from [get_clocks {clk axi_clk}] -to [get_clocks tck]

@@ -3,6 +3,9 @@
 // and busy bit stayed 0, which covers a codeword taken just before its channel was disabled.
 // After the last operation the final read is repeated for DRAIN_CYCLES cycles, so every
 // compare has come back through the spine before the verdict.
+// Running falls one axi_clk cycle after refused or done rises, with the result already set, so
+// that a TAP capture, whose status bits cross into tck each through its own synchronizer within
+// one clk period, never shows running at 0 without the outcome of the start.
 module mbist_ctrl #(
   parameter int CHECK_CYCLES = 8,
   parameter int DRAIN_CYCLES = 10
@@ -37,7 +40,8 @@ module mbist_ctrl #(
     CHECK,
     MARCH,
     DRAIN,
-    VERDICT
+    VERDICT,
+    CLOSE
   } state_t;
 
   state_t     state;
@@ -108,8 +112,7 @@ module mbist_ctrl #(
             disturbed_q <= 1'b1;
           end
           if ((wait_count == 4'(CHECK_CYCLES - 1)) & axi_first & (disturbed_q | !quiet)) begin
-            state <= IDLE;
-            running_q <= 1'b0;
+            state <= CLOSE;
             refused_q <= 1'b1;
           end else if ((wait_count == 4'(CHECK_CYCLES - 1)) & axi_first) begin
             state <= MARCH;
@@ -150,9 +153,14 @@ module mbist_ctrl #(
         end
         VERDICT: begin
           if (axi_first) begin
+            state <= CLOSE;
+            done_q <= 1'b1;
+          end
+        end
+        CLOSE: begin
+          if (axi_first) begin
             state <= IDLE;
             running_q <= 1'b0;
-            done_q <= 1'b1;
           end
         end
         default: begin
@@ -192,5 +200,8 @@ module mbist_ctrl #(
   assign refused = refused_q;
   assign pass = pass_q;
   assign fail = fail_q;
+
+  status_before_running_falls : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $fell(running_q) |-> (done_q | refused_q) & $stable({done_q, refused_q, pass_q, fail_q}));
 
 endmodule
