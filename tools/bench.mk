@@ -1,5 +1,5 @@
 # Simulator command line of the RTL bench runs that make starts itself (included by
-# flow/ro_write.mk, after tools/tools.mk)
+# flow/mbist_order.mk, after tools/tools.mk)
 
 # One run of a bench from the project's root, which is on the include path for the macro
 # models' include of tb/macro_watch_pkg.sv. Argument words: SOURCE_LIST TOP PLUSARGS. The
