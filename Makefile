@@ -192,7 +192,7 @@ check-floorplan-bad:
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_TOP_TARGETS ?=
 CI_FLOW_STEPS = place equivalence early check-floorplan check-floorplan-bad check-idle-bad check-spares check-spares-bad \
-	check-spare-rule-bad-floorplan ci-ro-write $(CI_TOP_TARGETS) ci-grade-flow
+	check-spare-rule-bad-floorplan ci-mbist-order $(CI_TOP_TARGETS) ci-grade-flow
 
 # Speed grade 2133 in CI: its configurations' lock and design checks, and its partition placed
 # and checked by sign-off's early run and the spare check. The grade shares the RTL and the
@@ -277,9 +277,11 @@ FORCE:
 -include flow/spares.mk
 -include flow/eco.mk
 -include flow/exceptions.mk
--include flow/ro_write.mk
--include flow/ro_write_netlist.mk
--include flow/eco_top.mk
+-include flow/mbist_order.mk
+# The read-only write ECO of release 1.4 (flow/ro_write.mk, flow/ro_write_netlist.mk,
+# flow/eco_top.mk and eco/ro_write/) edits the routed tops of release 1.3, which this layout
+# replaces, so it is outside the build and continuous integration; the README names the
+# commit at which it runs.
 
 # Leakage by threshold voltage of each level's final netlist at SS, for the power report
 LEAKAGE_REPORT := build/power$(G)/leakage_by_vt.txt
