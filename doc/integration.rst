@@ -13,7 +13,9 @@ Resets
 ======
 
 A reset of one domain alone is allowed. A core reset drops every codeword in
-flight and returns the partitions' settings to their reset values. It also
+flight and returns the partitions' settings to their reset values. The first
+beat taken after the reset is beat 0 of a codeword, so the media sends a cut
+codeword again from its first beat. It also
 clears CHAN_ENABLE and TABLES_VALID, so software reloads the settings and
 enables the channels again with the sequence below. A host codeword cut by it
 arrives without ``host_last`` and must be discarded by the buffer manager. An
@@ -47,7 +49,8 @@ After reset, or after an MBIST run, for each channel k:
 5. Set bit k of CHAN_ENABLE.
 
 The media controller then sends reads on ``sns<k>_``, and answers each retry
-request with a re-read of the same tag at the requested attempt. Settings may be
+request with a re-read of the same tag at the requested attempt. The media must
+take a retry request without waiting for any sense transfer. Settings may be
 changed while a channel runs, and apply from the next codeword. To reload the
 tables of a running channel, clear its CHAN_ENABLE bit first, wait until its
 CHAN_BUSY bit is 0, reload, and enable it again.

@@ -235,7 +235,8 @@ Settings map
      - STATUS
      - RO
      - 0
-     - [0] busy, [1] table built, [7:4] iterations of the last finished
+     - [0] busy, [1] table built and not yet used (0 once the first beat is
+       taken or the table is discarded), [7:4] iterations of the last finished
        codeword, [8] last finished codeword failed
    * - 0x008 + 8a + j
      - REF a j
@@ -291,7 +292,9 @@ cycles after it rises, ``sns_ready``, ``dec_valid``, ``fail_valid``, ``cfg_ack``
 ``cfg_busy`` and ``mbist_fail`` are 0. The 3 edges are those of the partition's
 reset pipeline register, the root gate's enable register and the first gated
 edge (the specification, section Minimum reset lengths). A beat taken before
-that edge belongs to a codeword that the reset drops. From the fourth cycle
+that edge belongs to a codeword that the reset drops. The first beat taken after
+the reset is beat 0 of a codeword, so the media sends a cut codeword again from
+its first beat. From the fourth cycle
 after the rise the partition takes ``cfg_req`` and, once enabled and its table
 built, sense beats. Settings return to their reset values. RAM contents, the
 mixture words included, are kept.
@@ -375,7 +378,7 @@ Ports
      - out
      - 3, 8, 2, 1
      - channel, tag, attempt to read (failed attempt + 1), RETRY_SHIFT bit of
-       the channel
+       the channel as it stands when ``rty_valid`` rises
    * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
      - in, in, in, out, in
      - 1 each
@@ -398,9 +401,11 @@ information bits in order. ``host_last`` marks beat 3. The four beats of one
 codeword follow each other with no other channel's beat between them, although
 ``host_valid`` can be 0 between them while the words arrive. Codewords of one
 channel leave in the order the partition delivered them. Among channels the
-arbiter serves one whole codeword at a time, round-robin. When a codeword of
-channel k ends, it grants the next channel in the order k + 1, k + 2 and so on
-(mod 8) that has a beat ready.
+arbiter serves one whole codeword at a time, round-robin. The arbiter chooses
+the next codeword once the last beat of channel k's codeword has entered its
+two-beat output queue, which can be while beat 2 still waits for
+``host_ready``. It grants the next channel in the order k + 1, k + 2 and so on
+(mod 8) that has a beat ready then, or else the first to get one.
 
 Retry requests
 --------------
@@ -409,15 +414,18 @@ Every failure notice gives exactly one retry request, held until ``rty_ready``.
 Notices of several channels are served round-robin in the same way as the host
 bus. The retry manager holds one request at a time. While it waits for
 ``rty_ready``, the notices of every channel wait in the spine and in their
-partitions, and a partition with a waiting notice holds its sense port.
+partitions, and a partition with a waiting notice holds its sense port. The
+media must take a retry request without waiting for any sense transfer.
 
 AXI4-Lite
 ---------
 
 The slave takes the write address, the write data and the read address each
 into a holding register of its own. The ready of a channel rises in the cycle
-after its valid when that register is empty, and falls after the transfer. One
-access executes at a time from the holding registers. A write executes once its
+after its valid when that register is empty and the slave holds another access
+or a response, and at most one cycle later otherwise, while the AXI clock gate
+opens. It falls after the transfer. One access executes at a time from the
+holding registers. A write executes once its
 address and data are both held and the previous write response has been taken,
 and a read once its address is held and the previous read response has been
 taken. When a write and a read are both waiting, the write executes first, so a
@@ -543,13 +551,15 @@ MBIST control
 
 A start request comes from a write of 1 to MBIST_CTRL bit 0 or from the TAP.
 It sets running at once and watches the channels for 8 ``clk`` cycles. If any
-CHAN_ENABLE or CHAN_BUSY bit is 1 in that time, the start is refused: running
-falls, refused is set and nothing else changes. Otherwise the run clears done,
-refused, pass and MBIST_FAIL, holds TABLES_VALID at 0 and runs March C-, 2,560
-operations followed by 10 cycles in which the last read is repeated. At the end
-running falls, done rises, MBIST_FAIL holds the fail bit of each partition and
-pass is 1 if all are 0. The whole run takes about 2,600 ``clk`` cycles. A start
-request while running is 1 is ignored. A core reset aborts a run and clears the
+CHAN_ENABLE or CHAN_BUSY bit is 1 in that time, the start is refused: refused is
+set, running falls one ``axi_clk`` cycle later and nothing else changes.
+Otherwise the run clears done, refused, pass and MBIST_FAIL, holds TABLES_VALID
+at 0 and runs March C-, 2,560 operations followed by 10 cycles in which the last
+read is repeated. At the end MBIST_FAIL holds the fail bit of each partition and
+pass is 1 if all are 0. Done rises one ``axi_clk`` cycle later, and running
+falls one ``axi_clk`` cycle after done. Running stays 1 for 2,582 ``clk``
+cycles in a run and for 10 in a refused start. A start request while running is
+1 is ignored. A core reset aborts a run and clears the
 status. RAM contents are undefined after a run.
 
 Test access port
@@ -592,8 +602,11 @@ field of 0 and bit 0 set. The manufacturer field is to be replaced by the
 chip's own code at integration. A start request is held as a level in ``tck``,
 crosses into ``clk`` through a synchronizer, waits until no channel access of the
 register block is in progress, and is then judged as an AXI start is. The status
-bits cross into ``tck`` through synchronizers. The result bits are set one cycle
-before done, so a capture that shows done also shows the result of the run.
+bits cross into ``tck`` through synchronizers, each bound to one ``clk`` period.
+The result bits are set one ``axi_clk`` cycle before done, so a capture that
+shows done also shows the result of the run, and refused or done rises one
+``axi_clk`` cycle before running falls, so a capture that shows running at 0
+also shows the outcome of the start.
 
 Resets at the ports
 -------------------
@@ -703,7 +716,8 @@ Requests that meet
        taken from 4 cycles after the partition's reset ends, once the channel
        is enabled and its table built.
    * - ``host_ready`` held at 0
-     - Beats wait. Once its buffer is full, each partition's ``dec_ready`` is
+     - Beats wait. Once its 10-word buffer (8 words in the concentrator, 2 in
+       the spine) is full, each partition's ``dec_ready`` is
        held at 0, its read-out stops and its next codeword's beat c waits for
        decision word c. Nothing is lost.
    * - ``dec_ready`` held at 0 at a partition

@@ -540,6 +540,9 @@ first beat is taken, so the verdict after ten iterations comes at
 cycles later, once decision word 0 has been read. A channel running
 ten-iteration codewords back to back therefore takes one every 1,800 cycles,
 and a channel at three iterations one every 1,800 - 7 x 176 = 568 cycles.
+These figures are for a channel whose read-out meets no other on the host bus.
+A read-out that waits for another channel's codeword delays this channel's next
+codeword by that wait.
 
 Retry flow
 ==========
