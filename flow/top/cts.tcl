@@ -389,6 +389,21 @@ puts [format "cts: in scan shift the TAP registers at %.1f ps after %d buffers" 
 set_dont_touch [concat [get_cells test_clock_branch] $hand_cells]
 detailed_placement
 
+# Limits of the nets that the case analysis holds constant
+# Sign-off's electrical check judges the slew and load of every net, also of those that the
+# case analysis of scan_mode and scan_en holds at a constant, where the timer sees no
+# transition and the repairs see no limit broken. The tree builder moves the clock muxes
+# towards their sinks, which stretches the select net that an inverter drives from scan_mode
+# (at 2,133 MT/s a first layout reached 0.337 ns at the core mux against 0.32 ns). The limits
+# are therefore repaired once here with that case analysis off in mode func, and it is then
+# put back as the functional constraints give it (both ports at 0).
+set_mode func
+set case_ports [get_ports {scan_mode scan_en}]
+unset_case_analysis $case_ports
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 $case_ports
+
 # Repair, in both modes
 estimate_parasitics -placement
 repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
