@@ -179,6 +179,14 @@ set partitions [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "ldpc_channel" ? $inst : [continue]}
 }]
 set partition_pins [lmap inst $partitions { $inst findITerm clk }]
+# The whole design's flat timing counts the top's port budgets from the register nearest the
+# mean clock arrival of all registers, nearly all of them in the partitions, while sign-off
+# of the top counts them from the top's own registers. Each delay cell at a partition pin
+# moves the first reference later than the second. At 2,133 MT/s one or two cells on every
+# partition put it 40.2 ps later at SS, and host_ready's paths, which the top meets with
+# 32 ps, missed by 18.1 ps flat. A delay cell therefore stays only where the sense inputs
+# keep 40 ps of hold slack; at 2,000 MT/s no partition had that much with a cell.
+set partition_delay_hold_margin 40
 set hand_cells {}
 foreach inst $partitions {
   set pin [$inst findITerm clk]
@@ -188,12 +196,12 @@ foreach inst $partitions {
     if {$input eq "NULL" || ![move_up $input]} break
     incr moves
   }
-  # The pin then comes back as late as the sense inputs allow, so that the partition's
-  # outputs reach the spine's registers as late as they can.
+  # The pin then comes back later while the sense inputs keep partition_delay_hold_margin
+  # of hold slack, so that the partition's outputs reach the spine's registers later.
   set delays 0
   while {1} {
     set buffer [delay_sink $pin $partition_delay_buffer partition_clock_delay]
-    if {[sense_hold_slack $inst] < $sense_hold_margin} {
+    if {[sense_hold_slack $inst] < $partition_delay_hold_margin} {
       remove_buffers $buffer
       estimate_parasitics -placement
       break

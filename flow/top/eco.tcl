@@ -40,6 +40,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The fillers make way for the repair's cells and come back after it.
 remove_fillers
 set hold_margin $eco_hold_margin
+# The last shift pass at the faster grade keeps 20 ps of hold in hand. Sign-off's capture mode
+# and the flat check read a scan stitch from the concentrator into the AXI registers, whose two
+# test clock branches part at the clock muxes, 9.7 ps and 13.5 ps shorter than this pass's
+# shift timing does (+2.1 ps and -1.7 ps against +11.8 ps). Three scan inputs of the top and
+# no data input had less than 20 ps in that timing.
+if {$grade ne "" && $::env(ECO_MODE) eq "shift" && [string match *_last.odb $::env(ECO_OUT)]} {
+  set hold_margin 20
+}
 set setup_margin $eco_setup_margin
 # The faster grade keeps more setup in hand. The whole design's flat timing counts the top's
 # port budgets from a register that may sit in a partition, which read the host bus up to

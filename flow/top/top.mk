@@ -157,10 +157,14 @@ $(eval $(call eco_pass,shift,SS,$(TOP)/eco_func_FF.odb,$(TOP)/eco_func_FF.odb))
 $(eval $(call eco_pass,shift,FF,$(TOP)/eco_shift_SS.odb,$(TOP)/eco_shift_SS.odb))
 
 # The faster grade ends with a second func pass at SS: the shift passes' hold buffers at FF
-# cost func setup at SS that the shift passes can't see.
+# cost func setup at SS that the shift passes can't see. A second shift pass at SS, which
+# times func at SS as well, then mends the test clock's hold that the func pass's resizing
+# took: it had left a scan stitch from the concentrator into the AXI registers 0.7 ps short
+# in the stage's own timing and 1.7 ps short in the flat capture check.
 ifneq ($(GRADE),)
 $(eval $(call eco_pass,func,SS,$(TOP)/eco_shift_FF.odb,$(TOP)/eco_shift_FF.odb,_last))
-ECO_LAST := $(TOP)/eco_func_SS_last.odb
+$(eval $(call eco_pass,shift,SS,$(TOP)/eco_func_SS_last.odb,$(TOP)/eco_func_SS_last.odb,_last))
+ECO_LAST := $(TOP)/eco_shift_SS_last.odb
 else
 ECO_LAST := $(TOP)/eco_shift_FF.odb
 endif
