@@ -1046,7 +1046,9 @@ grades the term enters ahead of the synchronous AXI reset that feeds
 is added, removed, resized or moved, no flop is used, and
 the clock tree, the scan chains and the partitions are unchanged. The RTL and
 bench patches, the edit lists and their derivation are kept in
-``eco/ro_write/``.
+``eco/ro_write/``. The ECO was made on the tops of the 1.3 candidate. The present
+tops, laid out again for the MBIST status order, do not carry it, and its files
+run at commit f08452a, outside the build.
 
 Floorplan
 =========

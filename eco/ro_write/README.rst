@@ -13,6 +13,10 @@ write already ends at its decode, so the term reaches only the write response,
 and the holding registers, the bridge and the ``cfg_`` bus see what they saw in
 1.3.
 
+The ECO edits the routed tops of the 1.3 candidate. The present tops, laid out
+again for the MBIST status order, do not carry it, so the make files named below
+are no longer included by the Makefile and the targets run at commit f08452a.
+
 Files
 =====
 

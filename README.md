@@ -43,23 +43,23 @@ The 1.3 candidate adds:
 - the endpoints of every timing exception of the top against release 1.2
   (`make exception-report`, `runs/exception_endpoints*.rst`).
 
-## Release 1.4, in progress
+## Read-only write ECO of the 1.3 tops, outside the build
 
-Release 1.4 answers a full-strobe write to a read-only top register with SLVERR
-(interface specification, section Register map), made in metal and vias alone
-on the routed 1.3 tops (specification, section Read-only write ECO). It is not
-released. What stands on main:
-
-- the RTL and bench patches in `eco/ro_write/`, applied to a copy by `make
-  ro-write-sources`; the patched bench passes on the patched RTL and fails on
-  the 1.3 RTL (`make ro-write-bench`, `ro-write-bench-old`, in CI);
-- the edit lists of both grades, derived by hand from the routed 1.3 netlists
-  (`eco/ro_write/netlist_patch.rst`), each proved equal to a synthesis of the
-  patched RTL before routing (`make ro-write-equiv`), with the F1 fault found
-  unequal (`make ro-write-equiv-bad`);
-- the ECO tops, `make eco-ro-write` at each grade, and their sign-off
-  configurations `signoff/sardoal_ldpc_ro_write.toml` and
-  `signoff/sardoal_ldpc_2133_ro_write.toml`.
+Release 1.4 is to answer a full-strobe write to a read-only top register with
+SLVERR (interface specification, section Register map), made in metal and vias
+alone (specification, section Read-only write ECO). Its ECO was made on the
+routed tops of the 1.3 candidate, which the present layout replaces, so it is
+not released and its files are outside the build and CI: the RTL and bench
+patches and edit lists in `eco/ro_write/`, the make files `flow/ro_write.mk`,
+`flow/ro_write_netlist.mk` and `flow/eco_top.mk` (no longer included by the
+Makefile), and the sign-off configurations `signoff/sardoal_ldpc_ro_write.toml`
+and `signoff/sardoal_ldpc_2133_ro_write.toml`. They run at commit f08452a, on
+the 1.3 tops that its build makes: `make ro-write-bench`, `ro-write-bench-old`
+and `ro-write-bench-reset-bad` (then in CI as `ci-ro-write`), `make [GRADE=2133]
+ro-write-synth`, `ro-write-netlist`, `ro-write-equiv`, `ro-write-equiv-bad` and
+`ro-write-netlist-bad`, `make [GRADE=2133] eco-top-trial` with its failing
+variants, and `make [GRADE=2133] eco-ro-write`. Release 1.4 needs the ECO made
+again on the present tops.
 
 ## Targets and results
 
@@ -147,7 +147,7 @@ with their versions. Tool command lines live only in `tools/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (CI runs it through `.ci/run`): model checks, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition flow through placement, equivalence of the placed netlist with the RTL, `signoff run --early` on both levels in every mode, the floorplan checks with their failing cases, the idle watch's failing cases, and the read-only write ECO's patched bench on the patched RTL with its failing case on the 1.3 RTL (`ci-ro-write`) |
+| `make ci` | the test command (CI runs it through `.ci/run`): model checks, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition flow through placement, equivalence of the placed netlist with the RTL, `signoff run --early` on both levels in every mode, the floorplan checks with their failing cases, the idle watch's failing cases, and the MBIST status order test with its failing case (`ci-mbist-order`) |
 | `make GRADE=2133 <target>` | any target below for the 2,133 MT/s grade, in `build/channel_2133` and `build/top_2133` with the grade's constraints and sign-off configurations; without `GRADE`, the 2,000 MT/s grade |
 | `make signoff-all` | `make signoff` of both grades from one command: the 2,000 MT/s floorplans first, then both grades side by side, with logs `build/signoff_2000.log` and `build/signoff_2133.log` |
 | `make [GRADE=2133] check-dropin`, `check-dropin-bad` | the grade's partition abstract, partition DEF and top DEF against the released interface of release 1.2 in `flow/released/` (outline, every pin, the eight partitions' placement), and the same on copies with a moved partition pin and top pin, which must fail; both run in `make signoff` |
@@ -166,10 +166,7 @@ with their versions. Tool command lines live only in `tools/`.
 | `make drc-seeds-channel`, `make drc-windows-channel` | the same for the partition (`DRC_CHANNEL_SEEDS`; regions: memory columns, the logic between them, the north memory, the edges); `drc-windows-bad` and `drc-windows-channel-bad` pass only when the count fails on an empty window file, and for the partition also on a run of another GDS and on a DEF without its memories |
 | `make views`, `make check-views-sdc` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF in func and, for the top, in shift, netlist, SPEF, and an SDC of each mode that stands alone) in `build/views/`, and the timing of each level and mode with both SDC files |
 | `make eco-trial`, `eco-trial-signoff` | the metal-only ECO stage on a copy of the routed partition with the trial edit list `eco/trial/edits.txt` (two spare inverters in series in one net) in `build/eco_trial/`, and its sign-off run with `signoff/ldpc_channel_eco_trial.toml`; `eco-trial-moved-bad` and `eco-trial-extra-net-bad` pass only when the frozen check fails on a moved cell and the `nets_rerouted` goal on one more rerouted net; `eco-trial-drc-seeds` runs the drc check with other seeds and lists the windows that the runs covered |
-| `make [GRADE=2133] eco-top-trial`, `eco-top-trial-signoff` | the metal-only ECO stage on a copy of the routed top with a trial edit list (`eco/top_trial/`), after checking the start against `eco/released_1_3.sha256` and every tapped net against its `expect` line; `eco-top-trial-sha-bad`, `-net-bad`, `-edits-bad` and `-compare-bad` pass only when the stage stops on a changed start, a renamed net, a refused edit list or a changed net left off the comparison |
-| `make ro-write-sources`, `ro-write-bench`, `ro-write-bench-old`, `ro-write-bench-reset-bad` | the read-only write ECO's RTL and bench patches applied to a copy in `build/ro_write/src`, the patched bench on the patched RTL, and the runs that must fail (the 1.3 RTL, a copy that loads SLVERR in the AXI reset) |
-| `make [GRADE=2133] ro-write-synth`, `ro-write-netlist`, `ro-write-equiv`, `ro-write-equiv-bad`, `ro-write-netlist-bad` | a synthesis of the patched RTL, the grade's edit list applied to the routed 1.3 netlist, their equivalence, and the failing cases (the term ORed at the response flop's D pin, the other grade's edit list) |
-| `make [GRADE=2133] eco-ro-write` | the read-only write ECO top of the grade in `build/eco_ro_write*/`, from the 1.3 top by the metal-only stage, with its GDS |
+| `make mbist-order-bench`, `mbist-order-bench-previous` | the top bench's mbist, tap and tap_parked tests on the RTL, where the MBIST controller's assertion `status_before_running_falls` must not fire, and the mbist and tap tests on a copy of the RTL with the previous order of the status bits, where it must fail the runs (twice and once) |
 | `scripts/gds_digest.py GDS...` | the SHA-256 of each GDS without its header dates, to compare two streams of one layout |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the partition's stages, each saving a database in `build/channel/` |
 | `make place-top`, `route-top` and the other targets of `flow/top/top.mk` | the top's stages in `build/top/` |
