@@ -51,17 +51,17 @@ sardoal_ldpc,bench_iteration_cycles,176
 sardoal_ldpc,bench_latency_cycles,569
 sardoal_ldpc,bench_two_end_ns,20923
 sardoal_ldpc,bench_two_start_ns,15547
-sardoal_ldpc,cell_area_um2,3571.88
+sardoal_ldpc,cell_area_um2,3470.55
 sardoal_ldpc,core_area_um2,166408
 sardoal_ldpc,die_area_um2,173323
-sardoal_ldpc,excepted_endpoints,132
+sardoal_ldpc,excepted_endpoints,128
 sardoal_ldpc,exceptions,20
 sardoal_ldpc,hold_slack_ns,0.011825
 sardoal_ldpc,max_delays_ns,11.8
 sardoal_ldpc,period_ns,1
 sardoal_ldpc,power_mw,219.138
 sardoal_ldpc,setup_slack_ns,0.028358
-sardoal_ldpc,synth_cells,12961
+sardoal_ldpc,synth_cells,12977
 sardoal_ldpc,timed_endpoints,35766
 sardoal_ldpc,wire_length_um,328898
 sardoal_ldpc_2133,bench_codeword_cycles,1800
@@ -74,16 +74,16 @@ sardoal_ldpc_2133,bench_iteration_cycles,176
 sardoal_ldpc_2133,bench_latency_cycles,569
 sardoal_ldpc_2133,bench_two_end_ns,20923
 sardoal_ldpc_2133,bench_two_start_ns,15547
-sardoal_ldpc_2133,cell_area_um2,3606.32
+sardoal_ldpc_2133,cell_area_um2,3688.77
 sardoal_ldpc_2133,core_area_um2,166408
 sardoal_ldpc_2133,die_area_um2,173323
-sardoal_ldpc_2133,excepted_endpoints,128
+sardoal_ldpc_2133,excepted_endpoints,132
 sardoal_ldpc_2133,exceptions,20
 sardoal_ldpc_2133,hold_slack_ns,0.006498
 sardoal_ldpc_2133,max_delays_ns,11.7375
 sardoal_ldpc_2133,period_ns,0.9375
 sardoal_ldpc_2133,power_mw,237.935
 sardoal_ldpc_2133,setup_slack_ns,0.036781
-sardoal_ldpc_2133,synth_cells,12763
+sardoal_ldpc_2133,synth_cells,12798
 sardoal_ldpc_2133,timed_endpoints,35766
 sardoal_ldpc_2133,wire_length_um,282260
