@@ -5,19 +5,39 @@ Release notes
 Version 1.3, not yet released
 =============================
 
-Release 1.3 is not released yet. Its candidate 0358f19 passed sign-off at the
-release bars at all four levels in a clean clone, but one failing case of the
-project's own checks stopped there (below), and the next clean-clone run decides
-the release. Release 1.3 adds spare cells to the base layers of both
+Release 1.3 is not released yet. It adds spare cells to the base layers of both
 levels at both grades, so that a later fix can be made in metal and vias alone,
-and the metal-only ECO stage that makes such a fix. The RTL, the benches, the
-outlines, every pin and the partitions' placement at the top are those of
-release 1.2, and so are the constraints but for the written reasons of the
-top's TAP crossing exceptions.
+the metal-only ECO stage that makes such a fix, and one change of the RTL: the
+MBIST controller sets refused, or done after the result bits, one ``axi_clk``
+cycle before running falls, so that a capture of MBIST_STATUS on the TAP that
+shows running at 0 also shows the outcome of the start (interface
+specification, sections MBIST control and Test access port). The outlines, every
+pin and the partitions' placement at the top are those of release 1.2, and so
+are the constraints but for the written reasons of the top's TAP crossing
+exceptions and of the status bits' crossing into ``tck``. The partitions are
+those of the candidate 0358f19, byte for byte; both tops were laid out again for
+the RTL change. No clean clone of the present commit has run; the sign-off
+below is the working build's (run record "MBIST status order: new layout of
+both tops").
 
 What changed
 ------------
 
+- MBIST status order (070bbe2): a new controller state holds running for one
+  ``axi_clk`` cycle after refused or done rises. Running stays 1 for 2,582
+  ``clk`` cycles in a run and 10 in a refused start (2,580 and 8 before). The
+  controller's assertion ``status_before_running_falls`` fails on the previous
+  order in the top bench's mbist and tap tests (``make ci-mbist-order``, in CI).
+- Top layout stages: after the clock tree, slew and load are repaired once with
+  the case analysis of ``scan_mode`` and ``scan_en`` off, since the tree builder
+  had stretched the clock muxes' select net beyond the slew limit where the
+  timer saw a constant (f947e8a). A partition clock pin keeps a delay cell only
+  where its sense inputs keep 40 ps of hold slack, and the faster grade's ECO
+  ends with a shift pass at SS that keeps 20 ps of hold, which the flat timing
+  of the whole design needed at 2,133 MT/s (71d26db); at 2,000 MT/s that
+  change leaves the layout as it was.
+- The read-only write ECO of release 1.4, made on the 1.3 candidate's tops, is
+  outside the build and CI; it runs at f08452a.
 - Spares (specification, section Spare cells): 28 clusters of 428 cells in each
   partition on a 4 x 7 grid, and 18 clusters of 276 cells in the top's spine,
   placed and fixed right after global placement. Their inputs are tied, gates
@@ -44,11 +64,8 @@ What changed
 Sign-off
 --------
 
-A clean clone of the candidate 0358f19 ran ``make signoff-all
-SIGNOFF_FLAGS=--release`` (``runs/release_1_3.rst``). Every own check passed,
-and every failing case failed as it must but ``check-gating-bad``, whose
-bad-input generator stopped on a spare clock gate at both grades; it is fixed in
-ec94228. The sign-off runs:
+In the working build at eada81e (run record "MBIST status order: new layout of
+both tops"), each level at the release bars:
 
 .. list-table::
    :header-rows: 1
@@ -65,21 +82,37 @@ ec94228. The sign-off runs:
      - setup +16.4 ps, hold +10.6 ps, IR 0.32%, 29.25 mW
    * - ``sardoal_ldpc``
      - SIGNOFF PASS, 30 checks
-     - setup +28.4 ps, hold +11.8 ps, IR 1.27% VDD and 1.57% VSS, 219.1 mW
+     - setup +25.4 ps, hold +10.8 ps, IR 1.27% VDD and 1.57% VSS, 219.1 mW
    * - ``sardoal_ldpc_2133``
      - SIGNOFF PASS, 30 checks
-     - setup +36.8 ps, hold +6.5 ps, IR 1.38% VDD and 1.70% VSS, 237.9 mW
+     - setup +31.9 ps, hold +5.8 ps, IR 1.38% VDD and 1.70% VSS, 237.8 mW
+
+Every own check passed with its failing cases at both grades but the flat
+timing of the whole design at 2,000 MT/s, which misses hold at FF by 3.5 ps
+(func) and 3.3 ps (capture) on the sense input ``sns0_tag[1]`` into
+``u_chan0``; it is open. The clean clone
+of the earlier candidate 0358f19 (``runs/release_1_3.rst``) gave the same
+partition figures on the same partition layouts; it failed ``check-gating-bad``,
+whose generator is fixed in ec94228. No clean clone of eada81e has run.
 
 Open
 ----
 
 No row stands in the pending list. The limits of release 1.2 remain, and:
 
-- The tops' DRC judged the windows that the sign-off command drew; the draws
-  run on the 1.3 GDS are counted in ``runs/top_drc_coverage_1_3.rst``, and the
-  partitions' in ``runs/drc_coverage_1_3.rst``.
+- The tops' DRC judged the 361 of 1,804 windows that the sign-off command drew
+  on each present GDS. The seed draws counted in
+  ``runs/top_drc_coverage_1_3.rst`` were on the candidate 0358f19's tops; the
+  partitions' are in ``runs/drc_coverage_1_3.rst``.
+- At 2,000 MT/s the flat timing of the whole design misses hold at FF by 3.5 ps
+  on the sense input ``sns0_tag[1]`` into ``u_chan0``, which sign-off of the top
+  passes with +10.8 ps through the partition's timing view.
+- The clock tree stage's delay-cell margin and the faster grade's last hold
+  pass are set from the gaps between the flat timing's and sign-off's
+  references measured on this layout, not derived from the two references.
 - The ECO trial's ``nets_rerouted`` goal is typed into its configuration, not
-  taken from the edit list.
+  taken from the edit list. The top ECO trial and the read-only write ECO run
+  at f08452a, on the candidate 0358f19's tops.
 
 Version 1.2
 ===========

@@ -489,6 +489,13 @@ stuck-at cell from both.
 Sign-off record
 ---------------
 
+`MBIST status order <mbist_status_order.rst>`_ holds the change of the MBIST
+controller's status order, its test, the two clean clones of earlier commits of
+this work that were stopped (the 2,133 MT/s top's slew on the clock muxes'
+select, the record check, the flat host bus timing at 2,133 MT/s), the fixes in
+the clock tree and ECO stages, and the working build's sign-off of all four
+levels at the release bars with every own check.
+
 `Release 1.3 candidate <release_1_3.rst>`_ holds ``make signoff-all
 SIGNOFF_FLAGS=--release`` in a fresh clone of the candidate 0358f19: SIGNOFF PASS
 at the release bars at all four levels and the same layouts as the working

@@ -15,29 +15,41 @@ outlines and with the same pins.
 ![The top level, placed and routed, with the eight partitions as blocks and the monitor keep-out in the spine](runs/sardoal_ldpc_routed.png)
 
 Release 1.2 is commit 3e6bef0, release 1.1 is commit 8121c72 and release 1.0 is
-commit 0bb2168; each release is named by its commit. Release 1.3, which adds
-spare cells to the base layers of both levels at both grades and the metal-only
-ECO stage, is not released yet. A clean clone of its candidate 0358f19 ran
-`make signoff-all SIGNOFF_FLAGS=--release`: SIGNOFF PASS at the release bars at
-all four levels (29 checks for each partition, 30 for each top) and every own
-check as below, but one failing case, `check-gating-bad`, whose bad-input
-generator stopped on a spare clock gate (`runs/release_1_3.rst`). The generator
-is fixed in ec94228, and the next clean-clone run decides the release. The
-figures below are those of the candidate's clean clone, whose layouts are the
-working build's. The signoff/pending list is empty. The release notes
-(`doc/release_notes.rst`) say what each release holds and what remains limited,
-and the hand-off notes (`doc/handoff.rst`) are written for chip integration.
+commit 0bb2168; each release is named by its commit. Release 1.3 is not released
+yet. It adds spare cells to the base layers of both levels at both grades, the
+metal-only ECO stage, and one change of the RTL: the MBIST controller sets
+refused, or done after the result bits, one `axi_clk` cycle before running
+falls, so that a capture of MBIST_STATUS on the TAP that shows running at 0 also
+shows the outcome of the start (interface specification, sections MBIST control
+and Test access port). Both tops were laid out again for that change; the
+partitions are those of the earlier candidate 0358f19, byte for byte.
+
+At eada81e every level gives SIGNOFF PASS at the release bars (29 checks for
+each partition, 30 for each top), in the working build (run record
+`runs/mbist_status_order.rst`). Every own check passes with its failing cases
+but one: the flat timing of the whole design at 2,000 MT/s misses hold at FF by
+3.5 ps on the sense input `sns0_tag[1]` into partition `u_chan0` (below, and
+Open). No clean clone of that commit has run: two clean clones of earlier
+commits were stopped on faults that the present commit mends, and a whole
+clean-clone run takes about three hours. The signoff/pending list is empty. The release
+notes (`doc/release_notes.rst`) say what each release holds and what remains
+limited, and the hand-off notes (`doc/handoff.rst`) are written for chip
+integration.
 
 ![The partition's spare clusters, framed and numbered on their 4 x 7 grid](runs/ldpc_channel_spares.png)
 
-The 1.3 candidate adds:
+Release 1.3 adds:
 
 - spare cells: 28 clusters (428 cells) in each partition on a 4 x 7 grid, and 18
   clusters (276 cells) in the top's spine, placed and fixed after global
   placement, with a spare map in the hand-off views (`make check-spares-final`,
   pictures `runs/*_spares.png`);
 - the metal-only ECO stage, proved on a copy of the partition (`make eco-trial`,
-  `runs/eco_trial.rst`) and on a copy of the top (`make eco-top-trial`);
+  `runs/eco_trial.rst`) and, at f08452a, on a copy of the 1.3 candidate's top
+  (`make eco-top-trial`);
+- the MBIST status order, with the controller's assertion
+  `status_before_running_falls` and its failing case on the previous order
+  (`make ci-mbist-order`, in CI);
 - the drop-in check of both grades against the committed interface of release
   1.2 (`flow/released/`), inside `make signoff`;
 - the endpoints of every timing exception of the top against release 1.2
@@ -64,26 +76,27 @@ again on the present tops.
 ## Targets and results
 
 Figures come from the runs named in the last column. Every figure is from the
-clean clone of the 1.3 candidate 0358f19, whose `make signoff-all
-SIGNOFF_FLAGS=--release` ran the sign-off command at the release bars on all four
-levels and then the project's own checks (`runs/release_1_3.rst`); its layouts
-are those of the working build (the same SHA-256 for netlists and DEFs, and for
-the GDS without their dates). The figures of release 1.2 are in
+working build at eada81e: the sign-off command at the release bars on all four
+levels (`make signoff-channel` and `make signoff-top` at both grades with
+`SIGNOFF_FLAGS=--release`) and the project's own checks of `make signoff` at both
+grades (run record `runs/mbist_status_order.rst`). The partitions' figures equal
+those of the clean clone of the 1.3 candidate 0358f19 (`runs/release_1_3.rst`),
+whose partition layouts they are. The figures of release 1.2 are in
 `runs/release_1_2.rst`.
 The RTL was frozen at commit 6d92cfe; later changes touched simulation-only
 assertions (db51a32) and the macros' behavioural models (92f3ca6), which
-synthesis does not read. Power
+synthesis does not read, and the MBIST controller's status order (070bbe2). Power
 and IR drop are judged over the workload's full-load phase. Run records are in
 `runs/`, with the runs table in `runs/README.rst`.
 
 | target (requirements) | limit | partition, 2,000 MT/s | partition, 2,133 MT/s | top, 2,000 MT/s | top, 2,133 MT/s | source |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks at the release bars | SIGNOFF PASS, 29 checks at the release bars | SIGNOFF PASS, 30 checks at the release bars | SIGNOFF PASS, 30 checks at the release bars | sign-off, in the clean clone of 0358f19 (`runs/release_1_3.rst`), whose own checks failed in one failing case |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks at the release bars | SIGNOFF PASS, 29 checks at the release bars | SIGNOFF PASS, 30 checks at the release bars | SIGNOFF PASS, 30 checks at the release bars | sign-off in the working build at eada81e (`runs/mbist_status_order.rst`) |
 | core clock period | 1.0 / 0.9375 ns | 1.0 ns | 0.9375 ns | 1.0 ns | 0.9375 ns (AXI4-Lite 1.875 ns) | limits |
-| setup at SS with 30 ps uncertainty and 5% OCV | slack >= 0 | +31.2 ps | +16.4 ps | +28.4 ps | +36.8 ps | sign-off |
-| hold at SS and FF with 10 ps uncertainty, modes func, shift and capture | slack >= 0 | +7.2 ps (FF) | +10.6 ps (FF) | +11.8 ps (FF) | +6.5 ps (FF) | sign-off |
-| scan capture at 100 MHz | slack >= 0 | setup +991.6 ps, hold +7.2 ps | setup +931.1 ps, hold +10.6 ps | setup +504.0 ps, hold +11.8 ps | setup +380.2 ps, hold +6.5 ps | sign-off |
-| flat timing across the levels, modes func, shift and capture | slack >= 0 | | | setup +33.8 ps (SS func); hold +7.4 ps (SS capture), +3.5 ps (FF capture) | setup +21.9 ps (SS func); hold +20.2 ps (SS func and capture), +6.6 ps (FF func and capture) | `make check-flat-timing` |
+| setup at SS with 30 ps uncertainty and 5% OCV | slack >= 0 | +31.2 ps | +16.4 ps | +25.4 ps | +31.9 ps | sign-off |
+| hold at SS and FF with 10 ps uncertainty, modes func, shift and capture | slack >= 0 | +7.2 ps (FF) | +10.6 ps (FF) | +10.8 ps (FF) | +5.8 ps (FF) | sign-off |
+| scan capture at 100 MHz | slack >= 0 | setup +991.6 ps, hold +7.2 ps | setup +931.1 ps, hold +10.6 ps | setup +332.5 ps, hold +10.8 ps | setup +417.3 ps, hold +5.8 ps | sign-off |
+| flat timing across the levels, modes func, shift and capture | slack >= 0 | | | setup +33.8 ps (SS func); hold +4.1 ps (SS capture); **fails** hold at FF: -3.5 ps (func), -3.3 ps (capture), `sns0_tag[1]` into `u_chan0` | setup +33.5 ps (SS func); hold +20.0 ps (SS func and capture), +5.9 ps (FF func and capture) | `make check-flat-timing` |
 | port budgets (sense 400, host 550, AXI 900, retry 500 ps) | as SDC | sense 500 ps, others 550 ps outside (the plan's split) | the same in ps | sdc check passes | sdc check passes | sign-off |
 | hand-off SDC without the sign-off helper, at SS and FF | same slack | equal at SS and FF in every mode | equal at SS and FF in every mode | equal at SS and FF in every mode | equal at SS and FF in every mode | `make check-views-sdc` |
 | drop-in against release 1.2: outlines, pins and partition placements | unchanged | 233 pins as released | 233 pins as released | 974 pins and 8 partitions as released | 974 pins and 8 partitions as released | `make check-dropin` |
@@ -92,21 +105,21 @@ and IR drop are judged over the workload's full-load phase. Run records are in
 | outline | <= 14,880 / 173,400 um2 | 14,874 um2 (95.31 x 156.06 um) | the same | 173,323 um2 (432.86 x 400.41 um) | the same | sign-off goals |
 | partition utilization | 54% | 54.2% placed with the spares, 56.3% routed | 54.6% placed with the spares, 56.6% routed | | | detailed placement, sign-off |
 | plain channels between partitions | <= 12 um | | | 11.83 um | 11.83 um | top floorplan check |
-| SLVT share | <= 32% | 4.9% | 5.3% | 8.3% of the top's own cells, 5.2% of all | 5.9% of the top's own, 5.3% of all | `make check-slvt` |
-| leakage at SS, standard cells of the whole die | idle budget | 1.509 mW, 54% of it SLVT, 6.6 uW in spares | 1.862 mW, 62% of it SLVT, 6.6 uW in spares | | | `make leakage-by-vt` |
+| SLVT share | <= 32% | 4.9% | 5.3% | 9.5% of the top's own cells, 5.3% of all | 6.7% of the top's own, 5.4% of all | `make check-slvt` |
+| leakage at SS, standard cells of the whole die | idle budget | 1.515 mW, 55% of it SLVT, 6.6 uW in spares | 1.888 mW, 63% of it SLVT, 6.6 uW in spares | | | `make leakage-by-vt` |
 | flops behind clock gates | >= 90% | 99.6% | 99.6% | 98.3% of the top's own, 99.5% of all | 98.3% of the top's own, 99.5% of all | `make check-gating`, spare flops left out by their tie connection |
-| idle power / full load (standard cells) | <= 15% | 6.3% | 7.2% | 7.1% (5.68 of 80.35 mW) | 7.8% (6.96 of 89.77 mW) | `make check-power`, power report |
-| two channels / full load | <= 40% | | | 33.0% (26.54 of 80.35 mW) | 33.6% (30.19 of 89.77 mW) | `make check-power`, power report |
+| idle power / full load (standard cells) | <= 15% | 6.3% | 7.2% | 7.1% (5.68 of 80.35 mW) | 7.8% (6.99 of 89.69 mW) | `make check-power`, power report |
+| two channels / full load | <= 40% | | | 33.0% (26.54 of 80.35 mW) | 33.6% (30.12 of 89.69 mW) | `make check-power`, power report |
 | no SRAM enable while idle, but AXI table writes | none | none in every bench and gate-level run | the same benches and gate-level runs at the grade | none at the 88 macros' pins and the eight root gates | the same at the grade | benches' idle watch, sign-off gatesim, `make check-idle-bad` |
 | static IR drop at full load (split 0.6% partition, 1.8% top) | 0.6% / 1.8% | 0.33% (2.05 mV) | 0.32% (1.99 mV) | 1.27% VDD, 1.57% VSS | 1.38% VDD, 1.70% VSS | sign-off |
-| power at full load (SS) | | 26.95 mW; memories 16.96 mW | 29.25 mW; memories 18.11 mW (specified 17.71 mW at 1,066.7 MHz) | 219.1 mW | 237.9 mW; memories 234.0 mW | sign-off |
-| cells (plan 26,000 per partition, 15,000 top) | <= 52,000 / 30,000 | 26,977 synthesized | 27,189 synthesized | 12,961 synthesized | 12,763 synthesized | sign-off size check |
-| mutants caught (26 of 30, 14 of 20 control) | | 28 of 30 (17 of 20); the survivors proved to change no output | 27 of 30 (17 of 20) | 27 of 30 (17 of 20) | 27 of 30 (17 of 20) | sign-off, `make check-mutant-proofs`; the count can vary by one with machine load |
+| power at full load (SS) | | 26.95 mW; memories 16.96 mW | 29.25 mW; memories 18.11 mW (specified 17.71 mW at 1,066.7 MHz) | 219.1 mW | 237.8 mW; memories 234.0 mW | sign-off |
+| cells (plan 26,000 per partition, 15,000 top) | <= 52,000 / 30,000 | 26,977 synthesized | 27,189 synthesized | 12,977 synthesized | 12,798 synthesized | sign-off size check |
+| mutants caught (26 of 30, 14 of 20 control) | | 28 of 30 (17 of 20); the survivors proved to change no output | 28 of 30 (17 of 20) | 27 of 30 (17 of 20) | 27 of 30 (17 of 20) | sign-off, `make check-mutant-proofs`; the count can vary by one with machine load |
 | coverage, lines and branches | >= 90% | 100% and 99.6% | 100% and 99.6% | 99.2% and 98.3% | 99.2% and 98.3% | sign-off |
 | scan shift through every chain, final netlist | pass | 4 chains pass | 4 chains pass | 16 chains pass | 16 chains pass | `make check-scan` |
 | no unknown control output after each reset, final netlist | pass | pass | pass | pass | pass | `make check-reset-x` |
 | MBIST on the final netlist, and a planted fault | pass, fault seen | 11 macros pass, fault seen | 11 macros pass, fault seen | 88 macros pass from AXI and from the TAP, fault seen from both | the same at the grade | `make check-mbist`, `runs/mbist_netlist.rst` |
-| DRC of the top's GDS | no violation | no violation in the command's sample of windows | the same | no violation in 2 draws of 361 windows (the default and seed 2), which together cover 539 of the 1,804 windows | no violation in 2 draws, 534 of the 1,804 windows | sign-off, `make drc-windows`, `runs/top_drc_coverage_1_3.rst` |
+| DRC of the top's GDS | no violation | no violation in the command's sample of windows | the same | no violation in the command's draw of 361 of the 1,804 windows | the same | sign-off; the seed draws of `runs/top_drc_coverage_1_3.rst` were on the 1.3 candidate's GDS and were not run on this one |
 
 Figures that pass through a memory are estimates, because the kit gives the
 memories a typical timing view only, which the constraints derate by 10%. Power
@@ -115,16 +128,33 @@ for each workload phase, with its parts, is in the power report
 
 ## Open
 
-- Release 1.3 is not released: the clean clone of its candidate 0358f19 failed
-  `check-gating-bad` at both grades (its generator, fixed in ec94228), and no
-  clean clone of a later commit has run yet (about 4 h 45 min).
-- Release 1.4 is not released. The ECO tops' whole sign-off runs, the project's
-  own checks on them and a clean clone of a 1.4 commit have not run to their
-  end; the gate-level bench on the ECO netlists runs only inside sign-off.
-- The tops' DRC judges the windows that the sign-off command drew. The draws
-  on the 1.3 GDS and the windows that they leave are counted in
-  `runs/top_drc_coverage_1_3.rst`; the partitions' 16 draws leave 37 and 36 of
-  160 windows not run (`runs/drc_coverage_1_3.rst`).
+- Release 1.3 is not released. No clean clone of eada81e has run; the figures
+  above are the working build's, whose layouts the run record names by SHA-256.
+  The clean clones of 3a3d608 and f947e8a were stopped on the faults that
+  f947e8a and 71d26db mend.
+- The flat timing of the whole design at 2,000 MT/s fails hold at FF: -3.5 ps
+  in func and -3.3 ps in capture, from the port `sns0_tag[1]` into
+  `u_chan0/sns_tag_q[1]`. The flat timer counts the port's minimum delay of 0
+  from a register in `u_chan3` that is clocked 61.5 ps before the capturing
+  register, while the clock tree stage kept 10.5 ps of hold at that
+  partition's sense inputs in its own timing, and sign-off of the top passes
+  hold at FF with +10.8 ps. More hold in hand at the sense inputs at 2,000 MT/s
+  and the runs after it are still to do.
+- Release 1.4 is not released. Its read-only write ECO was made on the 1.3
+  candidate's tops and has to be made again on the present ones.
+- The tops' DRC judges the windows that the sign-off command drew: 361 of 1,804
+  on the present GDS of each grade. The seed draws counted in
+  `runs/top_drc_coverage_1_3.rst` were on the 1.3 candidate's tops; the
+  partitions' 16 draws leave 37 and 36 of 160 windows not run
+  (`runs/drc_coverage_1_3.rst`).
+- The flat timing of the whole design counts the top's port budgets from a
+  partition register and the top's sign-off from a top register; the clock tree
+  stage's delay-cell margin and the faster grade's last hold pass are set from
+  the gaps measured on this layout (`runs/mbist_status_order.rst`), not derived
+  from the two references.
+- The excepted endpoints of the top are now 128 at 2,000 MT/s and 132 at
+  2,133 MT/s (sign-off's exceptions check); `runs/exception_endpoints*.rst`
+  lists those of the 1.3 candidate's tops and was not generated again.
 - The four TAP crossing exceptions of the top also cover scan inputs of chain
   stitches between TAP and core registers (`runs/exception_endpoints*.rst`).
   Their written reasons now name them; the exceptions were not narrowed, since
