@@ -32,6 +32,8 @@ if {$grade ne "" && $::env(ECO_MODE) eq "shift"} {
 } else {
   read_sdc [expr {$::env(ECO_MODE) eq "shift" ? $::env(TOP_SHIFT_SDC) : $::env(TOP_SDC)}]
   set_propagated_clock [all_clocks]
+  # The reference pin of the core clock's port budgets, as the constraints just chose it
+  set core_reference [at_mean_arrival clk]
 }
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_*}
@@ -53,6 +55,29 @@ set setup_margin $eco_setup_margin
 # port budgets from a register that may sit in a partition, which read the host bus up to
 # 14 ps worse than the top alone.
 if {$grade ne ""} { set setup_margin $eco_setup_margin_grade }
+# Sense inputs against the whole design's flat reference
+# The sense inputs into the partitions have a minimum input delay of 0, counted here and in
+# sign-off of the top from the top's own reference register, and in the whole design's flat
+# timing from a register near the mean of all registers (flat_reference.tcl). Where the flat
+# reference is the earlier, the sense inputs' hold is repaired from it, with a margin of its
+# own: the partitions' timing views read the hold at a sense pin better than flat timing
+# does, the more so at SS. On the routed layouts of both grades, before this repair, they
+# read it up to 12.8 ps better at FF and 20.6 ps at SS, and 2.2 to 6.6 ps on average (run
+# record "Sense input hold against the flat reference"), the worst on the same pins in every
+# partition; the estimate of the flat mean came within 2 ps of the flat timer's. The minimum
+# input delay of the sense ports is lowered for the repair alone, so that each sense pin
+# keeps that margin over the earlier reference.
+set sense_hold_margins {SS 26 FF 18}
+if {$::env(ECO_MODE) eq "func"} {
+  source [file dirname [info script]]/flat_reference.tcl
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set shift [flat_reference_shift [lindex $core_reference end] $::env(ECO_CORNER)]
+  set sense_ports [get_ports -filter "direction == input" sns*]
+  set sense_delay [expr {min(0.0, $shift) - ([dict get $sense_hold_margins $::env(ECO_CORNER)] - $hold_margin)}]
+  set_input_delay {*}$core_reference -min $sense_delay $sense_ports
+  puts [format "eco: flat reference %+.1f ps from the top's; %d sense ports repaired with a minimum input delay of %.1f ps" \
+    $shift [llength $sense_ports] $sense_delay]
+}
 if {[file exists tools/top_route_repair.tcl]} {
   source tools/top_route_repair.tcl
 }

@@ -17,6 +17,9 @@ ABSTRACT := $(TOP)/abstract
 CHANNEL_ABSTRACT_DEF ?= $(if $(wildcard $(CHANNEL)/final.def),$(CHANNEL)/final.def,$(CHANNEL)/place.def)
 ABSTRACT_CORNERS := SS TT FF
 CHANNEL_VIEWS := $(ABSTRACT_CORNERS:%=$(ABSTRACT)/ldpc_channel_%.lib)
+# The clock latency of the partition's registers at each corner, which the clock tree stage
+# counts into the whole design's flat reference
+CHANNEL_CLOCKS := $(ABSTRACT_CORNERS:%=$(ABSTRACT)/ldpc_channel_%_clock.txt)
 
 # A stage reruns only when the content of its inputs changes, as in the partition's flow. The
 # top's stamps also run under make -n, so that a dry run lists only the stages whose inputs
@@ -44,6 +47,7 @@ endef
 
 # Every top stage reads the partition's abstract and the design's netlist this way
 TOP_ENV = CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef CHANNEL_LIB=$(ABSTRACT)/ldpc_channel_CORNER.lib \
+	CHANNEL_CLOCK=$(ABSTRACT)/ldpc_channel_CORNER_clock.txt \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_OUT=$(TOP) RELEASED_TOP=build/top
 
 .PHONY: adopt-top-stamps synth-top abstract-top floorplan-top place-top picture-top route-estimate-top early-top \
@@ -55,14 +59,14 @@ TOP_ENV = CHANNEL_LEF=$(ABSTRACT)/ldpc_channel.lef CHANNEL_LIB=$(ABSTRACT)/ldpc_
 $(ABSTRACT)/abstract.stamp: $(CHANNEL_ABSTRACT_DEF) $(CHANNEL_SDC_FUNC) flow/top/abstract.tcl $(MACRO_LIBS) FORCE
 	$(top_stamp)
 
-$(ABSTRACT)/ldpc_channel.lef $(CHANNEL_VIEWS) &: $(ABSTRACT)/abstract.stamp
+$(ABSTRACT)/ldpc_channel.lef $(CHANNEL_VIEWS) $(CHANNEL_CLOCKS) &: $(ABSTRACT)/abstract.stamp
 	@mkdir -p $(ABSTRACT)
 	for corner in $(ABSTRACT_CORNERS); do \
 	  ABSTRACT_CORNER=$$corner CHANNEL_DEF=$(CHANNEL_ABSTRACT_DEF) ABSTRACT_OUT=$(ABSTRACT) \
 	    $(call PNR_RUN,flow/top/abstract.tcl,$(ABSTRACT)/abstract_$$corner.log) || exit 1; \
 	done
 
-abstract-top: $(ABSTRACT)/ldpc_channel.lef $(CHANNEL_VIEWS)
+abstract-top: $(ABSTRACT)/ldpc_channel.lef $(CHANNEL_VIEWS) $(CHANNEL_CLOCKS)
 
 # Synthesis of the top's own logic, the partitions as boxes with their slow view
 $(TOP)/synth/synth.stamp: $(TOP_RTL) $(TOP_SDC) $(ABSTRACT)/ldpc_channel_SS.lib tools/synth_top.tcl tools/top.mk FORCE
@@ -136,7 +140,7 @@ route-top: $(TOP)/sardoal_ldpc_final.def
 
 # ECO: the last misses, repaired in one mode and corner at a time as sign-off times them. Each
 # pass reads the constraints of its own mode only.
-ECO_DEPS := flow/top/eco.tcl $(wildcard tools/top_route_repair.tcl) $(TOP_FLOW)
+ECO_DEPS := flow/top/eco.tcl flow/top/flat_reference.tcl $(CHANNEL_CLOCKS) $(wildcard tools/top_route_repair.tcl) $(TOP_FLOW)
 ECO_SDC_func := $(TOP_SDC)
 ECO_SDC_shift := $(TOP_SHIFT_SDC)
 ECO_RUN = $(TOP_ENV) ECO_MODE=$(1) ECO_CORNER=$(2) ECO_IN=$(3) ECO_OUT=$@ \
