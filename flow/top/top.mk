@@ -160,17 +160,19 @@ $(eval $(call eco_pass,func,FF,$(TOP)/eco_func_SS.odb,$(TOP)/eco_func_SS.odb))
 $(eval $(call eco_pass,shift,SS,$(TOP)/eco_func_FF.odb,$(TOP)/eco_func_FF.odb))
 $(eval $(call eco_pass,shift,FF,$(TOP)/eco_shift_SS.odb,$(TOP)/eco_shift_SS.odb))
 
-# The faster grade ends with a second func pass at SS: the shift passes' hold buffers at FF
-# cost func setup at SS that the shift passes can't see. A second shift pass at SS, which
-# times func at SS as well, then mends the test clock's hold that the func pass's resizing
-# took: it had left a scan stitch from the concentrator into the AXI registers 0.7 ps short
-# in the stage's own timing and 1.7 ps short in the flat capture check.
-ifneq ($(GRADE),)
+# Both grades end with a second func pass at SS: the hold buffers of the passes at FF cost
+# func setup at SS that those passes can't see (at 2,000 MT/s the sense inputs' buffers of
+# the func pass at FF left host_ready's paths 3.5 ps short at SS). In the faster grade a
+# second shift pass at SS, which times func at SS as well, then mends the test clock's hold
+# that the func pass's resizing took: it had left a scan stitch from the concentrator into
+# the AXI registers 0.7 ps short in the stage's own timing and 1.7 ps short in the flat
+# capture check.
 $(eval $(call eco_pass,func,SS,$(TOP)/eco_shift_FF.odb,$(TOP)/eco_shift_FF.odb,_last))
+ifneq ($(GRADE),)
 $(eval $(call eco_pass,shift,SS,$(TOP)/eco_func_SS_last.odb,$(TOP)/eco_func_SS_last.odb,_last))
 ECO_LAST := $(TOP)/eco_shift_SS_last.odb
 else
-ECO_LAST := $(TOP)/eco_shift_FF.odb
+ECO_LAST := $(TOP)/eco_func_SS_last.odb
 endif
 
 $(eval $(call top_stage_stamp,eco_final,$(TOP)/sardoal_ldpc_eco.def,\
