@@ -51,7 +51,7 @@ sardoal_ldpc,bench_iteration_cycles,176
 sardoal_ldpc,bench_latency_cycles,569
 sardoal_ldpc,bench_two_end_ns,20923
 sardoal_ldpc,bench_two_start_ns,15547
-sardoal_ldpc,cell_area_um2,3470.55
+sardoal_ldpc,cell_area_um2,3618.04
 sardoal_ldpc,core_area_um2,166408
 sardoal_ldpc,die_area_um2,173323
 sardoal_ldpc,excepted_endpoints,128
@@ -74,7 +74,7 @@ sardoal_ldpc_2133,bench_iteration_cycles,176
 sardoal_ldpc_2133,bench_latency_cycles,569
 sardoal_ldpc_2133,bench_two_end_ns,20923
 sardoal_ldpc_2133,bench_two_start_ns,15547
-sardoal_ldpc_2133,cell_area_um2,3688.77
+sardoal_ldpc_2133,cell_area_um2,3722.51
 sardoal_ldpc_2133,core_area_um2,166408
 sardoal_ldpc_2133,die_area_um2,173323
 sardoal_ldpc_2133,excepted_endpoints,132
