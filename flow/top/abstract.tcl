@@ -63,12 +63,13 @@ if {$routed} {
 }
 write_timing_model -library_name ldpc_channel_$corner -cell_name ldpc_channel $out/ldpc_channel_$corner.lib
 
-# Clock latency of the partition's registers, for the top's clock tree stage. The whole
+# Clock latency of the partition's registers, for the top's ECO stage. The whole
 # design's flat timing counts the top's port budgets from the register nearest the mean clock
 # arrival of all registers, nearly all of them inside the partitions, which the timing view
 # does not show. Registers are counted as the port budgets count them: clocked on the rising
 # edge of clk, memories and clock gates left out, each at the midpoint of its early and late
-# latency behind the partition's clock pin.
+# latency behind the partition's clock pin. A placed partition has ideal clocks, and so no
+# latency behind the pin.
 set count 0
 set total 0.0
 foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
@@ -79,11 +80,12 @@ foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pin
     if {[sta::is_clock $output]} { set gate 1 }
   }
   if {$gate} continue
+  incr count
+  if {!$routed} continue
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {$early eq "" || $late eq ""} { error "no clock arrival at [get_full_name $pin]" }
   set total [expr {$total + ($early + $late) / 2.0}]
-  incr count
 }
 if {!$count} { error "no register on clk" }
 set target [open $out/ldpc_channel_${corner}_clock.txt w]
