@@ -23,13 +23,15 @@ candidate 0358f19 and lay out both tops again for the order of the MBIST status
 bits (interface specification, section Test access port). The outlines, every
 pin and the partitions' placement are those of release 1.2 (``make
 check-dropin``), and the scan chains keep the lengths and inversions below. In
-the working build at eada81e every level gives SIGNOFF PASS at the release bars
-(run record "MBIST status order: new layout of both tops"): the top at SS
-setup +25.4 ps and at FF hold +10.8 ps at 2,000 MT/s, +31.9 ps and
-+5.8 ps at 2,133 MT/s. The project's flat timing of the whole 2,000 MT/s design
-misses hold at FF by 3.5 ps on the sense input ``sns0_tag[1]`` into ``u_chan0``
-(the top alone, through the partition's timing view, meets it), so a chip timer
-that reads the block flat sees that path short.
+a clean clone of 4b7d533 every level gives SIGNOFF PASS at the release bars
+(run record "Sense input hold against the flat reference"): the top at SS
+setup +13.3 ps and at FF hold +10.8 ps at 2,000 MT/s, +34.1 ps and +5.6 ps at
+2,133 MT/s. The project's flat timing of the whole design, which reads the
+partitions' netlists and parasitics in place of their views, meets setup and
+hold in every mode at both grades; the top's ECO repairs the sense inputs' hold
+from the earlier of the top's reference register and the flat one, so a chip
+timer that reads the block flat with these constraints sees the sense inputs
+meet hold as well.
 
 The coordinates, pin counts and supply shapes below were read from the routed
 top of run top 10 and its views. Run top 11 kept that layout, and the rebuild

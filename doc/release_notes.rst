@@ -16,9 +16,9 @@ pin and the partitions' placement at the top are those of release 1.2, and so
 are the constraints but for the written reasons of the top's TAP crossing
 exceptions and of the status bits' crossing into ``tck``. The partitions are
 those of the candidate 0358f19, byte for byte; both tops were laid out again for
-the RTL change. No clean clone of the present commit has run; the sign-off
-below is the working build's (run record "MBIST status order: new layout of
-both tops").
+the RTL change, and their ECO repairs the sense inputs' hold from the whole
+design's flat reference. The sign-off below is a clean clone's of 4b7d533 (run
+record "Sense input hold against the flat reference").
 
 What changed
 ------------
@@ -36,6 +36,14 @@ What changed
   ends with a shift pass at SS that keeps 20 ps of hold, which the flat timing
   of the whole design needed at 2,133 MT/s (71d26db); at 2,000 MT/s that
   change leaves the layout as it was.
+- Top ECO: each func pass repairs the sense inputs' hold from the earlier of
+  the top's reference register and an estimate of the whole design's flat
+  reference, which the partition abstract's clock latency file gives, with
+  18 ps (FF) and 26 ps (SS) in hand for what the partitions' timing views read
+  better than flat timing (d64f16e); the 2,000 MT/s ECO now ends with a second
+  func pass at SS, as the faster grade's does (7d6f577). The flat timing of the
+  whole 2,000 MT/s design now meets hold at FF on every sense input (run record
+  "Sense input hold against the flat reference").
 - The read-only write ECO of release 1.4, made on the 1.3 candidate's tops, is
   outside the build and CI; it runs at f08452a.
 - Spares (specification, section Spare cells): 28 clusters of 428 cells in each
@@ -64,8 +72,9 @@ What changed
 Sign-off
 --------
 
-In the working build at eada81e (run record "MBIST status order: new layout of
-both tops"), each level at the release bars:
+In a clean clone of 4b7d533, ``make signoff-all SIGNOFF_FLAGS=--release`` (run
+record "Sense input hold against the flat reference"), each level at the
+release bars:
 
 .. list-table::
    :header-rows: 1
@@ -82,18 +91,14 @@ both tops"), each level at the release bars:
      - setup +16.4 ps, hold +10.6 ps, IR 0.32%, 29.25 mW
    * - ``sardoal_ldpc``
      - SIGNOFF PASS, 30 checks
-     - setup +25.4 ps, hold +10.8 ps, IR 1.27% VDD and 1.57% VSS, 219.1 mW
+     - setup +13.3 ps, hold +10.8 ps, IR 1.27% VDD and 1.57% VSS, 219.2 mW
    * - ``sardoal_ldpc_2133``
      - SIGNOFF PASS, 30 checks
-     - setup +31.9 ps, hold +5.8 ps, IR 1.38% VDD and 1.70% VSS, 237.8 mW
+     - setup +34.1 ps, hold +5.6 ps, IR 1.38% VDD and 1.70% VSS, 237.8 mW
 
-Every own check passed with its failing cases at both grades but the flat
-timing of the whole design at 2,000 MT/s, which misses hold at FF by 3.5 ps
-(func) and 3.3 ps (capture) on the sense input ``sns0_tag[1]`` into
-``u_chan0``; it is open. The clean clone
-of the earlier candidate 0358f19 (``runs/release_1_3.rst``) gave the same
-partition figures on the same partition layouts; it failed ``check-gating-bad``,
-whose generator is fixed in ec94228. No clean clone of eada81e has run.
+Every own check passed with its failing cases at both grades, flat timing of
+the whole design among them. The partitions are those of the candidate 0358f19,
+byte for byte.
 
 Open
 ----
@@ -104,12 +109,13 @@ No row stands in the pending list. The limits of release 1.2 remain, and:
   on each present GDS. The seed draws counted in
   ``runs/top_drc_coverage_1_3.rst`` were on the candidate 0358f19's tops; the
   partitions' are in ``runs/drc_coverage_1_3.rst``.
-- At 2,000 MT/s the flat timing of the whole design misses hold at FF by 3.5 ps
-  on the sense input ``sns0_tag[1]`` into ``u_chan0``, which sign-off of the top
-  passes with +10.8 ps through the partition's timing view.
-- The clock tree stage's delay-cell margin and the faster grade's last hold
-  pass are set from the gaps between the flat timing's and sign-off's
-  references measured on this layout, not derived from the two references.
+- The ECO's margins at the sense inputs are set from the partitions' views'
+  error measured on the layouts of both grades, not derived. The top's other
+  core-clock inputs end at top registers and are repaired from the top's own
+  reference alone: at 2,000 MT/s the flat timing reads ``rty_ready`` into
+  ``u_retry_manager.valid_q`` with +2.2 ps of hold at FF. The clock tree stage's
+  delay-cell margin and the faster grade's last hold pass are set from gaps
+  measured on one layout.
 - The ECO trial's ``nets_rerouted`` goal is typed into its configuration, not
   taken from the edit list. The top ECO trial and the read-only write ECO run
   at f08452a, on the candidate 0358f19's tops.

@@ -1440,6 +1440,16 @@ paths, which is about 220 to 270 ps at SS, and its sense inputs would then miss
 setup by about 100 to 150 ps. Every port budget would also have to be derived
 again.
 
+The whole design's flat timing counts the sense inputs' minimum delay from the
+register nearest the mean clock arrival of all registers, nearly all of them
+inside the partitions, and sign-off of the top from the top's own registers. The
+two can be some ps apart at each corner. The top's ECO therefore pads each sense
+input until it keeps 18 ps of hold at FF and 26 ps at SS over the earlier of the
+two references, the flat one estimated from each partition's clock pin arrival
+and the mean register latency behind it. The margins cover what the partitions'
+timing views read better than flat timing at a sense pin (run record "Sense
+input hold against the flat reference").
+
 The grade therefore keeps the partition pins, their lead and the sense hold
 cells in the top's edge strips as released. A shallower clock tree at the top
 may shorten only the trunk above the partitions' roots. In top g01 the top's

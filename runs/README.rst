@@ -489,6 +489,13 @@ stuck-at cell from both.
 Sign-off record
 ---------------
 
+`Sense input hold against the flat reference <sense_hold_flat_reference.rst>`_
+holds the cause of the flat hold miss at FF on a sense input at 2,000 MT/s (the
+flat timing's reference register against the top's, and the partitions' timing
+views against flat timing, measured per sense pin at both grades), the ECO's
+repair of the sense inputs from the flat reference, and the working build's
+flat timing and slack after it.
+
 `MBIST status order <mbist_status_order.rst>`_ holds the change of the MBIST
 controller's status order, its test, the two clean clones of earlier commits of
 this work that were stopped (the 2,133 MT/s top's slew on the clock muxes'

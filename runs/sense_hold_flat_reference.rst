@@ -109,4 +109,53 @@ routing unchanged).
    (3,470.6 before) and 3,722.5 um2 at 2,133 MT/s (3,688.8 before); excepted
    endpoints (128 and 132) and synthesized cells are unchanged.
 
-The sign-off of the release comes from a clean clone, in the README's results.
+Clean clone of 4b7d533
+----------------------
+
+``make signoff-all SIGNOFF_FLAGS=--release`` in a fresh clone of 4b7d533, with
+the locked limits beside it, started 20:32 on 27 December 2026 and ended
+at 23:02 (150 minutes), with exit status 0. The partitions' final DEFs have the SHA-256 of the working
+build's (``34a140cd…`` and ``d5f8b197…``), and the tops' ECO DEFs too
+(``eec11f1e…`` at 2,000 MT/s, ``a4c9fec7…`` at 2,133 MT/s). Each ECO pass read
+the same flat reference as in the working build.
+
+==================  ============  ========  =======  ==============  ========
+level               verdict       setup     hold     IR              power
+==================  ============  ========  =======  ==============  ========
+ldpc_channel        PASS, 29      +31.2 ps  +7.2 ps  0.33%           26.95 mW
+ldpc_channel_2133   PASS, 29      +16.4 ps  +10.6    0.32%           29.25 mW
+sardoal_ldpc        PASS, 30      +13.3 ps  +10.8    1.27% / 1.57%   219.2 mW
+sardoal_ldpc_2133   PASS, 30      +34.1 ps  +5.6     1.38% / 1.70%   237.8 mW
+==================  ============  ========  =======  ==============  ========
+
+Each at the release bars; IR of the tops is VDD / VSS, and the record check
+passed on every level with the record of this commit.
+
+Flat timing (``make check-flat-timing``), worst slack of each run:
+
+==========  ===============  ===============
+run         2,000 MT/s       2,133 MT/s
+==========  ===============  ===============
+SS func     setup +30.4 ps,  setup +26.3 ps,
+            hold +22.0 ps    hold +19.6 ps
+SS shift    setup +334.5,    setup +419.6,
+            hold +48.0       hold +53.8
+SS capture  setup +334.5,    setup +419.6,
+            hold +21.3       hold +19.6
+FF func     hold +2.2        hold +5.7
+FF shift    hold +14.7       hold +16.8
+FF capture  hold +2.4         hold +5.7
+==========  ===============  ===============
+
+The worst hold at FF at 2,000 MT/s is no longer a sense input: it is the retry
+port ``rty_ready`` into ``u_retry_manager.valid_q``, a top register, whose
+budget the ECO counts from the top's own reference only.
+
+Every own check of ``make signoff`` passed with its failing cases at both
+grades: scan shift, the reset check, MBIST on the final netlists from AXI and
+the TAP, the idle watch's failing cases, SLVT share (top 8.8% and 5.3% of its
+own cells, whole design 5.2% and 5.3%), gating (98.3% of the top's flops, 99.5%
+of all), idle and two-channel power (7.1% and 33.0% at 2,000 MT/s, 7.7% and
+33.5% at 2,133 MT/s), flat timing, the mutant proofs, the hand-off views and
+their SDC, the spares, drop-in, and leakage (whole die at SS 1.518 mW and
+1.859 mW).

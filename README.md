@@ -24,17 +24,18 @@ shows the outcome of the start (interface specification, sections MBIST control
 and Test access port). Both tops were laid out again for that change; the
 partitions are those of the earlier candidate 0358f19, byte for byte.
 
-At eada81e every level gives SIGNOFF PASS at the release bars (29 checks for
-each partition, 30 for each top), in the working build (run record
-`runs/mbist_status_order.rst`). Every own check passes with its failing cases
-but one: the flat timing of the whole design at 2,000 MT/s misses hold at FF by
-3.5 ps on the sense input `sns0_tag[1]` into partition `u_chan0` (below, and
-Open). No clean clone of that commit has run: two clean clones of earlier
-commits were stopped on faults that the present commit mends, and a whole
-clean-clone run takes about three hours. The signoff/pending list is empty. The release
-notes (`doc/release_notes.rst`) say what each release holds and what remains
-limited, and the hand-off notes (`doc/handoff.rst`) are written for chip
-integration.
+A clean clone of 4b7d533 ran `make signoff-all SIGNOFF_FLAGS=--release`
+(run record `runs/sense_hold_flat_reference.rst`): every level gives SIGNOFF
+PASS at the release bars (29 checks for each partition, 30 for each top), and
+every own check passes with its failing cases at both grades, flat timing
+across the levels among them. The top's ECO repairs the sense inputs' hold from
+the earlier of the top's reference register and the whole design's flat one
+(specification, section Clock insertion at the partition pins). The later
+commits change documents, pictures, and the latency file that the partition
+abstract writes for a placed partition; every routed layout stays byte for
+byte. The signoff/pending list is empty. The release notes
+(`doc/release_notes.rst`) say what each release holds and what remains limited,
+and the hand-off notes (`doc/handoff.rst`) are written for chip integration.
 
 ![The partition's spare clusters, framed and numbered on their 4 x 7 grid](runs/ldpc_channel_spares.png)
 
@@ -76,13 +77,12 @@ again on the present tops.
 ## Targets and results
 
 Figures come from the runs named in the last column. Every figure is from the
-working build at eada81e: the sign-off command at the release bars on all four
-levels (`make signoff-channel` and `make signoff-top` at both grades with
-`SIGNOFF_FLAGS=--release`) and the project's own checks of `make signoff` at both
-grades (run record `runs/mbist_status_order.rst`). The partitions' figures equal
-those of the clean clone of the 1.3 candidate 0358f19 (`runs/release_1_3.rst`),
-whose partition layouts they are. The figures of release 1.2 are in
-`runs/release_1_2.rst`.
+clean clone of 4b7d533: `make signoff-all SIGNOFF_FLAGS=--release`, which runs
+the sign-off command at the release bars on all four levels and the project's
+own checks at both grades (run record `runs/sense_hold_flat_reference.rst`).
+Its partitions are those of the 1.3 candidate 0358f19, byte for byte
+(`runs/release_1_3.rst`), and its tops equal the working build's by DEF SHA-256.
+The figures of release 1.2 are in `runs/release_1_2.rst`.
 The RTL was frozen at commit 6d92cfe; later changes touched simulation-only
 assertions (db51a32) and the macros' behavioural models (92f3ca6), which
 synthesis does not read, and the MBIST controller's status order (070bbe2). Power
@@ -91,12 +91,12 @@ and IR drop are judged over the workload's full-load phase. Run records are in
 
 | target (requirements) | limit | partition, 2,000 MT/s | partition, 2,133 MT/s | top, 2,000 MT/s | top, 2,133 MT/s | source |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks at the release bars | SIGNOFF PASS, 29 checks at the release bars | SIGNOFF PASS, 30 checks at the release bars | SIGNOFF PASS, 30 checks at the release bars | sign-off in the working build at eada81e (`runs/mbist_status_order.rst`) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks at the release bars | SIGNOFF PASS, 29 checks at the release bars | SIGNOFF PASS, 30 checks at the release bars | SIGNOFF PASS, 30 checks at the release bars | clean clone of 4b7d533 (`runs/sense_hold_flat_reference.rst`) |
 | core clock period | 1.0 / 0.9375 ns | 1.0 ns | 0.9375 ns | 1.0 ns | 0.9375 ns (AXI4-Lite 1.875 ns) | limits |
-| setup at SS with 30 ps uncertainty and 5% OCV | slack >= 0 | +31.2 ps | +16.4 ps | +25.4 ps | +31.9 ps | sign-off |
-| hold at SS and FF with 10 ps uncertainty, modes func, shift and capture | slack >= 0 | +7.2 ps (FF) | +10.6 ps (FF) | +10.8 ps (FF) | +5.8 ps (FF) | sign-off |
-| scan capture at 100 MHz | slack >= 0 | setup +991.6 ps, hold +7.2 ps | setup +931.1 ps, hold +10.6 ps | setup +332.5 ps, hold +10.8 ps | setup +417.3 ps, hold +5.8 ps | sign-off |
-| flat timing across the levels, modes func, shift and capture | slack >= 0 | | | setup +33.8 ps (SS func); hold +4.1 ps (SS capture); **fails** hold at FF: -3.5 ps (func), -3.3 ps (capture), `sns0_tag[1]` into `u_chan0` | setup +33.5 ps (SS func); hold +20.0 ps (SS func and capture), +5.9 ps (FF func and capture) | `make check-flat-timing` |
+| setup at SS with 30 ps uncertainty and 5% OCV | slack >= 0 | +31.2 ps | +16.4 ps | +13.3 ps | +34.1 ps | sign-off |
+| hold at SS and FF with 10 ps uncertainty, modes func, shift and capture | slack >= 0 | +7.2 ps (FF) | +10.6 ps (FF) | +10.8 ps (FF) | +5.6 ps (FF) | sign-off |
+| scan capture at 100 MHz | slack >= 0 | setup +991.6 ps, hold +7.2 ps | setup +931.1 ps, hold +10.6 ps | setup +332.5 ps, hold +10.8 ps | setup +417.3 ps, hold +5.6 ps | sign-off |
+| flat timing across the levels, modes func, shift and capture | slack >= 0 | | | setup +30.4 ps (SS func); hold +21.3 ps (SS capture), +2.2 ps (FF func), +2.4 ps (FF capture) | setup +26.3 ps (SS func); hold +19.6 ps (SS func and capture), +5.7 ps (FF func), +5.7 ps (FF capture) | `make check-flat-timing` |
 | port budgets (sense 400, host 550, AXI 900, retry 500 ps) | as SDC | sense 500 ps, others 550 ps outside (the plan's split) | the same in ps | sdc check passes | sdc check passes | sign-off |
 | hand-off SDC without the sign-off helper, at SS and FF | same slack | equal at SS and FF in every mode | equal at SS and FF in every mode | equal at SS and FF in every mode | equal at SS and FF in every mode | `make check-views-sdc` |
 | drop-in against release 1.2: outlines, pins and partition placements | unchanged | 233 pins as released | 233 pins as released | 974 pins and 8 partitions as released | 974 pins and 8 partitions as released | `make check-dropin` |
@@ -105,14 +105,14 @@ and IR drop are judged over the workload's full-load phase. Run records are in
 | outline | <= 14,880 / 173,400 um2 | 14,874 um2 (95.31 x 156.06 um) | the same | 173,323 um2 (432.86 x 400.41 um) | the same | sign-off goals |
 | partition utilization | 54% | 54.2% placed with the spares, 56.3% routed | 54.6% placed with the spares, 56.6% routed | | | detailed placement, sign-off |
 | plain channels between partitions | <= 12 um | | | 11.83 um | 11.83 um | top floorplan check |
-| SLVT share | <= 32% | 4.9% | 5.3% | 9.5% of the top's own cells, 5.3% of all | 6.7% of the top's own, 5.4% of all | `make check-slvt` |
-| leakage at SS, standard cells of the whole die | idle budget | 1.515 mW, 55% of it SLVT, 6.6 uW in spares | 1.888 mW, 63% of it SLVT, 6.6 uW in spares | | | `make leakage-by-vt` |
+| SLVT share | <= 32% | 4.9% | 5.3% | 8.8% of the top's own cells, 5.2% of all | 5.3% of the top's own, 5.3% of all | `make check-slvt` |
+| leakage at SS, standard cells of the whole die | idle budget | 1.518 mW, 55% of it SLVT, 6.6 uW in spares | 1.859 mW, 62% of it SLVT, 6.6 uW in spares | | | `make leakage-by-vt` |
 | flops behind clock gates | >= 90% | 99.6% | 99.6% | 98.3% of the top's own, 99.5% of all | 98.3% of the top's own, 99.5% of all | `make check-gating`, spare flops left out by their tie connection |
-| idle power / full load (standard cells) | <= 15% | 6.3% | 7.2% | 7.1% (5.68 of 80.35 mW) | 7.8% (6.99 of 89.69 mW) | `make check-power`, power report |
-| two channels / full load | <= 40% | | | 33.0% (26.54 of 80.35 mW) | 33.6% (30.12 of 89.69 mW) | `make check-power`, power report |
+| idle power / full load (standard cells) | <= 15% | 6.3% | 7.2% | 7.1% (5.69 of 80.36 mW) | 7.7% (6.94 of 89.65 mW) | `make check-power`, power report |
+| two channels / full load | <= 40% | | | 33.0% (26.55 of 80.36 mW) | 33.5% (30.08 of 89.65 mW) | `make check-power`, power report |
 | no SRAM enable while idle, but AXI table writes | none | none in every bench and gate-level run | the same benches and gate-level runs at the grade | none at the 88 macros' pins and the eight root gates | the same at the grade | benches' idle watch, sign-off gatesim, `make check-idle-bad` |
 | static IR drop at full load (split 0.6% partition, 1.8% top) | 0.6% / 1.8% | 0.33% (2.05 mV) | 0.32% (1.99 mV) | 1.27% VDD, 1.57% VSS | 1.38% VDD, 1.70% VSS | sign-off |
-| power at full load (SS) | | 26.95 mW; memories 16.96 mW | 29.25 mW; memories 18.11 mW (specified 17.71 mW at 1,066.7 MHz) | 219.1 mW | 237.8 mW; memories 234.0 mW | sign-off |
+| power at full load (SS) | | 26.95 mW; memories 16.96 mW | 29.25 mW; memories 18.11 mW (specified 17.71 mW at 1,066.7 MHz) | 219.2 mW | 237.8 mW; memories 234.0 mW | sign-off |
 | cells (plan 26,000 per partition, 15,000 top) | <= 52,000 / 30,000 | 26,977 synthesized | 27,189 synthesized | 12,977 synthesized | 12,798 synthesized | sign-off size check |
 | mutants caught (26 of 30, 14 of 20 control) | | 28 of 30 (17 of 20); the survivors proved to change no output | 28 of 30 (17 of 20) | 27 of 30 (17 of 20) | 27 of 30 (17 of 20) | sign-off, `make check-mutant-proofs`; the count can vary by one with machine load |
 | coverage, lines and branches | >= 90% | 100% and 99.6% | 100% and 99.6% | 99.2% and 98.3% | 99.2% and 98.3% | sign-off |
@@ -128,18 +128,8 @@ for each workload phase, with its parts, is in the power report
 
 ## Open
 
-- Release 1.3 is not released. No clean clone of eada81e has run; the figures
-  above are the working build's, whose layouts the run record names by SHA-256.
-  The clean clones of 3a3d608 and f947e8a were stopped on the faults that
-  f947e8a and 71d26db mend.
-- The flat timing of the whole design at 2,000 MT/s fails hold at FF: -3.5 ps
-  in func and -3.3 ps in capture, from the port `sns0_tag[1]` into
-  `u_chan0/sns_tag_q[1]`. The flat timer counts the port's minimum delay of 0
-  from a register in `u_chan3` that is clocked 61.5 ps before the capturing
-  register, while the clock tree stage kept 10.5 ps of hold at that
-  partition's sense inputs in its own timing, and sign-off of the top passes
-  hold at FF with +10.8 ps. More hold in hand at the sense inputs at 2,000 MT/s
-  and the runs after it are still to do.
+- Release 1.3 is not released. The layouts of 4b7d533 are signed off in a clean
+  clone (above); no release has been named from them.
 - Release 1.4 is not released. Its read-only write ECO was made on the 1.3
   candidate's tops and has to be made again on the present ones.
 - The tops' DRC judges the windows that the sign-off command drew: 361 of 1,804
@@ -147,11 +137,20 @@ for each workload phase, with its parts, is in the power report
   `runs/top_drc_coverage_1_3.rst` were on the 1.3 candidate's tops; the
   partitions' 16 draws leave 37 and 36 of 160 windows not run
   (`runs/drc_coverage_1_3.rst`).
-- The flat timing of the whole design counts the top's port budgets from a
-  partition register and the top's sign-off from a top register; the clock tree
-  stage's delay-cell margin and the faster grade's last hold pass are set from
-  the gaps measured on this layout (`runs/mbist_status_order.rst`), not derived
-  from the two references.
+- The whole design's flat timing counts the top's port budgets from a register
+  near the mean of all registers, nearly all in the partitions, and sign-off of
+  the top from a top register. The ECO repairs the sense inputs' hold from an
+  estimate of the flat reference (`flow/top/flat_reference.tcl`), with margins
+  of 18 ps (FF) and 26 ps (SS) for what the partitions' timing views read
+  better than flat timing; those margins are set from the views' error
+  measured on the layouts of both grades (run record
+  `runs/sense_hold_flat_reference.rst`: up to 13.8 ps at FF and 21.9 ps at SS),
+  not derived. The top's other core-clock inputs, which end at top registers,
+  are repaired from the top's own reference alone: at 2,000 MT/s the flat
+  timing reads `rty_ready` into `u_retry_manager.valid_q` with +2.2 ps of hold
+  at FF. The clock tree stage's delay-cell margin and the faster grade's last
+  hold pass are set from gaps measured on one layout
+  (`runs/mbist_status_order.rst`).
 - The excepted endpoints of the top are now 128 at 2,000 MT/s and 132 at
   2,133 MT/s (sign-off's exceptions check); `runs/exception_endpoints*.rst`
   lists those of the 1.3 candidate's tops and was not generated again.
