@@ -129,7 +129,8 @@ sardoal_ldpc_2133   PASS, 30      +34.1 ps  +5.6     1.38% / 1.70%   237.8 mW
 ==================  ============  ========  =======  ==============  ========
 
 Each at the release bars; IR of the tops is VDD / VSS, and the record check
-passed on every level with the record of this commit.
+passed on every level with the record of this commit. The check lines of each
+level and the flat timing lines are in ``sense_hold_flat_reference_signoff.txt``.
 
 Flat timing (``make check-flat-timing``), worst slack of each run:
 
